@@ -1,0 +1,174 @@
+Ray sorting unit: design plan
+=============================
+
+The ray sorting unit sits between the ray generation front end and the traversal
+dispatcher of a ray-tracing core. It computes a coherence key for up to four
+records a cycle and gathers records of equal key hash into bins, so that the
+dispatcher receives packets of rays that start in the same region of the scene
+and point into the same octant. It is built flat on ASAP7 as one level,
+``rsu``, with ``core_clk`` at 1.1 GHz and a configuration ring on ``ring_clk``
+at 200 MHz. What is visible at the ports is in the interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - rsu_input
+     - 1
+     - input register at the west edge, front-end hold, flush sequencing,
+       record counters' increments
+   * - rsu_key_lane
+     - 4
+     - FP32 origin to grid cell, Morton interleave with octant, CSD hash
+       multiply, crossbar stage with skid register and credits
+   * - rsu_bank
+     - 8
+     - four lane FIFOs, arbiter, bin state and one-cycle allocation, age check,
+       candidate offer, SRAM write and read sequencing
+   * - rsu_sram
+     - 8
+     - wrapper of one fakeregfile_128x64 (128 words of 64 bits, one read port
+       and one masked write port)
+   * - rsu_drain
+     - 1
+     - epoch counter, claims for two read channels, two packet buffers per
+       channel, claim-order output stage
+   * - rsu_ring
+     - 1
+     - ring node, shadows, transfer and snapshot handshakes, core
+       configuration registers and counters
+   * - rsu_sync, rsu_reset_sync, rsu_clock_gate
+     - 
+     - wrappers of the synchroniser, reset synchroniser and ICG cell
+
+Pipeline
+--------
+
+Edges are counted from the acceptance edge, 0. With no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register (rsu_input)
+   * - 1
+     - K1: FP fields, exponent difference, special cases
+   * - 2
+     - K2: mantissa shift, negative increment, clamp to cell index
+   * - 3
+     - K3: Morton key, hash input, CSD partial products reduced to four rows
+   * - 4
+     - K4: final reduction and add, bank, bin and check
+   * - 5
+     - crossbar register (main or skid)
+   * - 6
+     - FIFO write in the bank (entry sent on the crossbar bus in cycle 5)
+   * - 7
+     - allocation: bin state updated, SRAM write registered
+   * - 8
+     - SRAM write edge
+
+Edges 9 to 11 are spare for timing fixes in the key lane or crossbar, within the
+11-cycle limit.
+
+Front-end hold
+~~~~~~~~~~~~~~
+
+The input register and K1 to K4 advance as one pipeline under a single
+registered hold. Each lane's crossbar stage has a main register and a skid
+register. An entry in the main register is sent when the lane holds a credit
+for the target FIFO. If it cannot be sent, the entry arriving from K4 goes into
+the skid register, and the hold rises at the next edge. The hold falls once
+every skid register is empty. ``rec_ready`` is the inverse of the hold, and is
+also low during a flush and in reset.
+
+Credits
+~~~~~~~
+
+Each lane keeps one credit counter for each bank (its FIFO there), set to the
+FIFO depth by reset. A credit is spent when an entry is sent. The bank returns
+it with a registered pulse when it takes that FIFO's head. The loop from send
+to reuse of the credit is three cycles, so a depth of 4 keeps one lane streaming
+to one bank.
+
+Flush
+~~~~~
+
+A flush request from the ring unit sets a registered close flag in rsu_input.
+The flag forces ``rec_ready`` low and blocks new valid bits into the input
+register, but does not drive the hold, so the key lanes keep draining. When the
+front end is empty and every bank reports its FIFOs empty with no allocation in
+flight, for three consecutive cycles, rsu_input sends one mark pulse to the
+banks and clears the flag.
+
+Bank
+~~~~
+
+Bin b occupies SRAM words 8b to 8b+7. Slot s sits in word 8b + s/2, in the low
+half for even s. A write drives the entry onto both halves and masks one.
+
+Each cycle the arbiter picks one FIFO head, round robin over lanes, skipping a
+head whose bin is full or closed or is being claimed in that cycle. In the same
+cycle the bin's count is selected, incremented, compared with 16 and written
+back. A head of the other type (split_types clear) closes the bin instead.
+
+Per-bin state in flops: 5-bit count, type, 8-bit age stamp, aged flag, closed
+flag. The age check visits one bin a cycle (the low four bits of the drain's
+cycle counter) and sets aged when the bin is not empty and the epoch less the
+stamp, modulo 256, is at least the limit (limit not 0).
+
+Offer and claim
+~~~~~~~~~~~~~~~
+
+Each bank registers one candidate (a full, aged or closed bin, found from a
+rotating pointer) with its bin number, type and a full flag. The drain
+registers a claim for a free channel, round robin over banks. A claim takes
+effect at the bank's next edge c: the bin state is reset, its count n and type
+are registered for the header, and words 0 to ceil(n/2)-1 are read at edges
+c+1 onwards, one a cycle. No head for that bin is served in the claim cycle, so
+a waiting record is allocated at edge c+1 and written at c+2. The bank offers
+nothing while a read is in progress, and the drain does not claim a bank until
+it has seen a fresh candidate from it.
+
+A channel may claim when it has a free packet buffer and its current read ends
+in time, so the next packet's first read follows its last read with no idle
+cycle when the count is known early enough. The read data is registered in the
+bank, carried to the drain and written into the channel's packet buffer. A
+queue of channel numbers, written at each claim, gives the output order. The
+output starts a packet once enough words are in the buffer that it cannot run
+ahead of the read.
+
+Reset
+~~~~~
+
+Each domain has a two-flop reset synchroniser (synchronous on assertion and
+release). In the core its output drives one pipeline register per unit, and the
+units' other flops reset synchronously. ``rec_ready`` and ``pkt_valid`` are
+gated by a registered enable that follows the synchroniser output, so they fall
+before any unit sees the reset, and rise only after every unit has been
+released. ``test_mode`` forces both synchronisers released.
+
+Clock gates
+~~~~~~~~~~~
+
+Wide data registers with an enable are clocked through ICG cells behind
+rsu_clock_gate, whose test enable is ``scan_en``: FIFO slots, packet buffer
+words, the input register, key lane stages, shadows and snapshot registers.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both handshakes are four-phase with two-flop synchronisers on the request and
+acknowledge. The transfer register (ring domain, not reset) changes only while
+the transfer handshake is idle, and the core copies it on the synchronised
+request's rising edge. The snapshot register (core domain, not reset) changes
+only on the synchronised snapshot request's rising edge, and the ring copies it
+on the synchronised acknowledge's rising edge. In both cases the data is stable
+for at least two cycles of the receiving clock before it is sampled.

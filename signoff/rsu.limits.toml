@@ -1,0 +1,77 @@
+# Ray sorting unit, flat on ASAP7: the specification's limits
+
+kind = "block"
+kit = "asap7"
+cells = 100000                     # ceiling: twice the planned 50,000
+
+[limits]
+ir_drop_pct = 2                    # static drop per rail
+
+# CLOCKS, FUNCTIONAL MODE
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909                  # 1.1 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0                    # 200 MHz, asynchronous to core_clk
+uncertainty_ns = [0.008, 0.150]
+
+# CLOCKS, SCAN SHIFT
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.150]
+
+# PORTS, FUNCTIONAL MODE
+[[timing.port]]
+name = "rec_*"                     # record input, west edge
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pkt_*"                     # packet output, east edge
+modes = ["func"]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_in_*"                 # ring input, north edge
+modes = ["func"]
+input_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_out_*"                # ring output, south edge
+modes = ["func"]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[routing]
+top_layer = "M7"                   # signals on M1 to M7
+top_supply_layer = "M9"            # power on M8 and M9
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0  # each SRAM taken at 3 mW for the drop
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_records_per_kcycle"
+min = 3500                         # 3.5 records per cycle at FIFO depth 4
