@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was read against the requirements before any design work, by readers
+who had no part in it, in three passes: ordinary operation, limits and mode
+changes, and the budgets. A second reading of the plan followed later. Each
+finding that held is listed with its failing case, the fix now in the
+specification or plan, and the bench run or flow step that covers it. Bench
+runs are named by their plusarg (``test=NAME``).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A claim and a new fill meet on one SRAM word. A record waiting at a
+       full bin, or a second record for a one-entry aged bin near its claim,
+       is written to word 8b while that word must still be read.
+     - The claim's reset wins in its cycle and no head for the bin is served.
+       Word w is read at claim+1+w and written again no earlier than
+       claim+2+2w.
+     - test=claim_race; the SRAM wrapper's same-word assertion; the
+       scoreboard in every run
+   * - R2
+     - high
+     - With split_types clear, a record of the other type waits for ever at a
+       bin that is neither full nor aged, and the input stops.
+     - A type change closes the bin, and closed bins are offered like full
+       ones.
+     - test=split_types (age limits 0, 1 and 127, bounded exit time)
+   * - R3
+     - medium
+     - Handshakes complete for several edges after core_rst_n asserts, and a
+       packet is cut without pkt_last.
+     - Reset is synchronised on assertion too (second review, case 3), and
+       rec_ready and pkt_valid are gated by a registered enable that falls
+       before any unit is reset. A cut packet ends without pkt_last and is
+       discarded by the receiver.
+     - test=reset_core (assertion at each phase of a transfer)
+   * - R4
+     - medium
+     - Changing split_types during traffic mixes types in one packet.
+     - The first entry of each fill sets the bin's type, later records are
+       compared in both settings, and the header takes the bin's type.
+     - test=split_types (apply in both directions with bins part filled)
+   * - R5
+     - low
+     - -0.0 and negative values on a cell bound land one cell low.
+     - Exact floor with an increment for negative values with shifted-out
+       bits; -0.0 and denormals read as +0.
+     - test=fp_special; the model's key vectors
+   * - R6
+     - medium
+     - The age check or a flush marks a bin in the cycle its claim empties it,
+       so an empty bin is offered and a zero-entry packet leaves.
+     - Both act on the state after the claim.
+     - test=claim_race (check aligned with a claim); candidate and packet-size
+       assertions in the RTL
+   * - R7
+     - medium
+     - Strict alternation of the read channels at the output holds a packet
+       for ever under light traffic.
+     - Packets leave in claim order from a queue of channel numbers.
+     - test=flush (one record per bin, then a flush)
+   * - R8
+     - medium
+     - A flush misses records that are accepted but not yet in a bin.
+     - The flush closes the input until every accepted record is allocated,
+       then marks the bins.
+     - test=flush (pkt_ready low, flush, release with age limit 0)
+   * - R9
+     - low
+     - A same-bin burst pauses at each fill boundary, so "without a stall"
+       holds only within a fill.
+     - The boundary rate is specified: 18 cycles for 16 records with a free
+       read channel.
+     - test=claim_race (FIGURE burst_cycles_per_16); the throughput model
+   * - R10
+     - medium-high
+     - Narrow gaps between macros leave rows without tap cells.
+     - At least 18 um of rows between neighbouring macros.
+     - the early sign-off run on the placed DEF; the floorplan check
+   * - R11
+     - medium
+     - Clocking the macros early breaks the 80 ps skew.
+     - Any advance stays inside the 80 ps, and the rest of the macro hold is
+       met by buffers near the pins.
+     - the clock script over all sinks at SS and FF (after the clock tree)
+   * - R12
+     - medium
+     - The FIFO depth step was undercounted.
+     - Only control state is reset. The step is measured by synthesis.
+     - synthesis cell report per unit; the model at depths 2 to 6
+   * - R13
+     - low
+     - Output registers cannot drive the pins directly.
+     - Every switching port gets a buffer.
+     - sign-off electrical group on the routed layout
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A flush during full-rate traffic drives the hold, which freezes the
+       records it waits for, so the input never reopens.
+     - The flush has its own close flag, which blocks acceptance but not the
+       hold, so the key lanes drain.
+     - test=flush (flush during full-rate traffic)
+   * - S2
+     - high
+     - An apply sent while the previous transfer is still in its handshake is
+       lost, and a reset can let the core copy shadows while they change.
+     - The transfer register changes only while the handshake is idle.
+       Commands received while busy are remembered and sent with the latest
+       shadows.
+     - test=ring (apply, write, apply in consecutive frames);
+       test=reset_both (core reset in each cycle of a transfer)
+   * - S3
+     - medium
+     - With an asynchronously asserted gate, rec_ready and pkt_valid fall at
+       any time, inside the neighbours' setup window.
+     - Both resets are synchronised on assertion as well as release, and the
+       outputs change only after an edge of their clock.
+     - test=reset_core; the crossing check
+   * - S4
+     - medium
+     - Choosing the FIFO depth to reach a cell count pads the design or
+       misses the throughput limit.
+     - The depth stays at 4 unless a measured area, timing or throughput need
+       moves it, and the model must meet the limit at the chosen depth.
+     - synthesis cell report; the throughput model; test=workload
