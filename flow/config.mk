@@ -23,3 +23,10 @@ lib_set = $(foreach vt,$(VTS),\
 LIBS_SS := $(call lib_set,SS)
 LIBS_TT := $(call lib_set,TT)
 LIBS_FF := $(call lib_set,FF)
+
+# LAYOUT
+PLACE_SITE   := asap7sc7p5t
+TAP_CELL     := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE := 25
+TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RC_TCL       := $(PLATFORM_DIR)/setRC.tcl

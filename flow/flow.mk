@@ -1,0 +1,128 @@
+ifndef LIBS_SS
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+endif
+
+FLOW_DIR ?= flow
+PNR_DIR  ?= build/pnr
+NETLIST  ?= build/synth/rsu.v
+SDC      ?= constraints/rsu.sdc
+DONT_USE_FILE ?= build/lib/dont_use.txt
+
+# FLOORPLAN
+CORE_UTIL      ?= 52
+UTIL_TOLERANCE ?= 1.0
+CORE_ASPECT    ?= 1.5
+DIE_MARGIN     ?= 2.7
+MACRO_HALO     ?= 2.0
+MACRO_CHANNEL  ?= 18
+
+# POWER GRID
+MESH_WIDTH  ?= 1.6
+MESH_PITCH  ?= 10.8
+MESH_OFFSET ?= 2.7
+
+# SCAN
+# Reset synchronisers keep both stages and signal synchronisers their first
+# stage as plain flops. The patterns match the flat instance names.
+SCAN_KEEP        ?= *reset_sync*stage1* *reset_sync*stage2* *sync*stage1*
+SCAN_CORE_CHAINS ?= 7
+SCAN_RING_CHAIN  ?= 7
+
+# PLACEMENT
+PLACE_DENSITY  ?= 0.60
+PORT_BUFFER    ?= BUFx2_ASAP7_75t_R
+SIGNAL_LAYERS  ?= M2-M7
+TOP_SIGNAL_LAYER ?= M7
+SUPPLY_LAYERS  ?= M8 M9
+
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) \
+  TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEF="$(MACRO_LEF)" \
+  LIBS_SS="$(LIBS_SS)" MACRO_LIB="$(MACRO_LIB)" DONT_USE_FILE=$(DONT_USE_FILE) \
+  PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) \
+  TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) \
+  MESH_WIDTH=$(MESH_WIDTH) MESH_PITCH=$(MESH_PITCH) MESH_OFFSET=$(MESH_OFFSET) \
+  SCAN_KEEP="$(SCAN_KEEP)" SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) SCAN_RING_CHAIN=$(SCAN_RING_CHAIN) \
+  PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFER=$(PORT_BUFFER) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+
+# STAGE RUNS
+# Each stage keeps its log, and only its tail is shown when it fails.
+define pnr_stage
+	@mkdir -p $(PNR_LOGS)
+	@echo "$(PNR_RUN) $(FLOW_DIR)/$(1).tcl"
+	@$(PNR_ENV) $(PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 || { tail -25 $(PNR_LOGS)/$(1).log; exit 1; }
+endef
+
+# A stage's settings live in a file that is rewritten only when they change,
+# so a new value on the command line reruns that stage and the ones after it.
+define settings_file
+$(PNR_DIR)/$(1).settings: FORCE
+	@mkdir -p $(PNR_DIR)
+	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
+endef
+
+$(eval $(call settings_file,floorplan,$(NETLIST) $(CORE_UTIL) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)))
+$(eval $(call settings_file,pdn,$(MESH_WIDTH) $(MESH_PITCH) $(MESH_OFFSET)))
+$(eval $(call settings_file,scan,$(SCAN_KEEP)))
+$(eval $(call settings_file,place,$(SDC) $(SCAN_CORE_CHAINS) $(SCAN_RING_CHAIN) $(PLACE_DENSITY) $(PORT_BUFFER) $(SIGNAL_LAYERS)))
+
+.PHONY: floorplan pdn scan place congestion image check-floorplan test-check-floorplan clean-pnr FORCE
+
+floorplan: $(PNR_DIR)/floorplan.odb
+pdn: $(PNR_DIR)/pdn.odb
+scan: $(PNR_DIR)/scan.odb
+place: $(PNR_DIR)/placed.def
+congestion: $(PNR_DIR)/reports/congestion.rpt
+image: $(PNR_DIR)/placed.png
+
+$(PNR_DIR)/floorplan_geom.tcl: $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pin_order.cfg $(NETLIST) $(PNR_DIR)/floorplan.settings
+	@mkdir -p $(PNR_LOGS)
+	python3 $(FLOW_DIR)/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) --util $(CORE_UTIL) --aspect $(CORE_ASPECT) \
+	  --margin $(DIE_MARGIN) --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --tcl $@ \
+	  > $(PNR_LOGS)/floorplan_geom.log || { cat $(PNR_LOGS)/floorplan_geom.log; exit 1; }
+	@cat $(PNR_LOGS)/floorplan_geom.log
+
+$(PNR_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(PNR_DIR)/floorplan_geom.tcl
+	$(call pnr_stage,floorplan)
+
+$(PNR_DIR)/pdn.odb: $(FLOW_DIR)/pdn.tcl $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pdn.settings
+	$(call pnr_stage,pdn)
+
+$(PNR_DIR)/scan.odb: $(FLOW_DIR)/scan_swap.tcl $(PNR_DIR)/pdn.odb $(PNR_DIR)/scan.settings
+	$(call pnr_stage,scan_swap)
+
+$(PNR_DIR)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_DIR)/scan.odb $(SDC) \
+  $(wildcard $(DONT_USE_FILE)) $(PNR_DIR)/place.settings
+	$(call pnr_stage,place)
+
+$(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb
+	@test -f $@
+
+$(PNR_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.tcl $(PNR_DIR)/placed.odb
+	$(call pnr_stage,congestion)
+
+# The picture is drawn by OpenROAD itself, since the layout tool draws none.
+$(PNR_DIR)/placed.png: $(FLOW_DIR)/image.tcl $(PNR_DIR)/placed.def
+	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/image.tcl \
+	  > $(PNR_LOGS)/image.log 2>&1 || { tail -25 $(PNR_LOGS)/image.log; exit 1; }
+
+check-floorplan: $(PNR_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --floorplan-def $(PNR_DIR)/floorplan.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEF) --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) \
+	  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) \
+	  --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
+	  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)')
+
+# The bad layout must be rejected, or the check itself is broken.
+test-check-floorplan:
+	@! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	  --floorplan-def tests/cases/floorplan_bad.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --pins tests/cases/floorplan_bad.cfg --macro $(MACRO) --util $(CORE_UTIL) --halo $(MACRO_HALO) \
+	  --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
+	  --core-chains 1 --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)')
+
+FORCE:
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
