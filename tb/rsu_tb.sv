@@ -1,0 +1,1885 @@
+`timescale 1ns/1ps
+
+module rsu_tb;
+  import rsu_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real        core_period_ns = 0.909;
+  real        ring_period_ns = 5.0;
+  logic       core_clk = 1'b0;
+  logic       ring_clk = 1'b0;
+  logic       core_rst_n = 1'b0;
+  logic       ring_rst_n = 1'b0;
+
+  // PORTS
+  logic         rec_valid = 1'b0;
+  logic         rec_ready;
+  logic [511:0] rec_data = '0;
+  logic         pkt_valid;
+  logic         pkt_ready = 1'b0;
+  logic [127:0] pkt_data;
+  logic [15:0]  pkt_header;
+  logic         pkt_last;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_sof = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic         ring_out_sof;
+  logic [31:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  rsu dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .pkt_valid      (pkt_valid),
+    .pkt_ready      (pkt_ready),
+    .pkt_data       (pkt_data),
+    .pkt_header     (pkt_header),
+    .pkt_last       (pkt_last),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string inject = "none";
+  int    seed = 1;
+  longint watchdog_cycles = 200000;
+
+  // Both clocks come from delays in whole picoseconds, so the core period is exact at 0.909 ns.
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(high_ns) core_clk = 1'b1;
+      #(core_period_ns - high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(ring_period_ns / 2.0) ring_clk = 1'b1;
+      #(ring_period_ns / 2.0) ring_clk = 1'b0;
+    end
+  end
+
+  // ERRORS
+  int error_count = 0;
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("ERROR t=%0t cycle=%0d: %s", $time, core_cycle, message);
+  endfunction
+
+  function automatic bit injected(input string name);
+    return inject == name;
+  endfunction
+
+  // RANDOM NUMBERS
+  // An own generator keeps a seed reproducible in every simulator.
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % 32'($unsigned(limit)));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // CONFIGURATION VERSIONS
+  // Every configuration the core may hold gets a version. A record keeps the versions
+  // in force around its acceptance, and the scoreboard accepts any of them.
+  core_config_t config_table [256];
+  int           config_count = 0;
+  int           allowed_versions [$];
+  core_config_t shadow;
+  bit           transfer_unresolved = 0;
+  bit           transfer_cut = 0;
+  int           latest_version = 0;
+  int           reset_version = 0;
+
+  function automatic int new_version(input core_config_t c);
+    config_table[config_count % 256] = c;
+    config_count++;
+    return config_count - 1;
+  endfunction
+
+  function automatic void allow_version(input int version);
+    foreach (allowed_versions[i])
+      if (allowed_versions[i] == version)
+        return;
+    allowed_versions.push_back(version);
+    while (allowed_versions.size() > 4)
+      void'(allowed_versions.pop_front());
+  endfunction
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic [127:0]   lane_bits;
+    logic [1:0]     lane;
+    logic [31:0]    sequence_number;
+    logic [31:0]    accept_cycle;
+    logic [2:0]     version_count;
+    logic [3:0][7:0] versions;
+  } record_t;
+
+  record_t     outstanding [int];
+  longint      leave_cycle [int];
+  bit          log_leaves = 0;
+  int unsigned lane_sequence [4];
+  longint      last_out_sequence [4][128];
+  logic [23:0] next_ray_id = 24'd1;
+  longint      last_accept_cycle = 0;
+  int          accepted_in_window = 0;
+  bit          window_open = 0;
+
+  // Bench counts, compared with the snapshot counters
+  longint count_records = 0;
+  longint count_rays = 0;
+  longint count_hits = 0;
+  longint count_full = 0;
+  longint count_partial = 0;
+  longint count_entries = 0;
+  longint count_stall = 0;
+  longint count_ready_low = 0;
+  bit     ready_seen_since_reset = 0;
+  bit     flush_since_reset = 0;
+  longint packets_seen = 0;
+
+  function automatic void clear_scoreboard();
+    outstanding.delete();
+    for (int l = 0; l < 4; l++)
+      for (int b = 0; b < 128; b++)
+        last_out_sequence[l][b] = -1;
+  endfunction
+
+  function automatic void accept_beat(input logic [511:0] beat);
+    record_t r;
+    logic [127:0] lane;
+    int id;
+    for (int l = 0; l < 4; l++) begin
+      lane = beat[128*l +: 128];
+      if (lane[127] !== 1'b1)
+        continue;
+      id = int'(lane[119:96]);
+      if (outstanding.exists(id))
+        fail($sformatf("ray id %0d accepted twice by the bench", id));
+      r.lane_bits = lane;
+      r.lane = 2'(l);
+      r.sequence_number = lane_sequence[l];
+      lane_sequence[l]++;
+      r.accept_cycle = 32'(core_cycle);
+      r.version_count = 3'(allowed_versions.size());
+      r.versions = '0;
+      foreach (allowed_versions[i])
+        r.versions[i] = 8'(allowed_versions[i] % 256);
+      outstanding[id] = r;
+      if (injected("lost") && id == 5)
+        outstanding[24'hFFFFFE] = r;
+      count_records++;
+      if (lane[126])
+        count_hits++;
+      else
+        count_rays++;
+      if (window_open)
+        accepted_in_window++;
+    end
+    last_accept_cycle = core_cycle;
+  endfunction
+
+  function automatic void check_entry(input logic [31:0] entry, input logic [15:0] header);
+    record_t r;
+    int id;
+    logic [31:0] p;
+    logic [2:0] bank;
+    logic [3:0] bin;
+    logic [7:0] check;
+    core_config_t c;
+    bit hash_found;
+    bit split_found;
+    int slot;
+    id = int'(entry[23:0]);
+    if (injected("dup") && packets_seen == 2)
+      id = id ^ 24'h80_0000;
+    if (!outstanding.exists(id)) begin
+      fail($sformatf("entry 0x%08h (ray id %0d) leaves but is not outstanding (lost, duplicated or corrupt), header 0x%04h",
+                     entry, id, header));
+      return;
+    end
+    r = outstanding[id];
+    outstanding.delete(id);
+    if (injected("type"))
+      r.lane_bits[126] = ~r.lane_bits[126];
+    if (header[15] !== r.lane_bits[126])
+      fail($sformatf("ray id %0d of type %0d in a packet of type %0d", id, r.lane_bits[126], header[15]));
+    hash_found = 0;
+    split_found = 0;
+    for (int i = 0; i < int'(r.version_count); i++) begin
+      c = config_table[r.versions[i]];
+      p = record_hash(r.lane_bits, c);
+      if (injected("check"))
+        p[17] = ~p[17];
+      if (injected("bank"))
+        p[29] = ~p[29];
+      if (p[31:29] == header[14:12] && p[28:26] == header[10:8] && p[24:17] == entry[31:24]) begin
+        for (int j = 0; j < int'(r.version_count); j++) begin
+          c = config_table[r.versions[j]];
+          if (bin_of(p, r.lane_bits[126], c.split_types) == header[11:8]) begin
+            hash_found = 1;
+            split_found = 1;
+          end
+        end
+        if (!split_found)
+          hash_found = 1;
+      end
+    end
+    if (!hash_found || !split_found) begin
+      c = config_table[r.versions[0]];
+      p = record_hash(r.lane_bits, c);
+      fail($sformatf("ray id %0d lane 0x%032h: header 0x%04h check 0x%02h, expected bank %0d bin %0d check 0x%02h (split_types %0d, %0d versions)",
+                     id, r.lane_bits, header, entry[31:24], p[31:29],
+                     bin_of(p, r.lane_bits[126], c.split_types), p[24:17], c.split_types, r.version_count));
+      for (int i = 0; i < int'(r.version_count); i++) begin
+        c = config_table[r.versions[i]];
+        $display("  version %0d: split_types %0d exponents %0d %0d %0d, accepted at cycle %0d", r.versions[i],
+                 c.split_types, $signed(c.exp_x), $signed(c.exp_y), $signed(c.exp_z), r.accept_cycle);
+      end
+    end
+    slot = int'(header[14:8]);
+    if (injected("order"))
+      r.sequence_number = 0;
+    if (longint'(r.sequence_number) <= last_out_sequence[r.lane][slot] && !injected("order_off"))
+      fail($sformatf("ray id %0d of lane %0d leaves bank %0d bin %0d out of order", id, r.lane, header[14:12], header[11:8]));
+    last_out_sequence[r.lane][slot] = longint'(r.sequence_number);
+    if (log_leaves)
+      leave_cycle[id] = core_cycle;
+  endfunction
+
+  // PACKET MONITOR STATE
+  bit          in_packet = 0;
+  logic [15:0] packet_header = '0;
+  int          packet_beat = 0;
+  int          packet_entries = 0;
+  longint      packet_starts [$];
+  int          packet_sizes [$];
+  bit          previous_offer_waiting = 0;
+  logic [127:0] previous_data = '0;
+  logic [15:0] previous_header = '0;
+  logic        previous_last = 1'b0;
+
+  // CORE RESET TRACKING
+  int  core_fall_count = 0;
+  int  core_release_count = 0;
+  bit  core_ready_seen = 0;
+  bit  flush_may_follow_reset = 0;
+  bit  checks_on = 0;
+
+  function automatic void core_reset_acted();
+    clear_scoreboard();
+    in_packet = 0;
+    count_records = 0;
+    count_rays = 0;
+    count_hits = 0;
+    count_full = 0;
+    count_partial = 0;
+    count_entries = 0;
+    count_stall = 0;
+    count_ready_low = 0;
+    ready_seen_since_reset = 0;
+    flush_since_reset = 0;
+    previous_offer_waiting = 0;
+    allowed_versions.delete();
+    allowed_versions.push_back(reset_version);
+    if (transfer_unresolved) begin
+      allow_version(latest_version);
+      transfer_cut = 1;
+      flush_may_follow_reset = 1;
+    end
+  endfunction
+
+  // RECORD DRIVER SETTINGS
+  logic [511:0] beat_queue [$];
+  logic [511:0] current_beat = '0;
+  bit           current_valid = 0;
+  bit           auto_traffic = 0;
+  bit           withdraw = 0;
+  int           valid_percent = 100;
+  int           lane_percent = 100;
+  int           hit_percent = 25;
+  int           origin_mode = 0;
+  int           ready_percent = 100;
+  int           burst_bins [$];
+  int           burst_percent = 0;
+  core_config_t traffic_config;
+
+  // Lanes that reach a chosen bank and bin, for the configuration of the last search.
+  logic [127:0] bin_lane_table [128][4];
+
+  function automatic logic [127:0] random_lane(input core_config_t c);
+    logic [95:0] origin;
+    logic [31:0] word;
+    int pick;
+    if (chance(hit_percent))
+      return make_hit(16'(random32()));
+    for (int a = 0; a < 3; a++) begin
+      if (origin_mode == 0) begin
+        word = cell_centre(random_below(256), a == 0 ? c.exp_x : a == 1 ? c.exp_y : c.exp_z);
+      end else begin
+        pick = random_below(8);
+        case (pick)
+          0: word = random32();
+          1: word = {random32() % 2 == 0, 8'h00, 23'(random32())};
+          2: word = {random32() % 2 == 0, 8'hFF, random_below(4) == 0 ? 23'd0 : 23'(random32())};
+          3: word = {random32() % 2 == 0, 8'(random_below(20) + 118), 23'(random32())};
+          default: word = cell_centre(random_below(256), a == 0 ? c.exp_x : a == 1 ? c.exp_y : c.exp_z);
+        endcase
+      end
+      origin[32*a +: 32] = word;
+    end
+    return make_ray(origin, 3'(random32()));
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+    logic [127:0] lane;
+    int slot;
+    beat = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (!chance(lane_percent))
+        continue;
+      if (burst_bins.size() != 0 && chance(burst_percent)) begin
+        slot = burst_bins[random_below(burst_bins.size())];
+        lane = bin_lane_table[slot][random_below(4)];
+      end else begin
+        lane = random_lane(traffic_config);
+      end
+      lane[122:120] = 3'(random32());
+      if (lane[126])
+        lane[95:16] = 80'(random32()) << 16;
+      beat[128*l +: 128] = lane;
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [511:0] stamp_ids(input logic [511:0] beat);
+    for (int l = 0; l < 4; l++) begin
+      if (beat[128*l + 127]) begin
+        beat[128*l + 96 +: 24] = next_ray_id;
+        next_ray_id++;
+      end
+    end
+    return beat;
+  endfunction
+
+  // CORE MONITOR AND DRIVER
+  event core_tick;
+
+  always @(posedge core_clk) begin
+    logic accepted;
+    logic taken;
+    logic [127:0] seen_data;
+    logic         seen_last;
+    logic [15:0]  seen_header;
+    int last_beat;
+    core_cycle++;
+    if (core_cycle > watchdog_cycles) begin
+      $display("ERROR watchdog expired at cycle %0d in run %s", core_cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // reset tracking
+    if (core_rst_n !== 1'b1 && test_mode !== 1'b1) begin
+      core_fall_count++;
+      core_release_count = 0;
+      if (core_fall_count == 4)
+        core_reset_acted();
+    end else if (core_fall_count != 0) begin
+      core_fall_count = 0;
+      core_release_count = 1;
+      core_ready_seen = 0;
+    end else if (core_release_count != 0 && core_release_count < 1000) begin
+      core_release_count++;
+    end
+
+    seen_data = pkt_data;
+    seen_last = pkt_last;
+    seen_header = pkt_header;
+    if (injected("idle_zero") && !pkt_valid && core_cycle % 97 == 5)
+      seen_data[3] = ~seen_data[3];
+    if (injected("stable") && previous_offer_waiting)
+      seen_data[70] = ~seen_data[70];
+
+    accepted = 0;
+    taken = 0;
+    if (checks_on) begin
+      // unknown values
+      if ($isunknown({rec_ready, pkt_valid}))
+        fail("rec_ready or pkt_valid unknown after reset");
+
+      // reset behaviour
+      if (core_fall_count >= 4 || (injected("reset_window") && core_fall_count == 3)) begin
+        if (rec_ready !== 1'b0)
+          fail($sformatf("rec_ready high on edge %0d after core_rst_n fell", core_fall_count));
+        if (pkt_valid !== 1'b0)
+          fail($sformatf("pkt_valid high on edge %0d after core_rst_n fell", core_fall_count));
+      end
+      if (core_release_count >= 1 && core_release_count <= 7 && rec_ready === 1'b1)
+        core_ready_seen = 1;
+      if (core_release_count == (injected("release") ? 1 : 7) && !core_ready_seen && !flush_may_follow_reset)
+        fail("rec_ready not high within 6 edges of the core reset release");
+
+      // packet output, idle and held beats
+      if (pkt_valid !== 1'b1) begin
+        if (seen_data !== '0 || seen_header !== '0 || seen_last !== 1'b0)
+          fail($sformatf("pkt_data/header/last not zero with pkt_valid low: 0x%032h 0x%04h %b",
+                         seen_data, seen_header, seen_last));
+      end
+      if (previous_offer_waiting && core_fall_count == 0) begin
+        if (pkt_valid !== 1'b1)
+          fail("pkt_valid fell before the beat was taken");
+        else if (seen_data !== previous_data || seen_header !== previous_header || seen_last !== previous_last)
+          fail("packet beat changed before it was taken");
+      end
+      previous_offer_waiting = pkt_valid === 1'b1 && pkt_ready === 1'b0 && core_fall_count == 0;
+      previous_data = seen_data;
+      previous_header = seen_header;
+      previous_last = seen_last;
+      if (pkt_valid === 1'b1 && pkt_ready === 1'b0 && core_fall_count < 4)
+        count_stall++;
+
+      // record input
+      accepted = rec_valid === 1'b1 && rec_ready === 1'b1 && core_fall_count < 4;
+      if (accepted)
+        accept_beat(rec_data);
+      if (core_fall_count == 0) begin
+        if (rec_ready === 1'b1)
+          ready_seen_since_reset = 1;
+        else if (ready_seen_since_reset)
+          count_ready_low++;
+      end
+
+      // packet beats
+      taken = pkt_valid === 1'b1 && pkt_ready === 1'b1 && core_fall_count < 4;
+      if (taken) begin
+        if (!in_packet) begin
+          in_packet = 1;
+          packet_header = seen_header;
+          packet_beat = 0;
+          packet_entries = int'(seen_header[7:4]) + 1;
+          if (injected("count"))
+            packet_entries = packet_entries == 16 ? 15 : packet_entries + 1;
+          packet_starts.push_back(core_cycle);
+          packet_sizes.push_back(packet_entries);
+          packets_seen++;
+          if (seen_header[2:0] != 3'b000)
+            fail($sformatf("header 0x%04h has bits 2:0 set", seen_header));
+          if (seen_header[3] != ((packet_entries < 16) ^ injected("partial")))
+            fail($sformatf("header 0x%04h partial flag wrong for %0d entries", seen_header, packet_entries));
+        end else if (seen_header !== packet_header) begin
+          fail($sformatf("header changed within a packet: 0x%04h then 0x%04h", packet_header, seen_header));
+        end
+        for (int j = 0; j < 4; j++) begin
+          if (packet_beat * 4 + j < packet_entries) begin
+            check_entry(seen_data[32*j +: 32], packet_header);
+            count_entries++;
+          end else if ((seen_data[32*j +: 32] ^ (injected("slot") ? 32'h2 : 32'h0)) !== 32'd0) begin
+            fail($sformatf("slot %0d past %0d entries not zero: 0x%08h", packet_beat * 4 + j,
+                           packet_entries, seen_data[32*j +: 32]));
+          end
+        end
+        last_beat = (packet_entries - 1) / 4;
+        if (injected("last") && packet_beat == last_beat)
+          seen_last = ~seen_last;
+        if (seen_last !== (packet_beat == last_beat))
+          fail($sformatf("pkt_last %b on beat %0d of a packet of %0d entries", seen_last, packet_beat, packet_entries));
+        if (seen_last === 1'b1 || packet_beat >= last_beat) begin
+          in_packet = 0;
+          if (packet_entries == 16)
+            count_full++;
+          else
+            count_partial++;
+        end
+        packet_beat++;
+      end
+    end
+
+    // record driver
+    if (accepted || (withdraw && current_valid && rec_ready !== 1'b1)) begin
+      current_valid = 0;
+    end
+    if (!current_valid) begin
+      if (beat_queue.size() != 0) begin
+        current_beat = stamp_ids(beat_queue.pop_front());
+        current_valid = 1;
+      end else if (auto_traffic && chance(valid_percent)) begin
+        current_beat = stamp_ids(random_beat());
+        current_valid = 1;
+      end
+    end
+    rec_valid <= current_valid;
+    if (current_valid)
+      rec_data <= current_beat;
+    else
+      rec_data <= {random32(), random32(), 448'(random32())} ^ {16{random32()}};
+
+    // packet ready
+    pkt_ready <= chance(ready_percent);
+
+    -> core_tick;
+  end
+
+  // RING MODEL
+  typedef struct packed {
+    logic        valid;
+    logic        sof;
+    logic [31:0] data;
+  } ring_beat_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        sof;
+    logic [31:0] data;
+    logic        dont_care;
+    logic        data_unknown;
+    logic        capture;
+  } ring_expect_t;
+
+  ring_beat_t   ring_tx [$];
+  ring_expect_t ring_expect [$];
+  logic [31:0]  ring_results [$];
+  event         ring_tick;
+  int           ring_fall_count = 0;
+  int           ring_release_count = 100;
+  bit           ring_checks_on = 0;
+  bit           ring_header_pending = 0;
+  logic [31:0]  ring_pending_header = '0;
+  longint       ring_beats_checked = 0;
+
+  function automatic void shadow_reset();
+    shadow = reset_config();
+  endfunction
+
+  function automatic void model_write(input logic [7:0] address, input logic [31:0] data);
+    core_config_t c;
+    case (address)
+      ADDR_CONTROL: shadow.split_types = data[0];
+      ADDR_EXPONENT: begin
+        shadow.exp_x = data[7:0];
+        shadow.exp_y = data[15:8];
+        shadow.exp_z = data[23:16];
+      end
+      ADDR_AGE_LIMIT: shadow.age_limit = data[6:0];
+      ADDR_COMMAND: begin
+        if (data[1])
+          flush_since_reset = 1;
+        if (data[0]) begin
+          latest_version = new_version(shadow);
+          allow_version(latest_version);
+          transfer_unresolved = 1;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit model_read(input logic [7:0] address, output logic [31:0] value);
+    value = '0;
+    case (address)
+      ADDR_ID: value = ID_VALUE;
+      ADDR_CONTROL: value = {31'd0, shadow.split_types};
+      ADDR_EXPONENT: value = {8'd0, shadow.exp_z, shadow.exp_y, shadow.exp_x};
+      ADDR_AGE_LIMIT: value = {25'd0, shadow.age_limit};
+      ADDR_COMMAND: value = '0;
+      ADDR_STATUS: return 0;
+      default: begin
+        if (address >= ADDR_RECORDS && address <= ADDR_STALL_CYCLES)
+          return 0;
+      end
+    endcase
+    return 1;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_beat_t   in_beat;
+    ring_expect_t expect_beat;
+    ring_expect_t due;
+    logic [31:0]  seen;
+    logic [31:0]  value;
+    bit           ignored;
+    bit           known;
+    ring_cycle++;
+
+    // reset tracking
+    if (ring_rst_n !== 1'b1 && test_mode !== 1'b1) begin
+      ring_fall_count++;
+      ring_release_count = 0;
+      if (ring_fall_count == 3) begin
+        shadow_reset();
+        ring_header_pending = 0;
+      end
+    end else if (ring_fall_count != 0) begin
+      ring_fall_count = 0;
+      ring_release_count = 1;
+    end else if (ring_release_count < 100) begin
+      ring_release_count++;
+    end
+
+    in_beat.valid = ring_in_valid;
+    in_beat.sof = ring_in_sof;
+    in_beat.data = ring_in_data;
+    ignored = ring_fall_count >= 3 || (ring_fall_count == 0 && ring_release_count < 4);
+
+    if (ring_checks_on) begin
+      // expected output of this input beat
+      expect_beat = '0;
+      expect_beat.dont_care = ignored || ring_fall_count != 0;
+      if (!ignored && in_beat.valid) begin
+        expect_beat.valid = 1'b1;
+        expect_beat.sof = in_beat.sof;
+        expect_beat.data = in_beat.data;
+        if (in_beat.sof) begin
+          expect_beat.data[23:16] = in_beat.data[23:16] - 8'd1;
+        end else if (ring_header_pending) begin
+          if (ring_pending_header[31:30] == OP_WRITE) begin
+            model_write(ring_pending_header[7:0], in_beat.data);
+          end else begin
+            known = model_read(ring_pending_header[7:0], value);
+            expect_beat.data = value;
+            expect_beat.data_unknown = !known;
+            expect_beat.capture = 1'b1;
+          end
+        end
+      end
+      ring_header_pending = !ignored && in_beat.valid && in_beat.sof && in_beat.data[23:16] == 8'd0 &&
+                            (in_beat.data[31:30] == OP_WRITE || in_beat.data[31:30] == OP_READ);
+      ring_pending_header = in_beat.data;
+      ring_expect.push_back(expect_beat);
+
+      // compare the output with the beat sampled two edges ago
+      if (ring_expect.size() > 2) begin
+        due = ring_expect.pop_front();
+        seen = ring_out_data;
+        if (injected("ring") && due.valid && due.sof)
+          seen[16] = ~seen[16];
+        if (ring_fall_count >= 5 && ring_out_valid !== 1'b0)
+          fail("ring_out_valid high in ring reset");
+        if (!due.dont_care && ring_release_count >= 6) begin
+          if (ring_out_valid !== due.valid || (due.valid && ring_out_sof !== due.sof) ||
+              (due.valid && !due.data_unknown && seen !== due.data))
+            fail($sformatf("ring output %b %b 0x%08h, expected %b %b 0x%08h", ring_out_valid, ring_out_sof,
+                           seen, due.valid, due.sof, due.data));
+          if (ring_out_valid !== 1'b1 && (ring_out_sof !== 1'b0 || ring_out_data !== 32'd0))
+            fail("ring_out_sof or ring_out_data not zero with ring_out_valid low");
+          ring_beats_checked++;
+          if (due.capture)
+            ring_results.push_back(seen);
+        end
+      end
+    end
+
+    // ring driver
+    if (ring_tx.size() != 0) begin
+      in_beat = ring_tx.pop_front();
+      ring_in_valid <= in_beat.valid;
+      ring_in_sof <= in_beat.sof;
+      ring_in_data <= in_beat.data;
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_sof <= 1'b0;
+      ring_in_data <= '0;
+    end
+
+    -> ring_tick;
+  end
+
+  // RING ACCESS
+  task automatic ring_push(input logic valid, input logic sof, input logic [31:0] data);
+    ring_beat_t b;
+    b.valid = valid;
+    b.sof = sof;
+    b.data = data;
+    ring_tx.push_back(b);
+  endtask
+
+  function automatic logic [31:0] ring_header(input logic [1:0] op, input logic [7:0] hop,
+                                               input logic [7:0] address);
+    return {op, 6'(random32()), hop, 8'(random32()), address};
+  endfunction
+
+  task automatic ring_wait_sent();
+    int guard;
+    guard = 0;
+    while (ring_tx.size() != 0 && guard < 10000) begin
+      @(ring_tick);
+      guard++;
+    end
+    repeat (3) @(ring_tick);
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, address));
+    ring_push(1'b1, 1'b0, data);
+    ring_wait_sent();
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    ring_results.delete();
+    ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'd0, address));
+    ring_push(1'b1, 1'b0, random32());
+    ring_wait_sent();
+    if (ring_results.size() == 0) begin
+      fail($sformatf("no read data for address 0x%02h", address));
+      data = 'x;
+    end else begin
+      data = ring_results.pop_front();
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, value, expected));
+  endtask
+
+  // CONFIGURATION AND COMMANDS
+  task automatic wait_transfer_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (status[31:5] !== '0)
+        fail($sformatf("STATUS reads 0x%08h, unlisted bits set", status));
+    end while (status[1:0] !== 2'b00 && polls < 40);
+    if (status[1:0] !== 2'b00)
+      fail("transfer still busy after 40 STATUS reads");
+    if (transfer_unresolved && !transfer_cut) begin
+      allowed_versions.delete();
+      allowed_versions.push_back(latest_version);
+    end
+    transfer_unresolved = 0;
+    transfer_cut = 0;
+  endtask
+
+  task automatic write_shadows(input core_config_t c);
+    reg_write(ADDR_CONTROL, {31'd0, c.split_types});
+    reg_write(ADDR_EXPONENT, {8'd0, c.exp_z, c.exp_y, c.exp_x});
+    reg_write(ADDR_AGE_LIMIT, {25'd0, c.age_limit});
+  endtask
+
+  task automatic apply_config(input core_config_t c);
+    write_shadows(c);
+    reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    wait_transfer_idle();
+    traffic_config = c;
+  endtask
+
+  task automatic issue_flush();
+    reg_write(ADDR_COMMAND, COMMAND_FLUSH);
+  endtask
+
+  function automatic core_config_t make_config(input bit split, input int ex, input int ey, input int ez,
+                                               input int age);
+    core_config_t c;
+    c.split_types = split;
+    c.exp_x = 8'(ex);
+    c.exp_y = 8'(ey);
+    c.exp_z = 8'(ez);
+    c.age_limit = 7'(age);
+    return c;
+  endfunction
+
+  // CORE SIDE HELPERS
+  task automatic wait_cycles(input int n);
+    repeat (n) @(core_tick);
+  endtask
+
+  task automatic stop_traffic();
+    auto_traffic = 0;
+    withdraw = 1;
+    beat_queue.delete();
+    wait_cycles(2);
+    withdraw = 0;
+  endtask
+
+  task automatic wait_input_idle(input int bound);
+    int guard;
+    guard = 0;
+    while ((beat_queue.size() != 0 || current_valid) && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+    if (guard >= bound)
+      fail($sformatf("record input not idle after %0d cycles", bound));
+  endtask
+
+  task automatic send_beat(input logic [511:0] beat);
+    beat_queue.push_back(beat);
+    wait_input_idle(5000);
+  endtask
+
+  task automatic wait_empty(input int bound, input string what);
+    int guard;
+    guard = 0;
+    while ((outstanding.size() != 0 || in_packet) && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+    if (outstanding.size() != 0 || in_packet)
+      fail($sformatf("%s: %0d records still inside after %0d cycles", what, outstanding.size(), bound));
+  endtask
+
+  task automatic drain_all(input int bound);
+    stop_traffic();
+    wait_cycles(4);
+    issue_flush();
+    wait_empty(bound, "drain");
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(core_tick);
+    core_rst_n <= 1'b0;
+    wait_cycles(cycles);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(ring_tick);
+    ring_rst_n <= 1'b0;
+    repeat (cycles) @(ring_tick);
+    ring_rst_n <= 1'b1;
+  endtask
+
+  function automatic logic [511:0] one_lane_beat(input int lane_number, input logic [127:0] lane);
+    logic [511:0] beat;
+    beat = '0;
+    beat[128*lane_number +: 128] = lane;
+    return beat;
+  endfunction
+
+  function automatic int last_id();
+    return int'(next_ray_id) - 1;
+  endfunction
+
+  // Cycle of the first beat of the packet that carried a record, or -1.
+  function automatic longint left_at(input int id);
+    if (leave_cycle.exists(id))
+      return leave_cycle[id];
+    return -1;
+  endfunction
+
+  task automatic wait_left(input int id, input int bound);
+    int guard;
+    guard = 0;
+    while (!leave_cycle.exists(id) && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+  endtask
+
+  // TESTS
+  function automatic logic [127:0] find_lane(input bit record_type, input int slot, input core_config_t c);
+    logic [127:0] lane;
+    logic [31:0] p;
+    for (int k = 0; k < 400000; k++) begin
+      if (record_type)
+        lane = make_hit(16'(random32()));
+      else
+        lane = make_ray({cell_centre(random_below(256), c.exp_z), cell_centre(random_below(256), c.exp_y),
+                         cell_centre(random_below(256), c.exp_x)}, 3'(random32()));
+      p = record_hash(lane, c);
+      if (int'({p[31:29], bin_of(p, record_type, c.split_types)}) == slot)
+        return lane;
+    end
+    fail($sformatf("bench found no lane of type %0d for bank %0d bin %0d", record_type, slot / 16, slot % 16));
+    return '0;
+  endfunction
+
+  // Slot of a bank and bin that takes the given type under the configuration.
+  function automatic int random_slot(input bit record_type, input core_config_t c);
+    int slot;
+    slot = random_below(128);
+    if (c.split_types)
+      slot[3] = record_type;
+    return slot;
+  endfunction
+
+  task automatic build_bin_table(input core_config_t c);
+    for (int s = 0; s < 128; s++)
+      for (int k = 0; k < 4; k++)
+        bin_lane_table[s][k] = find_lane(c.split_types ? s[3] : k[0], s, c);
+  endtask
+
+  // FP32 of k * 2^s for k > 0, when it is a normal number
+  function automatic bit fp32_of(input int k, input int s, output logic [31:0] f);
+    int top;
+    int biased;
+    top = 0;
+    for (int i = 0; i < 31; i++)
+      if (k >= (1 << i))
+        top = i;
+    biased = top + s + 127;
+    f = '0;
+    if (biased < 1 || biased > 254 || top > 23)
+      return 0;
+    f[30:23] = 8'(biased);
+    f[22:0] = 23'(longint'(k) << (23 - top));
+    return 1;
+  endfunction
+
+  // SNAPSHOT CHECK
+  task automatic snapshot_check();
+    logic [31:0] status;
+    logic [31:0] value;
+    int polls;
+    reg_write(ADDR_COMMAND, COMMAND_SNAPSHOT);
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while ((status[4] !== 1'b1 || status[3:2] !== 2'b00) && polls < 40);
+    if (status[4] !== 1'b1)
+      fail($sformatf("snapshot not done after 40 STATUS reads, STATUS 0x%08h", status));
+    if (injected("snapshot"))
+      count_records++;
+    reg_expect(ADDR_RECORDS, 32'(count_records));
+    reg_expect(ADDR_RAYS, 32'(count_rays));
+    reg_expect(ADDR_HITS, 32'(count_hits));
+    reg_expect(ADDR_FULL_PACKETS, 32'(count_full));
+    reg_expect(ADDR_PARTIAL_PACKETS, 32'(count_partial));
+    reg_expect(ADDR_ENTRIES_OUT, 32'(count_entries));
+    reg_expect(ADDR_STALL_CYCLES, 32'(count_stall));
+    reg_read(ADDR_HOLD_CYCLES, value);
+    if (flush_since_reset ? longint'(value) > count_ready_low : longint'(value) != count_ready_low)
+      fail($sformatf("HOLD_CYCLES %0d, bench saw %0d cycles with rec_ready low%s", value, count_ready_low,
+                     flush_since_reset ? " (flush since reset, at most)" : ""));
+    $display("snapshot: records %0d rays %0d hits %0d full %0d partial %0d entries %0d hold %0d stall %0d",
+             count_records, count_rays, count_hits, count_full, count_partial, count_entries, value, count_stall);
+  endtask
+
+  // REFERENCE SELF CHECK
+  task automatic check_vector_files();
+    int file;
+    int exponent;
+    int cell_number;
+    int fields;
+    int lines;
+    int record_type;
+    int bank;
+    int bin_set;
+    int bin_clear;
+    int check;
+    logic [31:0] word;
+    logic [31:0] key;
+    logic [31:0] p;
+    logic [31:0] got;
+    string line;
+    string name;
+    name = injected("vectors") ? "tests/cases/key_vectors_bad.txt" : "tests/cases/key_vectors.txt";
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      $display("note: %s not found, key vectors not compared", name);
+    end else begin
+      lines = 0;
+      while (!$feof(file)) begin
+        line = "";
+        void'($fgets(line, file));
+        if (line.len() < 3 || line.substr(0, 0) == "#")
+          continue;
+        fields = $sscanf(line, "%d %h %d", exponent, word, cell_number);
+        if (fields != 3)
+          continue;
+        lines++;
+        if (cell_index(word, 8'(exponent)) != cell_number)
+          fail($sformatf("%s: E %0d value 0x%08h gives cell %0d, file says %0d", name, exponent, word,
+                         cell_index(word, 8'(exponent)), cell_number));
+      end
+      $fclose(file);
+      $display("compared %0d key vectors", lines);
+    end
+    file = $fopen("tests/cases/hash_vectors.txt", "r");
+    if (file == 0) begin
+      $display("note: hash vectors not found");
+    end else begin
+      lines = 0;
+      while (!$feof(file)) begin
+        line = "";
+        void'($fgets(line, file));
+        if (line.len() < 3 || line.substr(0, 0) == "#")
+          continue;
+        fields = $sscanf(line, "%d %h %h %d %d %d %h", record_type, key, p, bank, bin_set, bin_clear, check);
+        if (fields != 7)
+          continue;
+        lines++;
+        got = hash_value(record_type[0], key[26:0]);
+        if (got != p || int'(got[31:29]) != bank || int'(bin_of(got, record_type[0], 1'b1)) != bin_set ||
+            int'(bin_of(got, record_type[0], 1'b0)) != bin_clear || int'(got[24:17]) != check)
+          fail($sformatf("hash vector type %0d key 0x%07h: bench 0x%08h, file 0x%08h", record_type, key, got, p));
+      end
+      $fclose(file);
+      $display("compared %0d hash vectors", lines);
+    end
+  endtask
+
+  task automatic check_reference();
+    logic [31:0] csd;
+    if (cell_index(32'h8000_0000, 8'd4) != 128 || cell_index(32'hBE00_0000, 8'd4) != 127 ||
+        cell_index(32'hC180_0000, 8'd4) != 0 || cell_index(32'h417F_D70A, 8'd4) != 255 ||
+        cell_index(32'h4180_0000, 8'd4) != 255)
+      fail("bench cell index disagrees with the worked values for E = 4");
+    csd = 32'h8000_0000 + 32'h2000_0000 - 32'h0200_0000 + 32'h0040_0000 - 32'h0008_0000 - 32'h0000_8000 -
+          32'h0000_0800 + 32'h0000_0200 - 32'h0000_0040 - 32'h0000_0010 + 32'h1;
+    if (csd != HASH_CONSTANT)
+      fail("hash constant disagrees with its signed-digit form");
+    check_vector_files();
+  endtask
+
+  // A lone record in an empty bin must leave between AGE_LIMIT - 1 and AGE_LIMIT + 1 epochs
+  // after its acceptance, plus the pipeline and drain latency.
+  task automatic age_bound_case();
+    int slot;
+    int id;
+    int limit;
+    longint accepted_at;
+    longint elapsed;
+    limit = int'(traffic_config.age_limit);
+    slot = random_slot(0, traffic_config);
+    log_leaves = 1;
+    send_beat(one_lane_beat(random_below(4), find_lane(0, slot, traffic_config)));
+    id = last_id();
+    accepted_at = last_accept_cycle;
+    wait_left(id, (limit + 2) * 16 + 2200);
+    elapsed = left_at(id) < 0 ? -1 : left_at(id) - accepted_at;
+    $display("age limit %0d: a lone record left %0d cycles after acceptance", limit, elapsed);
+    if (elapsed < 0 || elapsed < (limit - 1) * 16 || elapsed > (limit + 1) * 16 + 40)
+      fail($sformatf("age limit %0d: lone record left after %0d cycles, expected %0d to %0d", limit, elapsed,
+                     (limit - 1) * 16, (limit + 1) * 16 + 40));
+  endtask
+
+  // WORKLOAD
+  task automatic fill_latency_case();
+    int slot;
+    int id;
+    longint accepted_at;
+    longint latency;
+    core_config_t c;
+    c = traffic_config;
+    slot = random_slot(0, c);
+    log_leaves = 1;
+    for (int i = 0; i < 15; i++)
+      beat_queue.push_back(one_lane_beat(i % 4, find_lane(0, slot, c)));
+    wait_input_idle(200);
+    wait_cycles(40);
+    send_beat(one_lane_beat(random_below(4), find_lane(0, slot, c)));
+    id = last_id();
+    accepted_at = last_accept_cycle;
+    wait_left(id, 300);
+    latency = left_at(id) - accepted_at;
+    if (left_at(id) < 0)
+      fail("full bin never left");
+    else if (packet_sizes[packet_sizes.size() - 1] != 16)
+      fail($sformatf("filled bin left as a packet of %0d entries", packet_sizes[packet_sizes.size() - 1]));
+    $display("FIGURE fill_to_first_beat_cycles %0d", latency);
+    if (latency > (injected("latency") ? 5 : 23))
+      fail($sformatf("first beat %0d cycles after the record that filled the bin, limit 23", latency));
+    wait_empty(200, "fill latency");
+  endtask
+
+  task automatic test_workload();
+    int window;
+    longint start_ns;
+    longint rate;
+    window = 20000;
+    void'($value$plusargs("window=%d", window));
+    ready_percent = 100;
+    traffic_config = reset_config();
+    fill_latency_case();
+    log_leaves = 0;
+    leave_cycle.delete();
+
+    valid_percent = 100;
+    lane_percent = 100;
+    hit_percent = 25;
+    origin_mode = 0;
+    auto_traffic = 1;
+    wait_cycles(1000);
+    accepted_in_window = 0;
+    window_open = 1;
+    start_ns = longint'($time);
+    wait_cycles(window);
+    window_open = 0;
+    rate = longint'(accepted_in_window) * 1000 / window;
+    $display("FIGURE records_per_kcycle %0d", rate);
+    $display("FIGURE workload_start_ns %0d", start_ns);
+    $display("FIGURE workload_end_ns %0d", longint'($time));
+    drain_all(4000);
+    snapshot_check();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    core_config_t c;
+    c = make_config(random_below(2), 4 + random_below(6), 4 + random_below(6), 4 + random_below(6),
+                    1 + random_below(6));
+    apply_config(c);
+    valid_percent = 60;
+    lane_percent = 60;
+    hit_percent = 40;
+    origin_mode = 1;
+    ready_percent = 50;
+    auto_traffic = 1;
+    wait_cycles(2500);
+    ready_percent = 15;
+    wait_cycles(1500);
+    ready_percent = 90;
+    valid_percent = 100;
+    lane_percent = 100;
+    wait_cycles(1500);
+    ready_percent = 50;
+    drain_all(8000);
+    snapshot_check();
+  endtask
+
+  // FP SPECIAL VALUES
+  task automatic send_lanes(ref logic [127:0] lanes [$]);
+    logic [511:0] beat;
+    while (lanes.size() != 0) begin
+      beat = '0;
+      for (int l = 0; l < 4 && lanes.size() != 0; l++)
+        beat[128*l +: 128] = lanes.pop_front();
+      beat_queue.push_back(beat);
+    end
+    wait_input_idle(20000);
+  endtask
+
+  task automatic test_fp_special();
+    int exponent_sets [4][3] = '{'{4, 4, 4}, '{-3, 127, -128}, '{0, 8, 20}, '{-20, -1, 1}};
+    logic [31:0] specials [$];
+    logic [31:0] f;
+    logic [127:0] lanes [$];
+    logic [95:0] origin;
+    core_config_t c;
+    int e;
+    check_reference();
+    ready_percent = 100;
+    for (int set = 0; set < 4; set++) begin
+      c = make_config(set % 2, exponent_sets[set][0], exponent_sets[set][1], exponent_sets[set][2], 2);
+      apply_config(c);
+      for (int axis = 0; axis < 3; axis++) begin
+        e = exponent_sets[set][axis];
+        specials.delete();
+        specials = '{32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h8000_0001, 32'h007F_FFFF, 32'h807F_FFFF,
+                     32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 32'hFFC0_0000, 32'h7F80_0001, 32'hFFFF_FFFF,
+                     32'h0080_0000, 32'h8080_0000, 32'h3F80_0000, 32'hBF80_0000, 32'h7F7F_FFFF, 32'hFF7F_FFFF,
+                     32'h3400_0000, 32'hB400_0000};
+        // +/-2^E and their neighbours
+        if (fp32_of(1, e, f)) begin
+          specials.push_back(f);
+          specials.push_back(f | 32'h8000_0000);
+          specials.push_back(f - 1);
+          specials.push_back((f - 1) | 32'h8000_0000);
+        end
+        // every cell bound, negative and positive, with one ulp either side
+        for (int k = 1; k <= 128; k++) begin
+          if (axis != 0 && k % 8 != 1)
+            continue;
+          if (fp32_of(k, e - 7, f)) begin
+            specials.push_back(f | 32'h8000_0000);
+            specials.push_back((f + 1) | 32'h8000_0000);
+            specials.push_back((f - 1) | 32'h8000_0000);
+            specials.push_back(f);
+            specials.push_back(f - 1);
+          end
+        end
+        foreach (specials[i]) begin
+          origin = {cell_centre(random_below(256), c.exp_z), cell_centre(random_below(256), c.exp_y),
+                    cell_centre(random_below(256), c.exp_x)};
+          origin[32*axis +: 32] = specials[i];
+          lanes.push_back(make_ray(origin, 3'(random32())));
+        end
+      end
+      // all axes special at once
+      for (int i = 0; i < 64; i++) begin
+        for (int axis = 0; axis < 3; axis++)
+          origin[32*axis +: 32] = specials[random_below(specials.size())];
+        lanes.push_back(make_ray(origin, 3'(random32())));
+      end
+      send_lanes(lanes);
+      wait_cycles(30);
+    end
+    drain_all(6000);
+  endtask
+
+  // SPLIT TYPES
+  task automatic test_split_types();
+    int ages [3] = '{0, 1, 127};
+    core_config_t c;
+    int slot;
+    int ray_id;
+    logic [127:0] ray;
+    logic [127:0] hit;
+    longint closed_at;
+    ready_percent = 100;
+    log_leaves = 1;
+
+    // a ray then a hit to one bin
+    for (int i = 0; i < 3; i++) begin
+      c = make_config(0, 8, 8, 8, ages[i]);
+      apply_config(c);
+      slot = random_slot(0, c);
+      ray = find_lane(0, slot, c);
+      hit = find_lane(1, slot, c);
+      send_beat(one_lane_beat(random_below(4), ray));
+      ray_id = last_id();
+      wait_cycles(12);
+      send_beat(one_lane_beat(random_below(4), hit));
+      closed_at = last_accept_cycle;
+      wait_left(ray_id, 200);
+      if (left_at(ray_id) < 0 || left_at(ray_id) - closed_at > (injected("close") ? 3 : 40))
+        fail($sformatf("age limit %0d: ray in a bin closed by a hit left %0d cycles after the hit, limit 40",
+                       ages[i], left_at(ray_id) < 0 ? -1 : left_at(ray_id) - closed_at));
+      drain_all(2000);
+      if (ages[i] != 0) begin
+        traffic_config = c;
+        age_bound_case();
+      end
+    end
+
+    // traffic in both settings, with same-bin bursts to force closes
+    for (int split = 1; split >= 0; split--) begin
+      c = make_config(split, 6, 7, 8, 3);
+      apply_config(c);
+      build_bin_table(c);
+      burst_bins.delete();
+      for (int i = 0; i < 4; i++)
+        burst_bins.push_back(random_below(128));
+      burst_percent = 40;
+      valid_percent = 60;
+      lane_percent = 75;
+      hit_percent = 50;
+      ready_percent = 80;
+      auto_traffic = 1;
+      wait_cycles(1200);
+      drain_all(4000);
+    end
+    burst_percent = 0;
+
+    // split_types changed under traffic with bins part filled
+    c = make_config(1, 8, 8, 8, 20);
+    apply_config(c);
+    valid_percent = 50;
+    lane_percent = 75;
+    hit_percent = 50;
+    ready_percent = 100;
+    auto_traffic = 1;
+    wait_cycles(500);
+    c.split_types = 0;
+    apply_config(c);
+    wait_cycles(500);
+    c.split_types = 1;
+    apply_config(c);
+    wait_cycles(500);
+    drain_all(4000);
+  endtask
+
+  // CLAIM RACES
+  task automatic align_epoch(input int phase);
+    while (core_cycle % 16 != phase)
+      @(core_tick);
+  endtask
+
+  task automatic test_claim_race();
+    core_config_t c;
+    int slot;
+    logic [127:0] lane;
+    logic [511:0] beat;
+    longint first_accept;
+    longint calibration;
+    int first_id;
+    int per_sixteen;
+    int start_count;
+    longint burst_start;
+    ready_percent = 100;
+    log_leaves = 1;
+    c = reset_config();
+    traffic_config = c;
+
+    // 64-record burst to one bin
+    slot = random_slot(0, c);
+    lane = find_lane(0, slot, c);
+    start_count = packet_starts.size();
+    for (int i = 0; i < 16; i++)
+      beat_queue.push_back({lane, lane, lane, lane});
+    @(core_tick);
+    burst_start = core_cycle + 1;
+    wait_input_idle(500);
+    wait_empty(500, "burst");
+    if (packet_starts.size() - start_count != 4) begin
+      fail($sformatf("64-record burst left in %0d packets", packet_starts.size() - start_count));
+    end else begin
+      per_sixteen = int'((packet_starts[start_count + 3] - packet_starts[start_count]) / 3);
+      $display("burst packets start at cycles %0d %0d %0d %0d, first record accepted at %0d",
+               packet_starts[start_count], packet_starts[start_count + 1], packet_starts[start_count + 2],
+               packet_starts[start_count + 3], burst_start);
+      $display("FIGURE burst_cycles_per_16 %0d", per_sixteen);
+      if (per_sixteen > (injected("burst") ? 10 : 18))
+        fail($sformatf("burst to one bin takes %0d cycles per 16 records, limit 18", per_sixteen));
+    end
+
+    // records waiting at a full bin when the claim lands
+    for (int extra = 1; extra <= 3; extra++) begin
+      slot = random_slot(0, c);
+      lane = find_lane(0, slot, c);
+      for (int i = 0; i < 4; i++)
+        beat_queue.push_back({lane, lane, lane, lane});
+      beat = '0;
+      for (int l = 0; l < extra; l++)
+        beat[128*l +: 128] = lane;
+      beat_queue.push_back(beat);
+      wait_input_idle(500);
+      wait_cycles(60);
+    end
+    drain_all(2000);
+
+    // a second record around the claim of a one-entry aged bin
+    c = make_config(1, 8, 8, 8, 1);
+    apply_config(c);
+    slot = random_slot(0, c);
+    lane = find_lane(0, slot, c);
+    align_epoch(3);
+    send_beat(one_lane_beat(0, lane));
+    first_id = last_id();
+    first_accept = last_accept_cycle;
+    wait_left(first_id, 300);
+    calibration = left_at(first_id) - first_accept;
+    $display("one-entry bin at age limit 1 left %0d cycles after acceptance", calibration);
+    wait_empty(300, "calibration");
+    for (int offset = -26; offset <= 2; offset++) begin
+      align_epoch(3);
+      wait_cycles(32);
+      send_beat(one_lane_beat(0, lane));
+      first_accept = last_accept_cycle;
+      while (core_cycle < first_accept + calibration + offset - 2)
+        @(core_tick);
+      send_beat(one_lane_beat(random_below(4), lane));
+      wait_empty(400, "second record near a claim");
+    end
+
+    // the 16th record around the age check of a 15-entry bin
+    for (int offset = 0; offset < 40; offset++) begin
+      align_epoch(5);
+      wait_cycles(32);
+      for (int i = 0; i < 3; i++)
+        beat_queue.push_back({lane, lane, lane, lane});
+      beat_queue.push_back({128'd0, lane, lane, lane});
+      wait_input_idle(100);
+      first_accept = last_accept_cycle;
+      while (core_cycle < first_accept + offset)
+        @(core_tick);
+      send_beat(one_lane_beat(random_below(4), lane));
+      wait_empty(400, "16th record near the age check");
+    end
+
+    // one-epoch age limit with same-bin bursts
+    build_bin_table(c);
+    burst_bins.delete();
+    for (int i = 0; i < 3; i++)
+      burst_bins.push_back(random_slot(random_below(2), c));
+    burst_percent = 70;
+    valid_percent = 80;
+    lane_percent = 75;
+    hit_percent = 30;
+    ready_percent = 70;
+    auto_traffic = 1;
+    wait_cycles(2500);
+    drain_all(4000);
+    burst_percent = 0;
+  endtask
+
+  // FLUSH
+  task automatic test_flush();
+    core_config_t c;
+    logic [511:0] beat;
+    int start_count;
+    longint flush_at;
+    longint done_at;
+    int low_run;
+    int guard;
+    int accepted_before;
+    ready_percent = 100;
+    c = make_config(1, 8, 8, 8, 0);
+    apply_config(c);
+    build_bin_table(c);
+
+    // one record per bin, then a flush
+    start_count = packet_starts.size();
+    for (int s = 0; s < 128; s += 4) begin
+      beat = '0;
+      for (int l = 0; l < 4; l++)
+        beat[128*l +: 128] = bin_lane_table[s + l][random_below(4)];
+      beat_queue.push_back(beat);
+    end
+    wait_input_idle(500);
+    wait_cycles(80);
+    if (packet_starts.size() != start_count)
+      fail("a packet left with ageing off and no bin full");
+    flush_at = core_cycle;
+    issue_flush();
+    wait_empty(injected("flush_bound") ? 10 : 1000, "one record per bin then a flush");
+    done_at = core_cycle;
+    if (packet_starts.size() - start_count != 128)
+      fail($sformatf("flush of 128 one-entry bins gave %0d packets", packet_starts.size() - start_count));
+    $display("FIGURE flush_128_bins_cycles %0d", done_at - flush_at);
+
+    // stalled output, flush, release with ageing off
+    ready_percent = 0;
+    valid_percent = 100;
+    lane_percent = 100;
+    hit_percent = 25;
+    auto_traffic = 1;
+    low_run = 0;
+    guard = 0;
+    while (low_run < 40 && guard < 4000) begin
+      @(core_tick);
+      low_run = rec_ready === 1'b1 ? 0 : low_run + 1;
+      guard++;
+    end
+    if (low_run < 40)
+      fail("input never stalled with pkt_ready low");
+    stop_traffic();
+    $display("stalled with %0d records inside", outstanding.size());
+    issue_flush();
+    wait_cycles(100);
+    ready_percent = 100;
+    wait_empty(3000, "flush with the output stalled");
+    wait_transfer_idle();
+    snapshot_check();
+
+    // flushes under full-rate traffic
+    auto_traffic = 1;
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++) begin
+      accepted_before = int'(count_records);
+      if (i == 2) begin
+        ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+        ring_push(1'b1, 1'b0, COMMAND_FLUSH);
+      end
+      issue_flush();
+      guard = 0;
+      while (count_records < accepted_before + 400 && guard < 600) begin
+        @(core_tick);
+        guard++;
+      end
+      if (count_records < accepted_before + 400)
+        fail("record input did not come back after a flush under traffic");
+    end
+    drain_all(3000);
+  endtask
+
+  // RING
+  task automatic test_ring();
+    logic [31:0] value;
+    core_config_t first;
+    core_config_t second;
+    core_config_t during_reset;
+    int hops [8] = '{1, 2, 3, 127, 128, 200, 254, 255};
+    ready_percent = 100;
+
+    // reset values and access rules
+    reg_expect(ADDR_ID, injected("register") ? 32'h5253_5500 : ID_VALUE);
+    reg_expect(ADDR_CONTROL, CONTROL_RESET);
+    reg_expect(ADDR_EXPONENT, EXPONENT_RESET);
+    reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
+    reg_expect(ADDR_COMMAND, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd0);
+    for (int a = ADDR_RECORDS; a <= ADDR_STALL_CYCLES; a++)
+      reg_expect(8'(a), 32'd0);
+    foreach (hops[i])
+      reg_expect(8'(hops[i]) ^ 8'h40, 32'd0);
+    reg_expect(8'h06, 32'd0);
+    reg_expect(8'h0F, 32'd0);
+    reg_expect(8'h18, 32'd0);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'd0);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'd1);
+    reg_write(ADDR_EXPONENT, 32'hA5C3_E1F7);
+    reg_expect(ADDR_EXPONENT, 32'h00C3_E1F7);
+    reg_write(ADDR_AGE_LIMIT, 32'hFFFF_FF80);
+    reg_expect(ADDR_AGE_LIMIT, 32'd0);
+    reg_write(ADDR_AGE_LIMIT, 32'h0001_2345);
+    reg_expect(ADDR_AGE_LIMIT, 32'h45);
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'd0);
+    reg_write(ADDR_RECORDS, 32'h1234);
+    reg_write(ADDR_STALL_CYCLES, 32'h1234);
+    reg_expect(ADDR_RECORDS, 32'd0);
+    reg_expect(ADDR_STALL_CYCLES, 32'd0);
+    reg_write(8'h07, 32'hFFFF_FFFF);
+    reg_expect(8'h07, 32'd0);
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    reg_expect(8'hFF, 32'd0);
+    write_shadows(reset_config());
+
+    // hop counts: frames for other nodes pass with the hop decremented and no effect
+    foreach (hops[i]) begin
+      ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'(hops[i]), ADDR_CONTROL));
+      ring_push(1'b1, 1'b0, 32'h0);
+      ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'(hops[i]), ADDR_ID));
+      ring_push(1'b1, 1'b0, random32());
+    end
+    ring_push(1'b1, 1'b1, ring_header(2'b00, 8'd0, ADDR_CONTROL));
+    ring_push(1'b1, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b1, ring_header(2'b11, 8'd0, ADDR_CONTROL));
+    ring_push(1'b1, 1'b0, 32'h0);
+    ring_wait_sent();
+    reg_expect(ADDR_CONTROL, 32'd1);
+
+    // frames with a missing data beat, stray data beats
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_CONTROL));
+    ring_push(1'b0, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_AGE_LIMIT));
+    ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'd0, ADDR_ID));
+    ring_push(1'b1, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b0, 32'h5A5A_A5A5);
+    ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'd0, ADDR_EXPONENT));
+    ring_push(1'b0, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b0, 32'h1111_2222);
+    ring_wait_sent();
+    reg_expect(ADDR_CONTROL, 32'd1);
+    reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
+
+    // apply, write, apply in consecutive frames
+    first = make_config(1, 5, 6, 7, 9);
+    second = make_config(1, 9, 3, 4, 9);
+    write_shadows(first);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, COMMAND_APPLY);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_EXPONENT));
+    ring_push(1'b1, 1'b0, {8'd0, second.exp_z, second.exp_y, second.exp_x});
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, COMMAND_APPLY);
+    ring_wait_sent();
+    wait_transfer_idle();
+    traffic_config = second;
+    valid_percent = 50;
+    lane_percent = 75;
+    hit_percent = 20;
+    auto_traffic = 1;
+    wait_cycles(300);
+    drain_all(2000);
+
+    // apply while the core is in reset
+    during_reset = make_config(1, 3, 9, 2, 5);
+    @(core_tick);
+    core_rst_n <= 1'b0;
+    wait_cycles(8);
+    write_shadows(during_reset);
+    reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    repeat (4) @(ring_tick);
+    @(core_tick);
+    core_rst_n <= 1'b1;
+    wait_transfer_idle();
+    traffic_config = during_reset;
+    age_bound_case();
+    auto_traffic = 1;
+    ready_percent = 60;
+    wait_cycles(600);
+    drain_all(3000);
+
+    // counters through snapshots
+    snapshot_check();
+    auto_traffic = 1;
+    wait_cycles(200);
+    drain_all(3000);
+    reg_read(ADDR_RECORDS, value);
+    if (longint'(value) == count_records)
+      fail("RECORDS changed without a snapshot");
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, COMMAND_SNAPSHOT);
+    snapshot_check();
+  endtask
+
+  // RESETS
+  task automatic wait_packet_offer(input int bound);
+    int guard;
+    guard = 0;
+    while (pkt_valid !== 1'b1 && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int lengths [12] = '{6, 6, 7, 6, 9, 6, 20, 6, 6, 12, 6, 8};
+    core_config_t c;
+    c = make_config(0, 6, 7, 9, 2);
+    apply_config(c);
+    valid_percent = 90;
+    lane_percent = 90;
+    hit_percent = 30;
+    ready_percent = 70;
+    auto_traffic = 1;
+    wait_cycles(400);
+    for (int i = 0; i < 12; i++) begin
+      wait_packet_offer(400);
+      wait_cycles(i % 6);
+      core_reset(lengths[i]);
+      traffic_config = reset_config();
+      wait_cycles(150 + random_below(100));
+    end
+    reg_expect(ADDR_CONTROL, {31'd0, c.split_types});
+    reg_expect(ADDR_EXPONENT, {8'd0, c.exp_z, c.exp_y, c.exp_x});
+    drain_all(3000);
+    wait_transfer_idle();
+    age_bound_case();
+    snapshot_check();
+  endtask
+
+  task automatic command_write_sampled(input logic [31:0] command);
+    int guard;
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, command);
+    guard = 0;
+    while (ring_tx.size() != 0 && guard < 100) begin
+      @(ring_tick);
+      guard++;
+    end
+    @(ring_tick);
+  endtask
+
+  task automatic test_reset_ring();
+    core_config_t c;
+    core_config_t known;
+    int guard;
+    c = make_config(1, 7, 7, 7, 3);
+    apply_config(c);
+    valid_percent = 60;
+    lane_percent = 80;
+    ready_percent = 80;
+    auto_traffic = 1;
+    wait_cycles(300);
+
+    // ring reset alone in traffic, a frame right after the release
+    reg_write(ADDR_EXPONENT, 32'h0003_0405);
+    ring_reset(4);
+    guard = 0;
+    while (ring_release_count != 2 && guard < 20) begin
+      @(ring_tick);
+      guard++;
+    end
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_AGE_LIMIT));
+    ring_push(1'b1, 1'b0, 32'h11);
+    ring_wait_sent();
+    reg_expect(ADDR_AGE_LIMIT, 32'h11);
+    reg_expect(ADDR_EXPONENT, EXPONENT_RESET);
+    reg_expect(ADDR_CONTROL, CONTROL_RESET);
+    reg_expect(ADDR_STATUS, 32'd0);
+    wait_cycles(300);
+
+    // frames sent during the reset are ignored
+    @(ring_tick);
+    ring_rst_n <= 1'b0;
+    repeat (3) @(ring_tick);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_CONTROL));
+    ring_push(1'b1, 1'b0, 32'h0);
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, COMMAND_APPLY);
+    repeat (6) @(ring_tick);
+    ring_rst_n <= 1'b1;
+    repeat (6) @(ring_tick);
+    reg_expect(ADDR_CONTROL, CONTROL_RESET);
+    reg_expect(ADDR_STATUS, 32'd0);
+
+    // test mode holds both domains out of reset
+    reg_write(ADDR_CONTROL, 32'h0);
+    @(core_tick);
+    test_mode <= 1'b1;
+    wait_cycles(2);
+    core_rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+    wait_cycles(40);
+    reg_expect(ADDR_CONTROL, 32'h0);
+    core_rst_n <= 1'b1;
+    ring_rst_n <= 1'b1;
+    wait_cycles(2);
+    test_mode <= 1'b0;
+    wait_cycles(100);
+    reg_write(ADDR_CONTROL, CONTROL_RESET);
+
+    // ring reset in each ring cycle of an apply transfer
+    for (int d = 0; d < 10; d++) begin
+      $display("ring reset %0d ring cycles after an apply, from cycle %0d", d, core_cycle);
+      c = make_config(d % 2, 4 + d % 5, 8, 6, 3);
+      write_shadows(c);
+      command_write_sampled(COMMAND_APPLY);
+      repeat (d) @(ring_tick);
+      ring_rst_n <= 1'b0;
+      transfer_cut = transfer_unresolved;
+      repeat (4) @(ring_tick);
+      ring_rst_n <= 1'b1;
+      repeat (5) @(ring_tick);
+      reg_expect(ADDR_STATUS, 32'd0);
+      wait_transfer_idle();
+      wait_cycles(100);
+      known = make_config(1, 8 - d % 3, 8, 8, 3);
+      apply_config(known);
+      wait_cycles(100);
+    end
+    drain_all(3000);
+  endtask
+
+  task automatic test_reset_both();
+    core_config_t c;
+    c = make_config(0, 5, 6, 7, 2);
+    apply_config(c);
+    valid_percent = 80;
+    lane_percent = 80;
+    ready_percent = 80;
+    auto_traffic = 1;
+    wait_cycles(300);
+
+    // both at their minimum lengths, then both released together
+    for (int variant = 0; variant < 2; variant++) begin
+      @(ring_tick);
+      core_rst_n <= 1'b0;
+      ring_rst_n <= 1'b0;
+      fork
+        begin
+          wait_cycles(variant == 0 ? 6 : 22);
+          core_rst_n <= 1'b1;
+        end
+        begin
+          repeat (4) @(ring_tick);
+          if (variant != 0)
+            @(core_tick);
+          ring_rst_n <= 1'b1;
+        end
+      join
+      traffic_config = reset_config();
+      repeat (2) @(ring_tick);
+      reg_expect(ADDR_ID, ID_VALUE);
+      reg_expect(ADDR_CONTROL, CONTROL_RESET);
+      reg_expect(ADDR_STATUS, 32'd0);
+      wait_cycles(300);
+      apply_config(c);
+      wait_cycles(200);
+    end
+
+    // core reset in each core cycle of an apply transfer
+    for (int d = 0; d < 40; d++) begin
+      c = make_config(d % 2, 5 + d % 4, 6, 7 - d % 3, 2);
+      write_shadows(c);
+      command_write_sampled(COMMAND_APPLY);
+      wait_cycles(d);
+      core_reset(6);
+      wait_transfer_idle();
+      traffic_config = c;
+      wait_cycles(60);
+    end
+    c = make_config(1, 8, 8, 8, 4);
+    apply_config(c);
+    wait_cycles(300);
+    drain_all(3000);
+    snapshot_check();
+  endtask
+
+  task automatic run_test();
+    if (injected("watchdog"))
+      watchdog_cycles = 3000;
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "fp_special": test_fp_special();
+      "split_types": test_split_types();
+      "claim_race": test_claim_race();
+      "flush": test_flush();
+      "ring": test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_empty(10, "end of run");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("inject=%s", inject));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    for (int i = 0; i < 8; i++)
+      void'(random32());
+    $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
+
+    reset_version = new_version(reset_config());
+    latest_version = reset_version;
+    allowed_versions.push_back(reset_version);
+    shadow_reset();
+    traffic_config = reset_config();
+    clear_scoreboard();
+    for (int l = 0; l < 4; l++)
+      lane_sequence[l] = 0;
+
+    // initial reset of both domains
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (4) @(posedge ring_clk);
+    checks_on = 1;
+    ring_checks_on = 1;
+    wait_cycles(10);
+
+    run_test();
+
+    wait_cycles(20);
+    $display("checked %0d packets, %0d ring beats", packets_seen, ring_beats_checked);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
