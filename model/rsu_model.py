@@ -30,10 +30,10 @@ def signed8(value):
 class Config:
     exponents: tuple = (8, 8, 8)  # E_x, E_y, E_z
     split_types: int = 1
-    age_limit: int = 32
+    age_limit: int = 127  # AGE_LIMIT reset value
 
     @classmethod
-    def from_registers(cls, control=0x1, exponent=0x080808, age_limit=0x20):
+    def from_registers(cls, control=0x1, exponent=0x080808, age_limit=0x7F):
         exponents = tuple(signed8(exponent >> shift) for shift in (0, 8, 16))
         return cls(exponents, control & 1, age_limit & 0x7F)
 

@@ -19,8 +19,9 @@ class Options:
     age_limit: int = 0
     channels: int = 2
     buffers: int = 2  # packet buffers per channel
-    read_to_output: int = 4  # a beat that needs word w is loaded at edge c+w+read_to_output at the earliest
-    count_known_at_claim: bool = True  # a full candidate's count is known when the claim is registered
+    offer_registered: bool = True  # False loads the offer at the edge of the 16th allocation
+    offer_lead: int = 2  # edges before a bank's last read at which it may show its next offer
+    output_delay: int = 0  # extra edges between the packet buffer and the output register
 
 
 @dataclass
@@ -30,11 +31,13 @@ class Stats:
     hold: int = 0
     packets: list = field(default_factory=list)  # (first beat edge, bank, bin, count, record ids)
     allocations: list = field(default_factory=list)  # (edge, bank, bin, record id) when tracing
-    claims: int = 0
+    claims: list = field(default_factory=list)  # (claim edge, bank, bin, channel, count) when tracing
+    claim_count: int = 0
+    partial: int = 0
     words_read: int = 0
-    output_idle: int = 0
-    no_offer: int = 0  # channel cycles free to claim with no candidate
-    buffers_full: int = 0  # channel cycles with both packet buffers taken
+    output_beats: int = 0
+    no_offer: int = 0  # cycles with a channel able to claim and no offer to take
+    buffers_full: int = 0  # channel cycles with every packet buffer taken
     inside: int = 0  # records still in the block at the end
     accepted_total: int = 0
 
@@ -75,15 +78,14 @@ class Bank:
         self.count = [0] * BINS
         self.contents = [[] for _ in range(BINS)]  # record ids in allocation order
         self.stamp = [0] * BINS
-        self.aged = [False] * BINS
         self.eligible = 0  # bit per bin: full or aged
         self.pointer = 0
         self.offer = None  # (bin, full) registered
         self.claim = None  # (bin, packet) registered by the drain, acts at the next edge
-        self.last_read = -1  # edge of the last read of the packet in progress
+        self.reads_end = -1  # edge of the last read of the packet in progress
+        self.age_pending = -1  # bin that passed the first age stage last cycle
 
-    def candidate(self):
-        mask = self.eligible
+    def candidate(self, mask):
         if not mask:
             return None
         rotated = ((mask >> self.pointer) | (mask << (BINS - self.pointer))) & 0xFFFF
@@ -95,12 +97,13 @@ class Bank:
 class Channel:
     def __init__(self):
         self.buffers_used = 0
-        self.last_read = -1  # last read edge of its newest claim, None while unknown
-        self.count_edge = -1
+        self.ready_edge = 0  # earliest edge at which its next claim may act
+        self.waiting = None  # partial packet whose count the drain has not yet seen
+        self.reads = 0
 
 
 class Packet:
-    __slots__ = ("channel", "claim_edge", "bank", "bin", "count", "entries", "ready_edge")
+    __slots__ = ("channel", "claim_edge", "bank", "bin", "count", "entries", "start_edge")
 
     def __init__(self, channel, bank, bin_number):
         self.channel = channel
@@ -109,7 +112,7 @@ class Packet:
         self.claim_edge = None
         self.count = None
         self.entries = None
-        self.ready_edge = None
+        self.start_edge = None
 
 
 def simulate(cycles, options, workload, trace=False):
@@ -122,17 +125,19 @@ def simulate(cycles, options, workload, trace=False):
     main = [None] * LANES
     skid = [None] * LANES
     hold = False
-    pending_claims = {}  # bank to packet, effective at the next bank edge
     claim_queue = deque()  # packets in claim order
     output_packet = None
     output_beat = 0
     output_beats = 0
     bank_pointer = 0
-    channel_pointer = 0
+    channel_priority = 0
+    claimed_bank = -1  # bank named by the claim register in this cycle
     next_id = 0
     stats = Stats(cycles=cycles)
     accepted = stats.accepted
     age_limit = options.age_limit
+    registered = options.offer_registered
+    offer_lead = options.offer_lead
 
     for cycle in range(cycles):
         edge = cycle + 1
@@ -153,17 +158,30 @@ def simulate(cycles, options, workload, trace=False):
                 writes.append((lane, entry))
                 sent[lane] = True
 
-        # BANK ALLOCATION AND CLAIMS
+        # BANKS
         offers = [bank.offer for bank in banks]
-        pending = set(pending_claims)
         epoch = (cycle >> 4) & 0xFF
         scan = cycle & 15
         for number, bank in enumerate(banks):
             claim = bank.claim
             claimed_bin = claim[0] if claim is not None else -1
+            count = bank.count
+
+            # candidate from the state of this cycle, less the bin being claimed
+            if claim is not None:
+                bank.pointer = (claimed_bin + 1) % BINS
+            candidate = bank.candidate(bank.eligible & ~(1 << claimed_bin) if claim is not None else bank.eligible)
+
+            # age check, second stage then first
+            if bank.age_pending >= 0:
+                pending = bank.age_pending
+                if count[pending] and pending != claimed_bin:
+                    bank.eligible |= 1 << pending
+                bank.age_pending = -1
+            if age_limit and count[scan] and ((epoch - bank.stamp[scan]) & 0xFF) >= age_limit:
+                bank.age_pending = scan
 
             # arbiter
-            count = bank.count
             fifos = bank.fifos
             start = bank.round_robin
             for step in range(LANES):
@@ -174,7 +192,7 @@ def simulate(cycles, options, workload, trace=False):
                     if count[bin_number] < SLOTS and bin_number != claimed_bin:
                         entry = fifo.popleft()
                         if count[bin_number] == 0:
-                            bank.stamp[bin_number] = epoch
+                            bank.stamp[bin_number] = (epoch + (scan >= bin_number)) & 0xFF
                         count[bin_number] += 1
                         bank.contents[bin_number].append(entry[2])
                         if count[bin_number] == SLOTS:
@@ -185,85 +203,80 @@ def simulate(cycles, options, workload, trace=False):
                             stats.allocations.append((edge, number, bin_number, entry[2]))
                         break
 
-            # claim takes effect at this edge
+            # claim acts at this edge
             if claim is not None:
                 bin_number, packet = claim
                 n = count[bin_number]
                 count[bin_number] = 0
                 packet.entries = bank.contents[bin_number]
                 bank.contents[bin_number] = []
-                bank.aged[bin_number] = False
                 bank.eligible &= ~(1 << bin_number)
-                bank.pointer = (bin_number + 1) % BINS
+                words = (n + 1) // 2
                 packet.claim_edge = edge
                 packet.count = n
-                words = (n + 1) // 2
-                bank.last_read = edge + words
+                packet.start_edge = edge + 4 + words // 2 + options.output_delay
+                bank.reads_end = edge + words
+                channels[packet.channel].reads += words
                 stats.words_read += words
-                channel = channels[packet.channel]
-                if channel.last_read is None or channel.last_read < bank.last_read:
-                    channel.last_read = bank.last_read
-                    channel.count_edge = edge
-                beats = (n + 3) // 4
-                start_edge = max(edge + options.read_to_output + min(2 * k + 1, words - 1) - k for k in range(beats))
-                packet.ready_edge = start_edge
+                stats.partial += n < SLOTS
+                if trace:
+                    stats.claims.append((edge, number, bin_number, packet.channel, n))
                 bank.claim = None
-                del pending_claims[number]
 
-            # age check, after the claim
-            if age_limit and count[scan] and not bank.aged[scan] and ((epoch - bank.stamp[scan]) & 0xFF) >= age_limit:
-                bank.aged[scan] = True
-                bank.eligible |= 1 << scan
-
-            # offer register, none while a read is in progress
-            bank.offer = bank.candidate() if bank.last_read <= edge else None
+            # offer register, shown once at most one read of the packet is left
+            if edge >= bank.reads_end - offer_lead:
+                bank.offer = candidate if registered else bank.candidate(bank.eligible)
+            else:
+                bank.offer = None
 
         # FIFO WRITES
         for lane, entry in writes:
             banks[entry[0]].fifos[lane].append(entry)
 
-        # DRAIN CLAIMS (registered at this edge, effective at the next)
-        order = list(range(options.channels))
-        order = order[channel_pointer:] + order[:channel_pointer]
-        taken_banks = set()
-        for channel_number in order:
-            channel = channels[channel_number]
+        # DRAIN CLAIM
+        able = []
+        for step in range(options.channels):
+            number = (channel_priority + step) % options.channels
+            channel = channels[number]
+            if channel.waiting is not None and channel.waiting.claim_edge is not None \
+                    and edge >= channel.waiting.claim_edge + 2:
+                claim_edge = channel.waiting.claim_edge
+                channel.ready_edge = max(claim_edge + 3, claim_edge + (channel.waiting.count + 1) // 2)
+                channel.waiting = None
             if channel.buffers_used >= options.buffers:
                 stats.buffers_full += 1
-                continue
-            # a count registered by the bank at this edge is seen by the drain from the next cycle
-            if channel.last_read is None or channel.last_read > edge + 1 or channel.count_edge == edge:
-                continue
-            chosen = None
+            elif channel.waiting is None and channel.ready_edge <= edge + 1:
+                able.append(number)
+        chosen = -1
+        if able:
             for step in range(BANKS):
                 number = (bank_pointer + step) % BANKS
-                bank = banks[number]
-                if offers[number] is not None and number not in pending and number not in taken_banks:
+                if offers[number] is not None and number != claimed_bank:
                     chosen = number
                     break
-            if chosen is None:
+            if chosen < 0:
                 stats.no_offer += 1
-                continue
-            bank = banks[chosen]
+        claimed_bank = chosen
+        if chosen >= 0:
+            channel_number = able[0]
+            channel = channels[channel_number]
             bin_number, full = offers[chosen]
             packet = Packet(channel_number, chosen, bin_number)
-            bank.claim = (bin_number, packet)
-            pending_claims[chosen] = packet
-            taken_banks.add(chosen)
+            banks[chosen].claim = (bin_number, packet)
             bank_pointer = (chosen + 1) % BANKS
+            channel_priority = (channel_number + 1) % options.channels
             channel.buffers_used += 1
-            if full and options.count_known_at_claim:
-                channel.last_read = edge + 1 + SLOTS // 2
+            if full:
+                channel.ready_edge = edge + 1 + SLOTS // 2
             else:
-                channel.last_read = None
+                channel.waiting = packet
             claim_queue.append(packet)
-            stats.claims += 1
-            channel_pointer = (channel_number + 1) % options.channels
+            stats.claim_count += 1
 
-        # OUTPUT (beat loaded at this edge)
+        # OUTPUT REGISTER
         if output_packet is None and claim_queue:
             head = claim_queue[0]
-            if head.ready_edge is not None and head.ready_edge <= edge:
+            if head.start_edge is not None and head.start_edge <= edge:
                 output_packet = claim_queue.popleft()
                 output_beat = 0
                 output_beats = (output_packet.count + 3) // 4
@@ -271,11 +284,10 @@ def simulate(cycles, options, workload, trace=False):
                                       output_packet.entries if trace else None))
         if output_packet is not None:
             output_beat += 1
+            stats.output_beats += 1
             if output_beat == output_beats:
                 channels[output_packet.channel].buffers_used -= 1
                 output_packet = None
-        else:
-            stats.output_idle += 1
 
         # FRONT END AND CROSSBAR
         if hold:

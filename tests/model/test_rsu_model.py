@@ -68,6 +68,14 @@ def test_negative_bounds_and_neighbours():
             assert rsu.cell_index(bits + 1, exponent) == max(127 - k, 0)
 
 
+def test_reset_configuration():
+    config = Config.from_registers()
+    assert config == Config((8, 8, 8), 1, 127)
+    assert Config() == config
+    assert Stream().age_enabled()
+    assert rsu.read_stream(["apply age=0", "beat h/1/2"]).age_enabled() is False
+
+
 def test_exponent_register_is_signed():
     config = Config.from_registers(exponent=0x00FC0804)
     assert config.exponents == (4, 8, -4)

@@ -21,9 +21,74 @@ def test_records_are_conserved():
 
 
 def test_same_bin_burst():
-    periods, fills, _ = tp.burst_figure(records=64, depth=4)
+    periods, fills, stats = tp.burst_figure(records=64, depth=4)
     assert len(fills) == 4
+    assert periods == [19, 19, 19]
+    assert [edge - fill for (edge, *_), fill in zip(stats.claims, fills)] == [3, 3, 3, 3]
+
+    periods, _, _ = tp.burst_figure(records=64, depth=4, offer_registered=False)
     assert periods == [18, 18, 18]
+
+
+def claim_spacing_errors(claims):
+    errors = []
+    edges = [edge for edge, *_ in claims]
+    if len(set(edges)) != len(edges):
+        errors.append("two claims act at one edge")
+    last = {}
+    for edge, bank, _, channel, count in claims:
+        words = (count + 1) // 2
+        if bank in last.get("bank", {}):
+            previous, reads = last["bank"][bank]
+            if edge < max(previous + 2, previous + reads):
+                errors.append(f"bank {bank}: claim at {edge} after one at {previous} with {reads} reads")
+        if channel in last.get("channel", {}):
+            previous, reads = last["channel"][channel]
+            if edge < max(previous + 3, previous + reads):
+                errors.append(f"channel {channel}: claim at {edge} after one at {previous} with {reads} reads")
+        last.setdefault("bank", {})[bank] = (edge, words)
+        last.setdefault("channel", {})[channel] = (edge, words)
+    return errors
+
+
+def test_claim_spacing_follows_the_reads():
+    stats = tp.simulate(6000, tp.Options(depth=3, age_limit=2), tp.uniform_workload(11), trace=True)
+    counts = [count for *_, count in stats.claims]
+    assert min(counts) <= 2 and max(counts) == 16
+    assert claim_spacing_errors(stats.claims) == []
+
+    gaps = {}
+    for edge, bank, _, channel, count in stats.claims:
+        gaps.setdefault(channel, []).append((edge, (count + 1) // 2))
+    tight = sum(1 for claims in gaps.values() for (edge, reads), (later, _) in zip(claims, claims[1:])
+                if later == max(edge + 3, edge + reads))
+    assert tight > 100
+
+    # one bank with short aged packets, so that claims to a bank follow each other closely
+    generator = random.Random(4)
+
+    def one_bank(cycle):
+        return [(0, generator.randrange(16)) if generator.random() < 0.3 else None for _ in range(4)]
+    crowded = tp.simulate(6000, tp.Options(depth=3, age_limit=1), one_bank, trace=True)
+    assert claim_spacing_errors(crowded.claims) == []
+    back_to_back = sum(1 for (edge, *_, count), (later, *_) in zip(crowded.claims, crowded.claims[1:])
+                       if later == max(edge + 2, edge + (count + 1) // 2))
+    assert back_to_back > 1000
+
+    early = list(stats.claims)
+    edge, bank, bin_number, channel, count = early[40]
+    early[41] = (edge + 1, bank, bin_number, channel, count)
+    assert claim_spacing_errors(early) != []
+
+
+def test_packets_start_after_half_the_reads():
+    stats = tp.simulate(4000, tp.Options(depth=4, age_limit=3), tp.uniform_workload(2), trace=True)
+    claimed = {(bank, bin_number, tuple(ids)): edge for (edge, bank, bin_number, _, _), (_, _, _, _, ids)
+               in zip(stats.claims, stats.packets)}
+    starts = [(start, claimed[(bank, bin_number, tuple(ids))], count) for start, bank, bin_number, count, ids
+              in stats.packets]
+    assert all(start >= claim + 4 + (count + 1) // 2 // 2 for start, claim, count in starts)
+    assert any(start == claim + 4 + (count + 1) // 2 // 2 for start, claim, count in starts)
 
 
 def random_records(count, seed):
