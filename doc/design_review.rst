@@ -81,8 +81,9 @@ Findings of the first review
      - low
      - A same-bin burst pauses at each fill boundary, so "without a stall"
        holds only within a fill.
-     - The boundary rate is specified: 18 cycles for 16 records with a free
-       read channel.
+     - The boundary rate is specified: 19 cycles for 16 records with a free
+       read channel. The offer is registered, so the bin is offered from the
+       edge after its 16th allocation rather than in that cycle.
      - test=claim_race (FIGURE burst_cycles_per_16); the throughput model
    * - R10
      - medium-high

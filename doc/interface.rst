@@ -386,7 +386,7 @@ ignore writes. Unlisted bits read as zero.
    * - 0x03
      - AGE_LIMIT
      - RW
-     - 0x00000020
+     - 0x0000007F
      - 6:0 age limit in epochs, 0 disables ageing
    * - 0x04
      - COMMAND
@@ -598,7 +598,9 @@ Rates
   records a cycle on uniformly spread keys with the FIFO depth of 4.
 - Same-bin burst: records for one bin are allocated one a cycle within a fill.
   At each fill boundary the next record waits for the claim, so a burst to one
-  bin takes 18 cycles for each 16 records when a read channel is free.
+  bin takes 19 cycles for each 16 records when a read channel is free. The bin
+  is offered from the edge after its 16th allocation, claimed one edge later,
+  and the claim takes effect one edge after that.
 - Latency: a record is allocated and written to its bin at most 11 cycles after
   its acceptance when its bank has no other work. A bin filled by a record
   accepted at edge a sends its first beat at edge a + 23 at the latest, with the

@@ -128,22 +128,48 @@ Offer and claim
 ~~~~~~~~~~~~~~~
 
 Each bank registers one candidate (a full, aged or closed bin, found from a
-rotating pointer) with its bin number, type and a full flag. The drain
-registers a claim for a free channel, round robin over banks. A claim takes
-effect at the bank's next edge c: the bin state is reset, its count n and type
-are registered for the header, and words 0 to ceil(n/2)-1 are read at edges
-c+1 onwards, one a cycle. No head for that bin is served in the claim cycle, so
-a waiting record is allocated at edge c+1 and written at c+2. The bank offers
-nothing while a read is in progress, and the drain does not claim a bank until
-it has seen a fresh candidate from it.
+rotating pointer) with its bin number and a full flag, so a bin is offered from
+the edge after its 16th allocation. The drain registers a one-hot claim, one a
+cycle, round robin over banks and alternating channels, decided from the offers
+of the previous cycle. An offer seen in the cycle of a claim to that bank is
+skipped as stale. A channel claims only when it has a free packet buffer.
 
-A channel may claim when it has a free packet buffer and its current read ends
-in time, so the next packet's first read follows its last read with no idle
-cycle when the count is known early enough. The read data is registered in the
-bank, carried to the drain and written into the channel's packet buffer. A
-queue of channel numbers, written at each claim, gives the output order. The
-output starts a packet once enough words are in the buffer that it cannot run
-ahead of the read.
+With the claim taking effect at edge c:
+
+- at c the bin state is reset and its count n, type and bin number are
+  registered for the header, and no head for that bin is served in the cycle
+  before c, so a waiting record is allocated at c+1 and written at c+2;
+- word w is read at edge c+1+w, held in the bank at c+2+w with its channel,
+  buffer and word tags, and written into the packet buffer at c+3+w;
+- the bank shows a new candidate only while at most one read of the current
+  packet is left, so the next claim to that bank lands on the last read's edge
+  at the earliest.
+
+A full offer (8 reads) lets a channel claim again 8 edges later, so its next
+read follows its last read with no idle cycle. For a partial bin the count is
+known from c+1, and the channel's next claim lands at max(c+3, c+k) for k =
+ceil(n/2) reads, so packets of four or fewer entries leave one or two idle
+cycles on their channel.
+
+The output sends packets in claim order from a queue of channel numbers
+written at each claim. It starts a packet once word floor(k/2) is in the
+buffer and then sends one beat a cycle. A buffer is free again when its last
+beat is loaded into the output register.
+
+Age check
+~~~~~~~~~
+
+The drain's free-running cycle counter is registered in each bank. Its low four
+bits select the bin checked in a cycle and its upper eight bits are the epoch.
+The check is pipelined by one cycle and tests again that the bin is still not
+empty and not being claimed. A bin's stamp is the epoch of its first entry,
+plus one when that bin's check slot has already passed in the epoch, so a bin
+ages between 16L+1 and 16L+16 cycles after its first entry for a limit of L.
+
+The reset age limit is the largest, 127 epochs (2,032 cycles). At the full
+rate a bin fills in 256 to 512 cycles, and a limit near that sends many bins
+out part filled, which costs output beats: the top-level smoke test gave 3.2
+to 3.27 records per cycle at a limit of 32 against 3.58 with ageing off.
 
 Reset
 ~~~~~

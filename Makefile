@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF     ?= signoff
+CONFIG      := signoff/rsu.toml
+SIGNOFF_OUT := build/signoff
+JOBS        ?= 8
+
+# FUNCTION
+model-test:
+	python3 -m pytest -q tests/model
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(JOBS)
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(JOBS)
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(JOBS)
+
+# CONSTRAINTS AND TAPS ON THE PLACED DESIGN
+early: $(PNR_DIR)/placed.def
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
+
+# Every check of a landing, in the order of their cost
+ci: model-test bench mutants synth check-cases place equiv early check-floorplan test-check-floorplan
+
+# Full sign-off from an empty build folder
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+.PHONY: model-test bench mutants coverage early ci signoff-run
