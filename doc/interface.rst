@@ -242,7 +242,7 @@ Fields of p:
 Bin bit 3 is the record type when ``split_types`` is set (its reset value), so
 rays use bins 0 to 7 and hits bins 8 to 15. When ``split_types`` is clear it is
 p[25], and a bin can take either type. The value of ``split_types`` used for a
-record is the one in force when that record leaves the key lane.
+record is the one in force on the edge at which the record is accepted.
 
 Entry
 ~~~~~
@@ -472,10 +472,11 @@ and cleared by the next snapshot command. Apply, flush and snapshot never
 cancel each other.
 
 Configuration in the core changes on one ``core_clk`` edge. Each record uses
-the exponents in force when it is converted and the ``split_types`` value in
-force when it leaves the key lane. Records accepted before the COMMAND write
-use the old values, and records accepted after STATUS bit 0 reads back as 0
-use the new ones. The age limit is used by the age check from the same edge.
+the exponents and the ``split_types`` value in force on the edge at which it is
+accepted, however long it is then held in the front end. Records accepted
+before the COMMAND write therefore use the old values, and records accepted
+after STATUS bit 0 reads back as 0 use the new ones. The age limit is used by
+the age check from the same edge.
 
 Clocks and modes
 ----------------
@@ -580,8 +581,8 @@ Ordering where requests meet
    * - Flush during a flush
      - merged into the flush in progress
    * - Apply during traffic
-     - see Commands; each record uses one exponent set and one split_types
-       value
+     - see Commands; each record uses the configuration of its acceptance
+       edge
    * - Counter increment during a snapshot
      - the snapshot takes all counters on one edge
    * - Shadow write during a transfer

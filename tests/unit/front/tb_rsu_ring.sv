@@ -244,6 +244,24 @@ module tb_rsu_ring;
     end
   endtask
 
+  // CONFIGURATION GUARD
+  // While armed, the core may hold only the configuration from before the
+  // ring reset or the one of the cut apply. Anything else came without a command.
+  bit          guard_armed = 1'b0;
+  logic [30:0] guard_before;
+  logic [30:0] guard_cut;
+
+  always @(posedge core_clk) begin
+    logic [30:0] now;
+    now = {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x, cfg_age_limit};
+    if (guard_armed && now !== guard_before && now !== guard_cut) begin
+      $error("core configuration %08h taken before the command, allowed %08h or %08h", now, guard_before,
+             guard_cut);
+      errors++;
+      guard_armed = 1'b0;
+    end
+  end
+
   // SEQUENCE
   logic [31:0] data;
 
@@ -366,6 +384,45 @@ module tb_rsu_ring;
     ring_write(8'h04, 32'h1);
     wait_idle(40);
     expect_config(1'b1, 24'h08_0808, 7'd127);
+
+    // ring reset in each ring cycle of an apply, then new shadows and an apply
+    for (int d = 0; d < 12; d++) begin
+      logic [23:0] cut_exponent;
+      logic [23:0] next_exponent;
+      cut_exponent = {8'(d), 8'h21, 8'h31};
+      next_exponent = {8'(d), 8'h42, 8'h52};
+      guard_before = {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x, cfg_age_limit};
+      guard_cut = {1'b0, cut_exponent, 7'(d + 1)};
+      guard_armed = 1'b1;
+      ring_write(8'h01, 32'h0);
+      ring_write(8'h02, {8'd0, cut_exponent});
+      ring_write(8'h03, 32'(d + 1));
+
+      // odd cycles also leave a second apply pending behind the busy transfer
+      ring_write_back_to_back(8'h04, 32'h1);
+      if (d % 2 == 1)
+        ring_write_back_to_back(8'h04, 32'h1);
+      ring_idle(d);
+      ring_rst_n = 1'b0;
+      ring_idle(4);
+      ring_rst_n = 1'b1;
+      ring_idle(4);
+      expect_read(8'h05, 32'h0000_0000);
+      ring_write(8'h01, 32'h1);
+      ring_write(8'h02, {8'd0, next_exponent});
+      ring_write(8'h03, 32'(d + 64));
+      ring_idle(20);
+      expect_read(8'h05, 32'h0000_0000);
+
+      // from the command's data beat on, the new values are allowed
+      ring_beat(1'b1, 1'b1, {2'b01, 6'd0, 8'd0, 8'd0, 8'h04});
+      ring_beat(1'b1, 1'b0, 32'h1);
+      guard_armed = 1'b0;
+      ring_idle(1);
+      wait_idle(40);
+      expect_config(1'b1, next_exponent, 7'(d + 64));
+    end
+    ring_write(8'h03, 32'h7f);
 
     // core reset alone in the middle of an apply: it completes after release
     ring_write(8'h02, 32'h0004_0404);
