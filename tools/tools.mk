@@ -133,3 +133,135 @@ check-cases: $(DONT_USE)
 	@echo "check-cases: every bad input was refused"
 
 .PHONY: cell-list synth synth-units equiv equiv-placed check-cases
+
+# OWN CHECKS
+OWN_DIR    ?= $(BUILD)/own
+LAYOUT_DIR ?= $(BUILD)/pnr
+
+# Approved cells and SLVT share
+AUDIT_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/placed.def)
+
+cell-audit: $(APPROVED)
+	python3 $(ROOT)/scripts/cell_audit.py $(AUDIT_INPUT) --approved $(APPROVED) --macro $(MACRO)
+
+# Clock insertion delay and skew
+# One layout session runs for each mode and corner. Sign-off's parasitics are read when they
+# exist for the final layout, and estimated from the placement otherwise.
+CLOCK_LAYOUT   ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/route.odb \
+                    $(LAYOUT_DIR)/cts.odb) \
+                    $(LAYOUT_DIR)/placed.odb)
+CLOCK_SPEF_DIR ?= $(if $(filter %/final.odb %/final.def,$(CLOCK_LAYOUT)),$(BUILD)/signoff/rsu/parasitics)
+CLOCK_SDC      ?= $(ROOT)/constraints/rsu.sdc
+CLOCK_MODES    ?= func shift
+CLOCK_CORNERS  ?= SS TT FF
+CLOCK_LIMITS   ?= --max-insertion 350 --max-skew 80
+CLOCK_OUT      ?= $(OWN_DIR)/clock
+
+define clock_run
+	@echo "clock report $(1) $(2)"
+	@CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) MACRO=$(MACRO) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEF=$(MACRO_LEF) RC_TCL=$(RC_TCL) \
+	  SDC=$(CLOCK_SDC) RSU_MODE=$(1) CORNER=$(2) CLOCK_NAME=core_clk \
+	  CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(2).spef) CLOCK_OUT=$(CLOCK_OUT)/$(1)_$(2).txt \
+	  $(PNR_RUN) $(ROOT)/scripts/clock_report.tcl >$(CLOCK_OUT)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(CLOCK_OUT)/$(1)_$(2).log; exit 1; }
+
+endef
+
+clock-report:
+	@test -f $(CLOCK_LAYOUT) || { echo "clock-report: no layout $(CLOCK_LAYOUT)"; exit 1; }
+	@rm -rf $(CLOCK_OUT)
+	@mkdir -p $(CLOCK_OUT)
+	@echo "clock report on $(CLOCK_LAYOUT)"
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call clock_run,$(mode),$(corner))))
+	python3 $(ROOT)/scripts/clock_judge.py $(CLOCK_LIMITS) $(foreach mode,$(CLOCK_MODES),\
+	  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(mode)_$(corner).txt))
+
+# Cell models for gate-level runs
+# The kit ships Verilog models of the R flavour only, so the L and SL cells are
+# renamed copies, kept in the build folder.
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODEL    ?= $(ROOT)/rtl/macro/$(MACRO).sv
+SIM_MODELS     := $(OWN_DIR)/models
+
+$(SIM_MODELS)/cells.f:
+	rm -rf $(SIM_MODELS)
+	mkdir -p $(SIM_MODELS)
+	for model in $(CELL_MODEL_DIR)/asap7sc7p5t_*.v; do \
+	  name=$$(basename $$model .v); cp $$model $(SIM_MODELS)/$$name.v; \
+	  for flavour in L SL; do \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model >$(SIM_MODELS)/$${name}_$$flavour.v; done; done
+	cp $(CELL_MODEL_DIR)/empty.v $(SIM_MODELS)/
+	ls $(SIM_MODELS)/*.v >$@
+
+GATE_SIM = $(SIM_RUN) -nospecify -f $(SIM_MODELS)/cells.f $(MACRO_MODEL)
+
+# Outputs after reset from an unknown state
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(wildcard $(LAYOUT_DIR)/final.v)
+RESET_TB       ?= $(ROOT)/tests/reset_x/rsu_reset_x_tb.sv
+RESET_OUT      ?= $(OWN_DIR)/reset_x
+
+reset-x: $(SIM_MODELS)/cells.f
+	@mkdir -p $(RESET_OUT)
+	@status=0; for netlist in $(RESET_NETLISTS); do \
+	  log=$(RESET_OUT)/$$(basename $$netlist .v).log; \
+	  echo "reset-x on $$netlist"; \
+	  if [ ! -f $$netlist ]; then echo "reset-x: no netlist $$netlist"; status=1; continue; fi; \
+	  $(GATE_SIM) $$netlist $(RESET_TB) --top rsu_reset_x_tb >$$log 2>&1 || status=1; \
+	  grep -E '^ERROR|^reset_x:' $$log | head -8; \
+	done; exit $$status
+
+# Scan shift through every chain
+# Without a netlist from the layout flow, one is written from the placed database.
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/placed.v) $(OWN_DIR)/placed.v)
+SCAN_LOG     ?= $(LAYOUT_DIR)/logs/place.log
+SCAN_TB      ?= $(ROOT)/tests/scan/rsu_scan_tb.sv
+SCAN_OUT     ?= $(OWN_DIR)/scan
+SCAN_CHAINS  ?= 8
+
+$(OWN_DIR)/placed.v: $(LAYOUT_DIR)/placed.odb
+	@mkdir -p $(OWN_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_RUN) $(ROOT)/scripts/write_netlist.tcl >$(OWN_DIR)/placed_v.log 2>&1 \
+	  || { tail -20 $(OWN_DIR)/placed_v.log; exit 1; }
+
+$(SCAN_OUT)/chains.txt: $(SCAN_NETLIST) $(ROOT)/scripts/scan_chains.py
+	python3 $(ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(if $(wildcard $(SCAN_LOG)),--log $(SCAN_LOG)) --out $@
+
+scan-shift: $(SCAN_OUT)/chains.txt $(SIM_MODELS)/cells.f
+	@echo "scan-shift on $(SCAN_NETLIST)"
+	@$(GATE_SIM) $(SCAN_NETLIST) $(SCAN_TB) --top rsu_scan_tb +chains=$(SCAN_OUT)/chains.txt \
+	  >$(SCAN_OUT)/scan.log 2>&1; status=$$?; \
+	  grep -E '^ERROR|^scan:' $(SCAN_OUT)/scan.log | head -24; exit $$status
+
+# All four, each run even when another fails
+OWN_CHECKS := cell-audit clock-report reset-x scan-shift
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk $$check || { echo "own-checks: $$check FAIL"; status=1; }; \
+	done; exit $$status
+
+# Each bad input must make its check fail
+OWN_CASES := $(ROOT)/tests/cases
+
+own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
+	@for layout in $(OWN_CASES)/cell_audit/*; do \
+	  if python3 $(ROOT)/scripts/cell_audit.py $$layout --approved $(APPROVED) --macro $(MACRO) >/dev/null 2>&1; then \
+	    echo "cell audit passed on $$layout"; exit 1; fi; done
+	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk clock-report CLOCK_MODES=func CLOCK_CORNERS=SS \
+	     CLOCK_SDC=$(OWN_CASES)/clock_report/slew_limit.sdc CLOCK_LIMITS="--max-insertion 1 --max-skew 1" \
+	     CLOCK_OUT=$(OWN_DIR)/cases/clock >/dev/null 2>&1; then \
+	  echo "clock report passed with a 1 ps limit and a 5 ps clock slew limit"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk reset-x RESET_NETLISTS=$(OWN_CASES)/reset_x/rsu_unreset.sv \
+	     RESET_OUT=$(OWN_DIR)/cases/reset_x >/dev/null 2>&1; then \
+	  echo "reset-x passed on a design without reset"; exit 1; fi
+	@if python3 $(ROOT)/scripts/scan_chains.py $(OWN_CASES)/scan/open_chain.v --chains 2 \
+	     --out $(OWN_DIR)/cases/open_chain.txt >/dev/null 2>&1; then \
+	  echo "chain tracing passed on an open chain"; exit 1; fi
+	@if $(GATE_SIM) $(SCAN_NETLIST) $(SCAN_TB) --top rsu_scan_tb +chains=$(OWN_CASES)/scan/wrong_chains.txt \
+	     >$(OWN_DIR)/cases_scan.log 2>&1; then \
+	  echo "scan shift passed with wrong chain lengths and polarity"; exit 1; fi
+	@echo "own-cases: every bad input was refused"
+
+.PHONY: cell-audit clock-report reset-x scan-shift own-checks own-cases
