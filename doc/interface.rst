@@ -540,10 +540,14 @@ A core reset alone:
   receiver discards it;
 - returns the core configuration to its reset values (those of the table
   above), whatever the ring's shadows hold, and clears the counters;
-- returns the core half of both handshakes to idle. A transfer or snapshot the
-  ring started is completed after the release, so the ring never waits for
-  ever. An apply cut this way may be carried out once or twice, which gives the
-  same result. A flush cut this way may run after the release.
+- returns the core half of both handshakes to idle. A request that is already
+  high when the core leaves reset is acknowledged, so the ring never waits for
+  ever, but it is not carried out: an apply or flush cut by a core reset is
+  lost, and the core keeps its reset configuration until the next apply. Only
+  a request that rises after the release is carried out. This also keeps the
+  core from taking a transfer from a ring that has not yet been reset at power
+  up. A snapshot cut this way completes with the counters as they are after
+  the reset.
 
 A ring reset alone:
 

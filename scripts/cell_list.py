@@ -73,6 +73,21 @@ def output_functions(body):
     return functions
 
 
+# PHYSICAL CELLS
+
+# Taps, fill and decap have a layout and no Liberty view, so they come from the cell LEFs. Only the
+# name rules apply to them, since they have no logic.
+def read_physical_cells(path):
+    try:
+        text = path.read_text(errors="replace")
+    except OSError as error:
+        raise LibertyError(f"{path}: {error}") from error
+    cells = re.findall(r"^MACRO\s+(\S+)\s*\n\s*CLASS\s+CORE\s+(?:WELLTAP|SPACER)\s*;", text, flags=re.M)
+    if not re.search(r"^MACRO\s", text, flags=re.M):
+        raise LibertyError(f"{path}: no MACRO in the LEF")
+    return cells
+
+
 def is_sequential(body):
     return re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b\s*[(:]", body) is not None
 
@@ -249,6 +264,7 @@ def reason_to_drop(name, body):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, required=True, help="folder for approved.txt and dont_use.txt")
+    parser.add_argument("--lef", type=Path, nargs="*", default=[], help="cell LEFs, for the physical cells")
     parser.add_argument("libs", type=Path, nargs="+", help="Liberty files of the flavours in use")
     arguments = parser.parse_args()
 
@@ -258,6 +274,13 @@ def main():
         for path in arguments.libs:
             for name, body in read_cells(path).items():
                 reason = reason_to_drop(name, body)
+                if reason:
+                    dropped[name] = reason
+                else:
+                    approved.add(name)
+        for path in arguments.lef:
+            for name in read_physical_cells(path):
+                reason = reason_to_drop(name, "")
                 if reason:
                     dropped[name] = reason
                 else:
