@@ -18,8 +18,8 @@ LIB_OUT  := $(BUILD)/lib
 APPROVED := $(LIB_OUT)/approved.txt
 DONT_USE := $(LIB_OUT)/dont_use.txt
 
-$(APPROVED) $(DONT_USE) &: $(ROOT)/scripts/cell_list.py $(ROOT)/flow/config.mk
-	python3 $(ROOT)/scripts/cell_list.py --out $(LIB_OUT) $(LIBS_SS)
+$(APPROVED) $(DONT_USE) &: $(ROOT)/scripts/cell_list.py $(ROOT)/flow/config.mk $(CELL_LEFS)
+	python3 $(ROOT)/scripts/cell_list.py --out $(LIB_OUT) $(LIBS_SS) --lef $(CELL_LEFS)
 
 cell-list: $(APPROVED)
 
