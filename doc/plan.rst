@@ -89,6 +89,11 @@ the skid register, and the hold rises at the next edge. The hold falls once
 every skid register is empty. ``rec_ready`` is the inverse of the hold, and is
 also low during a flush and in reset.
 
+The configuration (exponents and ``split_types``) is captured into the input
+register with each accepted beat, one copy for the four lanes, and
+``split_types`` travels with the record through K1 to K4. A record held by the
+hold across an apply therefore keeps the configuration of its acceptance edge.
+
 Credits
 ~~~~~~~
 
@@ -198,3 +203,92 @@ request's rising edge. The snapshot register (core domain, not reset) changes
 only on the synchronised snapshot request's rising edge, and the ring copies it
 on the synchronised acknowledge's rising edge. In both cases the data is stable
 for at least two cycles of the receiving clock before it is sampled.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 52% utilisation (standard
+cells and macros over the core) and a width 1.5 times the height. The first
+full netlist gave 6,970 um2 of cells (LEF sizes) and 2,247 um2 of macros, so
+the core is 162.5 x 109.1 um (17,724 um2, 404 rows), and the die adds a margin
+of 2.7 um for the 751 edge pins. The floorplan notes in ``flow/floorplan.rst``
+give every coordinate.
+
+- West band: the input register along the west pins and the four key lanes,
+  lane 0 northmost, in the order of ``rec_data``.
+- Middle band: eight bank tiles in two rows of four. The north row's macros
+  sit flush with the north core edge in R0 and the south row's with the south
+  edge in MX, so every macro's pins face west towards its bank logic. Between
+  neighbouring macros there are 18 um of rows beside the 2 um halos, so every
+  row segment gets taps (rows under 14 um beside a macro get none). The
+  crossbar bus runs east-west in the 41.8 um channel between the rows.
+- East band: the drain, its packet buffers and the output register along the
+  east pins.
+- The ring node sits by the north pins and its output by the south pins.
+- Pins follow the team's pin-order file ``flow/pin_order.cfg``: records on the
+  west edge in lane order on M4 and M6, packets on the east edge on M4 and M6,
+  the ring input, ``ring_clk``, ``ring_rst_n`` and ``scan_in`` on the north
+  edge, and the ring output, ``core_clk`` (centre), ``core_rst_n``, the test
+  controls and ``scan_out`` on the south edge, on M5 and M7.
+- Power: rails on M1 and M2, straps on M7 under a mesh on M8 and M9 over the
+  whole core, and M5 straps over each macro down to its M4 supply pins.
+  Signals are routed on M1 to M7 only.
+
+Clocking
+--------
+
+``core_clk`` enters at the south centre, the spine point shared with the
+traversal and shading neighbours. Its tree is built to at most 350 ps of
+insertion (plan 300) and 80 ps of skew (plan 60) at SS over flops, clock
+gates and the 16 macro clock pins. The macros need 50 ps of hold at every pin.
+Clocking them early is allowed only inside the 80 ps, for example 40 ps of
+flop skew and at most 36 ps of advance at SS, and the rest of their hold is
+met by buffers near the pins. ``ring_clk`` enters at the north edge and
+clocks about 400 flops of the ring unit.
+
+In shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
+high, every clock gate is open and both reset synchronisers are held
+released. Eight chains are stitched by placement: chains 0 to 6 hold the
+``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a
+clock domain. The reset synchronisers and the synchronisers' first stages stay
+out of the chains.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Core cycle
+     - 909 ps less 25 ps of setup uncertainty and about 45 ps of 5% late derate
+     - about 840 ps of logic, wire and setup
+   * - Record input
+     - 909 less the 365 ps input delay and 25 ps uncertainty
+     - about 480 ps for the port buffer, wire and setup of the west input
+       register
+   * - Packet output
+     - 909 less the 455 ps output delay and 25 ps uncertainty
+     - 429 ps for clock-to-output (about 85 ps), the port buffer (about 60 ps)
+       and the wire from the east output register
+   * - Ring ports
+     - 5 ns less 2.25 ns of port delay and 150 ps uncertainty
+     - 2.6 ns
+   * - Crossbar
+     - one cycle from a lane's crossbar register to the farthest bank FIFO
+     - about 150 um of wire
+   * - Acceptance to bin write
+     - eight stages in the pipeline table
+     - 8 cycles, 3 spare within the limit of 11
+   * - Cells
+     - first synthesis at FIFO depth 4
+     - 48,072 cells, 14,628 flops, 338 clock gates
+   * - FIFO depth step
+     - 32 FIFOs x 37 bits and their selects, by synthesis at depths 3 and 5
+     - about 1,770 cells and 1,280 flops a step
+
+The FIFO depth stays at 4: it meets the throughput target in the model (3.60
+records a cycle) and the bench, and the cell count (48,072) is near the plan's
+50,000. The depth is not changed to approach a cell count.

@@ -121,30 +121,42 @@ module rsu (
   logic [11:0]  lane_signs;
   logic [95:0]  lane_ray_id;
   logic [383:0] lane_origin;
+  logic [7:0]   lane_exp_x;
+  logic [7:0]   lane_exp_y;
+  logic [7:0]   lane_exp_z;
+  logic         lane_split_types;
   logic         flush_mark;
 
   rsu_input u_input (
-    .clk            (core_clk),
-    .rst_n          (input_rst_n),
-    .scan_en        (scan_en),
-    .rec_valid      (rec_valid & output_enable),
-    .rec_data       (rec_data),
-    .lane_skid_next (lane_skid_next),
-    .lane_empty     (lane_empty),
-    .bank_idle      (bank_idle),
-    .flush_request  (flush_request),
-    .rec_ready_int  (rec_ready_int),
-    .hold           (hold),
-    .lane_valid     (lane_valid),
-    .lane_type      (lane_type),
-    .lane_signs     (lane_signs),
-    .lane_ray_id    (lane_ray_id),
-    .lane_origin    (lane_origin),
-    .flush_mark     (flush_mark),
-    .cnt_records    (cnt_records),
-    .cnt_rays       (cnt_rays),
-    .cnt_hits       (cnt_hits),
-    .cnt_hold       (cnt_hold)
+    .clk              (core_clk),
+    .rst_n            (input_rst_n),
+    .scan_en          (scan_en),
+    .rec_valid        (rec_valid & output_enable),
+    .rec_data         (rec_data),
+    .lane_skid_next   (lane_skid_next),
+    .lane_empty       (lane_empty),
+    .bank_idle        (bank_idle),
+    .flush_request    (flush_request),
+    .cfg_exp_x        (cfg_exp_x),
+    .cfg_exp_y        (cfg_exp_y),
+    .cfg_exp_z        (cfg_exp_z),
+    .cfg_split_types  (cfg_split_types),
+    .rec_ready_int    (rec_ready_int),
+    .hold             (hold),
+    .lane_valid       (lane_valid),
+    .lane_type        (lane_type),
+    .lane_signs       (lane_signs),
+    .lane_ray_id      (lane_ray_id),
+    .lane_origin      (lane_origin),
+    .lane_exp_x       (lane_exp_x),
+    .lane_exp_y       (lane_exp_y),
+    .lane_exp_z       (lane_exp_z),
+    .lane_split_types (lane_split_types),
+    .flush_mark       (flush_mark),
+    .cnt_records      (cnt_records),
+    .cnt_rays         (cnt_rays),
+    .cnt_hits         (cnt_hits),
+    .cnt_hold         (cnt_hold)
   );
 
   // KEY LANES
@@ -172,10 +184,10 @@ module rsu (
       .in_signs        (lane_signs[3*l +: 3]),
       .in_ray_id       (lane_ray_id[24*l +: 24]),
       .in_origin       (lane_origin[96*l +: 96]),
-      .cfg_exp_x       (cfg_exp_x),
-      .cfg_exp_y       (cfg_exp_y),
-      .cfg_exp_z       (cfg_exp_z),
-      .cfg_split_types (cfg_split_types),
+      .in_exp_x        (lane_exp_x),
+      .in_exp_y        (lane_exp_y),
+      .in_exp_z        (lane_exp_z),
+      .in_split_types  (lane_split_types),
       .credit_return   (credit_return),
       .skid_next       (lane_skid_next[l]),
       .empty           (lane_empty[l]),

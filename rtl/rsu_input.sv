@@ -9,6 +9,10 @@ module rsu_input (
   input  logic [3:0]   lane_empty,
   input  logic [7:0]   bank_idle,
   input  logic         flush_request,
+  input  logic [7:0]   cfg_exp_x,
+  input  logic [7:0]   cfg_exp_y,
+  input  logic [7:0]   cfg_exp_z,
+  input  logic         cfg_split_types,
   output logic         rec_ready_int,
   output logic         hold,
   output logic [3:0]   lane_valid,
@@ -16,6 +20,10 @@ module rsu_input (
   output logic [11:0]  lane_signs,
   output logic [95:0]  lane_ray_id,
   output logic [383:0] lane_origin,
+  output logic [7:0]   lane_exp_x,       // shared by the four lanes
+  output logic [7:0]   lane_exp_y,
+  output logic [7:0]   lane_exp_z,
+  output logic         lane_split_types,
   output logic         flush_mark,
   output logic [2:0]   cnt_records,
   output logic [2:0]   cnt_rays,
@@ -89,6 +97,25 @@ module rsu_input (
     assign lane_signs[3 * l +: 3] = signs_q;
     assign lane_ray_id[24 * l +: 24] = ray_id_q;
     assign lane_origin[96 * l +: 96] = origin_q;
+  end
+
+  // ACCEPTANCE CONFIGURATION
+  // The configuration is taken with the beat, so a record held here across
+  // an apply still uses the values in force when it was accepted.
+  logic config_clk;
+
+  rsu_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (accept && (|beat_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    lane_exp_x <= cfg_exp_x;
+    lane_exp_y <= cfg_exp_y;
+    lane_exp_z <= cfg_exp_z;
+    lane_split_types <= cfg_split_types;
   end
 
   // RECORD COUNTS

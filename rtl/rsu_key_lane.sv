@@ -11,10 +11,10 @@ module rsu_key_lane #(
   input  logic [2:0]  in_signs,          // {x, y, z}
   input  logic [23:0] in_ray_id,
   input  logic [95:0] in_origin,
-  input  logic [7:0]  cfg_exp_x,
-  input  logic [7:0]  cfg_exp_y,
-  input  logic [7:0]  cfg_exp_z,
-  input  logic        cfg_split_types,
+  input  logic [7:0]  in_exp_x,
+  input  logic [7:0]  in_exp_y,
+  input  logic [7:0]  in_exp_z,
+  input  logic        in_split_types,
   input  logic [7:0]  credit_return,
   output logic        skid_next,
   output logic        empty,
@@ -87,31 +87,33 @@ module rsu_key_lane #(
   rsu_cell_index u_cell_x (
     .clk      (k1_clk),
     .value    (in_origin[31:0]),
-    .exponent (cfg_exp_x),
+    .exponent (in_exp_x),
     .index    (cell_x)
   );
 
   rsu_cell_index u_cell_y (
     .clk      (k1_clk),
     .value    (in_origin[63:32]),
-    .exponent (cfg_exp_y),
+    .exponent (in_exp_y),
     .index    (cell_y)
   );
 
   rsu_cell_index u_cell_z (
     .clk      (k1_clk),
     .value    (in_origin[95:64]),
-    .exponent (cfg_exp_z),
+    .exponent (in_exp_z),
     .index    (cell_z)
   );
 
   logic        k1_type;
+  logic        k1_split_types;
   logic [2:0]  k1_signs;
   logic [23:0] k1_ray_id;
   logic [15:0] k1_shader_key;
 
   always_ff @(posedge k1_clk) begin
     k1_type <= in_type;
+    k1_split_types <= in_split_types;
     k1_signs <= in_signs;
     k1_ray_id <= in_ray_id;
     k1_shader_key <= in_origin[15:0];
@@ -132,11 +134,13 @@ module rsu_key_lane #(
   end
 
   logic        k2_type;
+  logic        k2_split_types;
   logic [23:0] k2_ray_id;
   logic [26:0] k2_key;
 
   always_ff @(posedge k2_clk) begin
     k2_type <= k1_type;
+    k2_split_types <= k1_split_types;
     k2_ray_id <= k1_ray_id;
     k2_key <= key;
   end
@@ -151,29 +155,32 @@ module rsu_key_lane #(
   );
 
   logic        k3_type;
+  logic        k3_split_types;
   logic [23:0] k3_ray_id;
 
   always_ff @(posedge k3_clk) begin
     k3_type <= k2_type;
+    k3_split_types <= k2_split_types;
     k3_ray_id <= k2_ray_id;
   end
 
   logic        k4_type;
+  logic        k4_split_types;
   logic [23:0] k4_ray_id;
   logic [14:0] k4_product;               // product bits 31:17
 
   always_ff @(posedge k4_clk) begin
     k4_type <= k3_type;
+    k4_split_types <= k3_split_types;
     k4_ray_id <= k3_ray_id;
     k4_product <= product_high;
   end
 
   // CROSSBAR SLOT FORMAT
-  // {bank, bin 2:0, product bit 25, type, check, ray ID}
+  // {bank, bin, type, check, ray ID}
   typedef struct packed {
     logic [2:0]  bank;
-    logic [2:0]  bin_low;
-    logic        bin_alternate;
+    logic [3:0]  bin;
     logic        entry_type;
     logic [7:0]  check;
     logic [23:0] ray_id;
@@ -182,8 +189,9 @@ module rsu_key_lane #(
   slot_t k4_slot;
 
   assign k4_slot.bank = k4_product[14:12];
-  assign k4_slot.bin_low = k4_product[11:9];
-  assign k4_slot.bin_alternate = k4_product[8];
+  // Bin bit 3 is formed after the K4 register rather than ahead of it, to
+  // keep the select off the adder path.
+  assign k4_slot.bin = {k4_split_types ? k4_type : k4_product[8], k4_product[11:9]};
   assign k4_slot.entry_type = k4_type;
   assign k4_slot.check = k4_product[7:0];
   assign k4_slot.ray_id = k4_ray_id;
@@ -265,11 +273,9 @@ module rsu_key_lane #(
   end
 
   // CROSSBAR OUTPUTS
-  // split_types is applied here, so a record takes the value in force when
-  // it is sent.
   assign xbar_valid = send;
   assign xbar_bank = main_slot.bank;
-  assign xbar_bin = {cfg_split_types ? main_slot.entry_type : main_slot.bin_alternate, main_slot.bin_low};
+  assign xbar_bin = main_slot.bin;
   assign xbar_type = main_slot.entry_type;
   assign xbar_entry = {main_slot.check, main_slot.ray_id};
 

@@ -9,6 +9,10 @@ module tb_rsu_input;
   logic [3:0]   lane_empty = 4'hf;
   logic [7:0]   bank_idle = 8'hff;
   logic         flush_request = 1'b0;
+  logic [7:0]   cfg_exp_x = 8'd8;
+  logic [7:0]   cfg_exp_y = 8'd8;
+  logic [7:0]   cfg_exp_z = 8'd8;
+  logic         cfg_split_types = 1'b1;
   logic         rec_ready_int;
   logic         hold;
   logic [3:0]   lane_valid;
@@ -16,6 +20,10 @@ module tb_rsu_input;
   logic [11:0]  lane_signs;
   logic [95:0]  lane_ray_id;
   logic [383:0] lane_origin;
+  logic [7:0]   lane_exp_x;
+  logic [7:0]   lane_exp_y;
+  logic [7:0]   lane_exp_z;
+  logic         lane_split_types;
   logic         flush_mark;
   logic [2:0]   cnt_records;
   logic [2:0]   cnt_rays;
@@ -25,27 +33,35 @@ module tb_rsu_input;
   always #454.5ps clk = !clk;
 
   rsu_input dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .rec_valid      (rec_valid),
-    .rec_data       (rec_data),
-    .lane_skid_next (lane_skid_next),
-    .lane_empty     (lane_empty),
-    .bank_idle      (bank_idle),
-    .flush_request  (flush_request),
-    .rec_ready_int  (rec_ready_int),
-    .hold           (hold),
-    .lane_valid     (lane_valid),
-    .lane_type      (lane_type),
-    .lane_signs     (lane_signs),
-    .lane_ray_id    (lane_ray_id),
-    .lane_origin    (lane_origin),
-    .flush_mark     (flush_mark),
-    .cnt_records    (cnt_records),
-    .cnt_rays       (cnt_rays),
-    .cnt_hits       (cnt_hits),
-    .cnt_hold       (cnt_hold)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .rec_valid        (rec_valid),
+    .rec_data         (rec_data),
+    .lane_skid_next   (lane_skid_next),
+    .lane_empty       (lane_empty),
+    .bank_idle        (bank_idle),
+    .flush_request    (flush_request),
+    .cfg_exp_x        (cfg_exp_x),
+    .cfg_exp_y        (cfg_exp_y),
+    .cfg_exp_z        (cfg_exp_z),
+    .cfg_split_types  (cfg_split_types),
+    .rec_ready_int    (rec_ready_int),
+    .hold             (hold),
+    .lane_valid       (lane_valid),
+    .lane_type        (lane_type),
+    .lane_signs       (lane_signs),
+    .lane_ray_id      (lane_ray_id),
+    .lane_origin      (lane_origin),
+    .lane_exp_x       (lane_exp_x),
+    .lane_exp_y       (lane_exp_y),
+    .lane_exp_z       (lane_exp_z),
+    .lane_split_types (lane_split_types),
+    .flush_mark       (flush_mark),
+    .cnt_records      (cnt_records),
+    .cnt_rays         (cnt_rays),
+    .cnt_hits         (cnt_hits),
+    .cnt_hold         (cnt_hold)
   );
 
   // CYCLE MODEL
@@ -56,6 +72,7 @@ module tb_rsu_input;
   logic         model_mark;
   logic [3:0]   model_valid;
   logic [511:0] model_data;
+  logic [24:0]  model_config;
   int           model_records;
   int           model_hits;
   int           errors = 0;
@@ -90,6 +107,7 @@ module tb_rsu_input;
           for (int l = 0; l < 4; l++) begin
             model_valid[l] = rec_data[128 * l + 127];
             if (model_valid[l]) begin
+              model_config = {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x};
               model_data[128 * l +: 128] = rec_data[128 * l +: 128];
               model_records++;
               if (rec_data[128 * l + 126])
@@ -136,6 +154,10 @@ module tb_rsu_input;
           errors++;
         end
       end
+      if (model_valid != 4'd0 && {lane_split_types, lane_exp_z, lane_exp_y, lane_exp_x} !== model_config) begin
+        $error("configuration %07h, expected %07h", {lane_split_types, lane_exp_z, lane_exp_y, lane_exp_x}, model_config);
+        errors++;
+      end
       if (flush_mark !== model_mark) begin
         $error("flush mark %0d, expected %0d", flush_mark, model_mark);
         errors++;
@@ -153,16 +175,59 @@ module tb_rsu_input;
   int hold_percent = 10;
   int busy_percent = 30;
   int flush_percent = 1;
+  int config_percent = 5;
+  bit random_stimulus = 1'b1;
 
   always @(posedge clk) begin
-    rec_valid <= ($urandom_range(0, 99) < 70);
-    for (int i = 0; i < 16; i++)
-      rec_data[32 * i +: 32] <= $urandom;
-    lane_skid_next <= ($urandom_range(0, 99) < hold_percent) ? 4'($urandom) : 4'd0;
-    lane_empty <= ($urandom_range(0, 99) < busy_percent) ? 4'($urandom) : 4'hf;
-    bank_idle <= ($urandom_range(0, 99) < busy_percent) ? 8'($urandom) : 8'hff;
-    flush_request <= ($urandom_range(0, 999) < flush_percent * 10);
+    if (random_stimulus) begin
+      rec_valid <= ($urandom_range(0, 99) < 70);
+      for (int i = 0; i < 16; i++)
+        rec_data[32 * i +: 32] <= $urandom;
+      lane_skid_next <= ($urandom_range(0, 99) < hold_percent) ? 4'($urandom) : 4'd0;
+      lane_empty <= ($urandom_range(0, 99) < busy_percent) ? 4'($urandom) : 4'hf;
+      bank_idle <= ($urandom_range(0, 99) < busy_percent) ? 8'($urandom) : 8'hff;
+      flush_request <= ($urandom_range(0, 999) < flush_percent * 10);
+      if ($urandom_range(0, 99) < config_percent)
+        {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x} <= 25'($urandom);
+    end
   end
+
+  // HELD BEAT ACROSS A CONFIGURATION CHANGE
+  task automatic check_held_configuration();
+    logic [24:0] accepted_config;
+    logic [24:0] held_config;
+    random_stimulus = 1'b0;
+    @(negedge clk);
+    rec_valid = 1'b0;
+    lane_skid_next = 4'd0;
+    lane_empty = 4'hf;
+    bank_idle = 8'hff;
+    flush_request = 1'b0;
+    while (!rec_ready_int)
+      @(negedge clk);
+
+    accepted_config = {1'b1, 8'h04, 8'h05, 8'h06};
+    {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x} = accepted_config;
+    for (int l = 0; l < 4; l++)
+      rec_data[128 * l +: 128] = {2'b10, 126'($urandom)};
+    rec_valid = 1'b1;
+    lane_skid_next = 4'b0010;
+    @(negedge clk);
+    rec_valid = 1'b0;
+    {cfg_split_types, cfg_exp_z, cfg_exp_y, cfg_exp_x} = {1'b0, 8'hf0, 8'hf1, 8'hf2};
+
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk);
+      held_config = {lane_split_types, lane_exp_z, lane_exp_y, lane_exp_x};
+      if (!hold || lane_valid != 4'hf || held_config !== accepted_config) begin
+        $error("held beat: hold %0d, valid %b, configuration %07h, expected %07h", hold, lane_valid, held_config, accepted_config);
+        errors++;
+      end
+    end
+    lane_skid_next = 4'd0;
+    repeat (3) @(negedge clk);
+    random_stimulus = 1'b1;
+  endtask
 
   initial begin
     repeat (3) @(posedge clk);
@@ -176,6 +241,7 @@ module tb_rsu_input;
     hold_percent = 0;
     busy_percent = 5;
     repeat (4000) @(posedge clk);
+    check_held_configuration();
     $display("input: %0d beats accepted, %0d flush marks, %0d errors", accepted, marks, errors);
     if (errors == 0 && marks > 10)
       $display("PASS tb_rsu_input");

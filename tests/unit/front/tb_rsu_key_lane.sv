@@ -15,6 +15,10 @@ module tb_rsu_key_lane;
   logic [7:0]  cfg_exp_y = 8'd8;
   logic [7:0]  cfg_exp_z = 8'd8;
   logic        cfg_split_types = 1'b1;
+  logic [7:0]  in_exp_x = 8'd8;
+  logic [7:0]  in_exp_y = 8'd8;
+  logic [7:0]  in_exp_z = 8'd8;
+  logic        in_split_types = 1'b1;
   logic [7:0]  credit_return = 8'd0;
   logic        skid_next;
   logic        empty;
@@ -36,10 +40,10 @@ module tb_rsu_key_lane;
     .in_signs        (in_signs),
     .in_ray_id       (in_ray_id),
     .in_origin       (in_origin),
-    .cfg_exp_x       (cfg_exp_x),
-    .cfg_exp_y       (cfg_exp_y),
-    .cfg_exp_z       (cfg_exp_z),
-    .cfg_split_types (cfg_split_types),
+    .in_exp_x        (in_exp_x),
+    .in_exp_y        (in_exp_y),
+    .in_exp_z        (in_exp_z),
+    .in_split_types  (in_split_types),
     .credit_return   (credit_return),
     .skid_next       (skid_next),
     .empty           (empty),
@@ -147,6 +151,7 @@ module tb_rsu_key_lane;
   // STIMULUS
   typedef struct {
     logic        entry_type;
+    logic        split_types;
     logic [23:0] ray_id;
     logic [31:0] product;
   } expect_t;
@@ -158,7 +163,8 @@ module tb_rsu_key_lane;
   bit          traffic = 1'b0;
   int          valid_percent = 80;
   int          drain_percent = 50;
-  bit          toggle_split = 1'b0;
+  int          hit_percent = 25;
+  bit          toggle_config = 1'b0;
   logic [31:0] corner_values [$];
 
   function automatic logic [31:0] pick_coordinate(input logic [7:0] exponent);
@@ -206,7 +212,8 @@ module tb_rsu_key_lane;
     end
   endfunction
 
-  // Input register model, loads while hold is low
+  // Input register model, loads while hold is low and takes the live
+  // configuration with each record
   always @(posedge clk) begin
     if (!hold) begin
       if (traffic && $urandom_range(0, 99) < valid_percent) begin
@@ -215,9 +222,10 @@ module tb_rsu_key_lane;
         logic        entry_type;
         logic [2:0]  signs;
         origin = {pick_coordinate(cfg_exp_z), pick_coordinate(cfg_exp_y), pick_coordinate(cfg_exp_x)};
-        entry_type = ($urandom_range(0, 3) == 0);
+        entry_type = ($urandom_range(0, 99) < hit_percent);
         signs = 3'($urandom);
         record.entry_type = entry_type;
+        record.split_types = cfg_split_types;
         record.ray_id = 24'($urandom);
         record.product = {4'd0, entry_type, reference_key(entry_type, signs, origin, cfg_exp_x, cfg_exp_y, cfg_exp_z)} * 32'h9E37_79B1;
         expected.push_back(record);
@@ -227,9 +235,14 @@ module tb_rsu_key_lane;
         in_signs <= signs;
         in_ray_id <= record.ray_id;
         in_origin <= origin;
+        in_exp_x <= cfg_exp_x;
+        in_exp_y <= cfg_exp_y;
+        in_exp_z <= cfg_exp_z;
+        in_split_types <= cfg_split_types;
       end else begin
         in_valid <= 1'b0;
         in_origin <= 96'($urandom);
+        {in_split_types, in_exp_z, in_exp_y, in_exp_x} <= 25'($urandom);
       end
     end
   end
@@ -279,7 +292,7 @@ module tb_rsu_key_lane;
         errors++;
       end else begin
         record = expected.pop_front();
-        bin = {cfg_split_types ? record.entry_type : record.product[25], record.product[28:26]};
+        bin = {record.split_types ? record.entry_type : record.product[25], record.product[28:26]};
         if (xbar_bank != record.product[31:29] || xbar_bin != bin || xbar_type != record.entry_type
             || xbar_entry != {record.product[24:17], record.ray_id}) begin
           $error("ray %06h: got bank %0d bin %0d type %0d entry %08h, expected bank %0d bin %0d entry %08h",
@@ -292,10 +305,15 @@ module tb_rsu_key_lane;
     end
   end
 
-  // Toggle split_types during traffic, it is applied when an entry is sent
+  // Configuration changes during traffic
   always @(posedge clk) begin
-    if (toggle_split && $urandom_range(0, 19) == 0)
+    if (toggle_config && $urandom_range(0, 19) == 0)
       cfg_split_types <= !cfg_split_types;
+    if (toggle_config && $urandom_range(0, 49) == 0) begin
+      cfg_exp_x <= random_exponent();
+      cfg_exp_y <= random_exponent();
+      cfg_exp_z <= random_exponent();
+    end
   end
 
   task automatic drain_lane();
@@ -334,7 +352,8 @@ module tb_rsu_key_lane;
     in_type = 1'b1;
     in_ray_id = 24'h00_abcd;
     in_origin = 96'h1234;
-    expected.push_back('{entry_type: 1'b1, ray_id: 24'h00_abcd, product: {4'd1, 11'd0, 16'h1234} * 32'h9E37_79B1});
+    in_split_types = cfg_split_types;
+    expected.push_back('{entry_type: 1'b1, split_types: cfg_split_types, ray_id: 24'h00_abcd, product: {4'd1, 11'd0, 16'h1234} * 32'h9E37_79B1});
     @(posedge clk);
     @(negedge clk);
     in_valid = 1'b0;
@@ -387,6 +406,50 @@ module tb_rsu_key_lane;
     end
   endtask
 
+  // HELD RECORD ACROSS A CONFIGURATION CHANGE
+  // Rays are sent with the FIFOs never draining until the hold rises with a
+  // ray in the input register. The configuration then changes, and every
+  // record in flight must keep the values it was loaded with.
+  task automatic check_held_configuration();
+    logic [26:0] key_before;
+    logic [26:0] key_after;
+    set_exponents(8'd4, 8'd4, 8'd4);
+    cfg_split_types = 1'b1;
+    hit_percent = 0;
+    valid_percent = 100;
+    drain_percent = 0;
+    traffic = 1'b1;
+    @(negedge clk);
+    while (!(hold && in_valid))
+      @(negedge clk);
+    traffic = 1'b0;
+    repeat (3) @(negedge clk);
+
+    key_before = reference_key(1'b0, in_signs, in_origin, 8'd4, 8'd4, 8'd4);
+    key_after = reference_key(1'b0, in_signs, in_origin, 8'd12, 8'd12, 8'd12);
+    if (key_before == key_after) begin
+      $error("held record gives the same key under both configurations");
+      errors++;
+    end
+    set_exponents(8'd12, 8'd12, 8'd12);
+    cfg_split_types = 1'b0;
+    repeat (8) @(negedge clk);
+    if (!hold || !in_valid) begin
+      $error("record left the input register before the hold fell");
+      errors++;
+    end
+
+    drain_percent = 100;
+    traffic = 1'b1;
+    repeat (40) @(posedge clk);
+    drain_lane();
+    hit_percent = 25;
+    if (expected.size() != 0) begin
+      $error("%0d entries left after the held configuration check", expected.size());
+      errors++;
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     set_exponents(8'd8, 8'd8, 8'd8);
@@ -397,6 +460,7 @@ module tb_rsu_key_lane;
     check_latency();
     drain_lane();
     check_hash_carries(4000);
+    check_held_configuration();
 
     // worked values of the interface specification, E = 4
     if (reference_cell(32'h8000_0000, 8'd4) != 8'd128 || reference_cell(32'hbe00_0000, 8'd4) != 8'd127
@@ -412,12 +476,12 @@ module tb_rsu_key_lane;
         set_exponents(8'd4, 8'd4, 8'd4);
       valid_percent = (phase % 3 == 0) ? 100 : $urandom_range(20, 100);
       drain_percent = (phase % 4 == 0) ? 5 : $urandom_range(10, 100);
-      toggle_split = (phase % 2 == 1);
+      toggle_config = (phase % 2 == 1);
       cfg_split_types = 1'($urandom);
       traffic = 1'b1;
       repeat (600) @(posedge clk);
       drain_lane();
-      toggle_split = 1'b0;
+      toggle_config = 1'b0;
     end
 
     drain_percent = 100;
