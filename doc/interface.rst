@@ -544,9 +544,11 @@ A core reset alone:
   high when the core leaves reset is acknowledged, so the ring never waits for
   ever, but it is not carried out: an apply or flush cut by a core reset is
   lost, and the core keeps its reset configuration until the next apply. Only
-  a request that rises after the release is carried out. This also keeps the
-  core from taking a transfer from a ring that has not yet been reset at power
-  up. A snapshot cut this way completes with the counters as they are after
+  a request that rises after the release is carried out. The core holds its
+  acknowledge high during reset and for 12 ``core_clk`` cycles after the
+  release, which covers a ring reset that acts up to 15 ns after the pins
+  fall. This keeps the core from taking a transfer from a ring that has not
+  yet been reset at power up. A snapshot cut this way completes with the counters as they are after
   the reset.
 
 A ring reset alone:

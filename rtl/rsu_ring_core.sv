@@ -27,8 +27,14 @@ module rsu_ring_core (
 
   // TRANSFER HANDSHAKE
   // transfer_data is {apply, flush, split_types, E_z, E_y, E_x, age limit}
-  logic transfer_req_sync;
-  logic transfer_take;
+  // The acknowledge is high through the reset and for 12 edges after it, so a
+  // request high at release is acknowledged but never seen to rise. At power up
+  // the ring reset acts up to 15 ns after the pins fall, later than the core's,
+  // and until then the ring can raise a request from its power-up state.
+  logic       transfer_req_sync;
+  logic       transfer_take;
+  logic [3:0] settle_count;
+  logic       settled;
 
   rsu_sync u_transfer_sync (
     .clk      (clk),
@@ -37,14 +43,18 @@ module rsu_ring_core (
     .sync_out (transfer_req_sync)
   );
 
+  assign settled = &settle_count[3:2];
   assign transfer_take = transfer_req_sync && !transfer_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      transfer_ack <= 1'b0;
+      settle_count <= 4'd0;
+      transfer_ack <= 1'b1;
       flush_request <= 1'b0;
     end else begin
-      transfer_ack <= transfer_req_sync;
+      if (!settled)
+        settle_count <= settle_count + 4'd1;
+      transfer_ack <= transfer_req_sync || !settled;
       flush_request <= transfer_take && transfer_data[32];
     end
   end

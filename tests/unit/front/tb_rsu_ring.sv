@@ -424,13 +424,16 @@ module tb_rsu_ring;
     end
     ring_write(8'h03, 32'h7f);
 
-    // core reset alone in the middle of an apply: it completes after release
+    // core reset alone in the middle of an apply: the ring completes, the apply is lost
     ring_write(8'h02, 32'h0004_0404);
     ring_write(8'h04, 32'h1);
     repeat (3) @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (6) @(negedge core_clk);
     core_rst_n = 1'b1;
+    wait_idle(40);
+    expect_config(1'b1, 24'h08_0808, 7'd127);
+    ring_write(8'h04, 32'h1);
     wait_idle(40);
     expect_config(1'b1, 24'h04_0404, 7'd127);
     @(negedge core_clk);
@@ -440,6 +443,59 @@ module tb_rsu_ring;
     repeat (2) @(posedge core_clk);
     expect_config(1'b1, 24'h08_0808, 7'd127);
     snapshot_and_check(1'b1);
+
+    // POWER UP FROM GARBAGE
+    // Both resets at their minimum lengths. The ring side holds a request and
+    // transfer data from its power-up state until its reset acts at the third
+    // ring edge, as through the top's synchroniser. In the second pass the
+    // request rises only after the core has left reset.
+    ring_write(8'h02, 32'h0004_0404);
+    ring_write(8'h04, 32'h1);
+    wait_idle(40);
+    for (int late = 0; late < 2; late++) begin
+      int flushes_before;
+      flushes_before = flush_pulses;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      force dut.transfer_req = (late == 0);
+      force dut.transfer_data = {2'b11, 1'b0, 24'h5a_c3e1, 7'd9};
+      force dut.snapshot_req = 1'b1;
+      fork
+        begin
+          repeat (6) @(negedge core_clk);
+          core_rst_n = 1'b1;
+          if (late == 1) begin
+            repeat (2) @(negedge core_clk);
+            force dut.transfer_req = 1'b1;
+          end
+        end
+        begin
+          repeat (3) @(posedge ring_clk);
+          #1ns;
+          release dut.transfer_req;
+          release dut.transfer_data;
+          release dut.snapshot_req;
+          @(posedge ring_clk);
+          ring_idle(1);
+          ring_rst_n = 1'b1;
+        end
+      join
+      ring_idle(4);
+      expect_config(1'b1, 24'h08_0808, 7'd127);
+      expect_read(8'h05, 32'h0000_0000);
+      expect_read(8'h10, 32'h0000_0000);
+      repeat (40) @(posedge core_clk);
+      expect_config(1'b1, 24'h08_0808, 7'd127);
+      if (flush_pulses != flushes_before) begin
+        $error("flush from the power-up state");
+        errors++;
+      end
+      ring_write(8'h02, 32'(32'h0006_0606 + late));
+      ring_write(8'h04, 32'h1);
+      wait_idle(40);
+      expect_config(1'b1, 24'(24'h06_0606 + late), 7'd127);
+    end
 
     ring_idle(4);
     $display("ring: %0d reads, %0d flush pulses, %0d errors", reads_seen, flush_pulses, errors);
