@@ -1073,7 +1073,7 @@ module rsu_tb;
     int limit;
     longint accepted_at;
     longint elapsed;
-    limit = int'(traffic_config.age_limit);
+    limit = injected("age_bound") ? 32 : int'(traffic_config.age_limit);
     slot = random_slot(0, traffic_config);
     log_leaves = 1;
     send_beat(one_lane_beat(random_below(4), find_lane(0, slot, traffic_config)));
@@ -1328,6 +1328,7 @@ module rsu_tb;
     longint calibration;
     int first_id;
     int per_sixteen;
+    int longest_gap;
     int start_count;
     longint burst_start;
     ready_percent = 100;
@@ -1348,13 +1349,17 @@ module rsu_tb;
     if (packet_starts.size() - start_count != 4) begin
       fail($sformatf("64-record burst left in %0d packets", packet_starts.size() - start_count));
     end else begin
-      per_sixteen = int'((packet_starts[start_count + 3] - packet_starts[start_count]) / 3);
+      per_sixteen = int'((packet_starts[start_count + 3] - packet_starts[start_count] + 2) / 3);
+      longest_gap = 0;
+      for (int i = 1; i < 4; i++)
+        if (packet_starts[start_count + i] - packet_starts[start_count + i - 1] > longest_gap)
+          longest_gap = int'(packet_starts[start_count + i] - packet_starts[start_count + i - 1]);
       $display("burst packets start at cycles %0d %0d %0d %0d, first record accepted at %0d",
                packet_starts[start_count], packet_starts[start_count + 1], packet_starts[start_count + 2],
                packet_starts[start_count + 3], burst_start);
       $display("FIGURE burst_cycles_per_16 %0d", per_sixteen);
-      if (per_sixteen > (injected("burst") ? 10 : 18))
-        fail($sformatf("burst to one bin takes %0d cycles per 16 records, limit 18", per_sixteen));
+      if (longest_gap > (injected("burst") ? 18 : 19))
+        fail($sformatf("burst to one bin takes %0d cycles for a fill of 16 records, limit 19", longest_gap));
     end
 
     // records waiting at a full bin when the claim lands
@@ -1664,6 +1669,7 @@ module rsu_tb;
     end
     reg_expect(ADDR_CONTROL, {31'd0, c.split_types});
     reg_expect(ADDR_EXPONENT, {8'd0, c.exp_z, c.exp_y, c.exp_x});
+    reg_expect(ADDR_AGE_LIMIT, {25'd0, c.age_limit});
     drain_all(3000);
     wait_transfer_idle();
     age_bound_case();
@@ -1723,6 +1729,7 @@ module rsu_tb;
     ring_rst_n <= 1'b1;
     repeat (6) @(ring_tick);
     reg_expect(ADDR_CONTROL, CONTROL_RESET);
+    reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
     reg_expect(ADDR_STATUS, 32'd0);
 
     // test mode holds both domains out of reset
@@ -1794,6 +1801,7 @@ module rsu_tb;
       repeat (2) @(ring_tick);
       reg_expect(ADDR_ID, ID_VALUE);
       reg_expect(ADDR_CONTROL, CONTROL_RESET);
+      reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
       reg_expect(ADDR_STATUS, 32'd0);
       wait_cycles(300);
       apply_config(c);
@@ -1839,6 +1847,9 @@ module rsu_tb;
 
   // MAIN
   initial begin
+    // Assertions inside the design are held off until both domains have been reset, because
+    // from a random start state they fire before the first reset has acted.
+    $assertoff(0, dut);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("inject=%s", inject));
@@ -1865,6 +1876,7 @@ module rsu_tb;
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     repeat (4) @(posedge ring_clk);
+    $asserton(0, dut);
     checks_on = 1;
     ring_checks_on = 1;
     wait_cycles(10);

@@ -21,7 +21,7 @@ package rsu_tb_pkg;
   localparam logic [31:0] ID_VALUE          = 32'h5253_5501;
   localparam logic [31:0] CONTROL_RESET     = 32'h0000_0001;
   localparam logic [31:0] EXPONENT_RESET    = 32'h0008_0808;
-  localparam logic [31:0] AGE_LIMIT_RESET   = 32'h0000_0020;
+  localparam logic [31:0] AGE_LIMIT_RESET   = 32'h0000_007F;
 
   localparam logic [31:0] COMMAND_APPLY     = 32'h1;
   localparam logic [31:0] COMMAND_FLUSH     = 32'h2;
