@@ -549,7 +549,18 @@ module rsu_tb;
     if (current_valid)
       rec_data <= current_beat;
     else
-      rec_data <= {random32(), random32(), 448'(random32())} ^ {16{random32()}};
+    begin
+      // one draw a statement keeps the sequence equal in every simulator
+      logic [31:0] top_word;
+      logic [31:0] next_word;
+      logic [31:0] low_word;
+      logic [31:0] mask_word;
+      top_word = random32();
+      next_word = random32();
+      low_word = random32();
+      mask_word = random32();
+      rec_data <= {top_word, next_word, 448'(low_word)} ^ {16{mask_word}};
+    end
 
     // packet ready
     pkt_ready <= chance(ready_percent);
@@ -732,7 +743,11 @@ module rsu_tb;
 
   function automatic logic [31:0] ring_header(input logic [1:0] op, input logic [7:0] hop,
                                                input logic [7:0] address);
-    return {op, 6'(random32()), hop, 8'(random32()), address};
+    logic [31:0] upper_fill;
+    logic [31:0] middle_fill;
+    upper_fill = random32();
+    middle_fill = random32();
+    return {op, 6'(upper_fill), hop, 8'(middle_fill), address};
   endfunction
 
   task automatic ring_wait_sent();
@@ -916,8 +931,18 @@ module rsu_tb;
       if (record_type)
         lane = make_hit(16'(random32()));
       else
-        lane = make_ray({cell_centre(random_below(256), c.exp_z), cell_centre(random_below(256), c.exp_y),
-                         cell_centre(random_below(256), c.exp_x)}, 3'(random32()));
+        begin
+          int cell_z;
+          int cell_y;
+          int cell_x;
+          logic [31:0] signs;
+          cell_z = random_below(256);
+          cell_y = random_below(256);
+          cell_x = random_below(256);
+          signs = random32();
+          lane = make_ray({cell_centre(cell_z, c.exp_z), cell_centre(cell_y, c.exp_y),
+                           cell_centre(cell_x, c.exp_x)}, 3'(signs));
+        end
       p = record_hash(lane, c);
       if (int'({p[31:29], bin_of(p, record_type, c.split_types)}) == slot)
         return lane;
@@ -1101,7 +1126,13 @@ module rsu_tb;
       beat_queue.push_back(one_lane_beat(i % 4, find_lane(0, slot, c)));
     wait_input_idle(200);
     wait_cycles(40);
-    send_beat(one_lane_beat(random_below(4), find_lane(0, slot, c)));
+    begin
+      int lane_pick;
+      logic [127:0] lane_value;
+      lane_pick = random_below(4);
+      lane_value = find_lane(0, slot, c);
+      send_beat(one_lane_beat(lane_pick, lane_value));
+    end
     id = last_id();
     accepted_at = last_accept_cycle;
     wait_left(id, 300);
@@ -1871,10 +1902,12 @@ module rsu_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(posedge ring_clk);
+    // Release just after the edge, because simulators differ on whether a
+    // nonblocking write from a process woken by that edge lands before it.
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #1ps 1'b1;
     @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #1ps 1'b1;
     repeat (4) @(posedge ring_clk);
     $asserton(0, dut);
     checks_on = 1;
