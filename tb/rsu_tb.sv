@@ -153,10 +153,12 @@ module rsu_tb;
 
   record_t     outstanding [int];
   longint      leave_cycle [int];
+  longint      enter_cycle [int];
   bit          log_leaves = 0;
   int unsigned lane_sequence [4];
   longint      last_out_sequence [4][128];
   logic [23:0] next_ray_id = 24'd1;
+  logic [23:0] chosen_ids [$];
   longint      last_accept_cycle = 0;
   int          accepted_in_window = 0;
   bit          window_open = 0;
@@ -202,6 +204,8 @@ module rsu_tb;
       foreach (allowed_versions[i])
         r.versions[i] = 8'(allowed_versions[i] % 256);
       outstanding[id] = r;
+      if (log_leaves)
+        enter_cycle[id] = core_cycle;
       if (injected("lost") && id == 5)
         outstanding[24'hFFFFFE] = r;
       count_records++;
@@ -294,6 +298,12 @@ module rsu_tb;
   logic [127:0] previous_data = '0;
   logic [15:0] previous_header = '0;
   logic        previous_last = 1'b0;
+
+  // Packet contents, logged while a directed case needs them
+  bit          log_packets = 0;
+  logic [15:0] logged_headers [$];
+  int          logged_sizes [$];
+  int          logged_ids [$];
 
   // CORE RESET TRACKING
   int  core_fall_count = 0;
@@ -391,7 +401,9 @@ module rsu_tb;
 
   function automatic logic [511:0] stamp_ids(input logic [511:0] beat);
     for (int l = 0; l < 4; l++) begin
-      if (beat[128*l + 127]) begin
+      if (beat[128*l + 127] && chosen_ids.size() != 0) begin
+        beat[128*l + 96 +: 24] = chosen_ids.pop_front();
+      end else if (beat[128*l + 127]) begin
         beat[128*l + 96 +: 24] = next_ray_id;
         next_ray_id++;
       end
@@ -500,6 +512,10 @@ module rsu_tb;
           packet_starts.push_back(core_cycle);
           packet_sizes.push_back(packet_entries);
           packets_seen++;
+          if (log_packets) begin
+            logged_headers.push_back(seen_header);
+            logged_sizes.push_back(packet_entries);
+          end
           if (seen_header[2:0] != 3'b000)
             fail($sformatf("header 0x%04h has bits 2:0 set", seen_header));
           if (seen_header[3] != ((packet_entries < 16) ^ injected("partial")))
@@ -511,6 +527,8 @@ module rsu_tb;
           if (packet_beat * 4 + j < packet_entries) begin
             check_entry(seen_data[32*j +: 32], packet_header);
             count_entries++;
+            if (log_packets)
+              logged_ids.push_back(int'(seen_data[32*j +: 24]));
           end else if ((seen_data[32*j +: 32] ^ (injected("slot") ? 32'h2 : 32'h0)) !== 32'd0) begin
             fail($sformatf("slot %0d past %0d entries not zero: 0x%08h", packet_beat * 4 + j,
                            packet_entries, seen_data[32*j +: 32]));
@@ -786,6 +804,32 @@ module rsu_tb;
       fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, value, expected));
   endtask
 
+  // The STATUS read goes in the first frame that a released ring executes, so a busy flag
+  // that only clears once a handshake has run is still seen. Fixed fill bits keep the random
+  // sequence of the run unchanged.
+  task automatic status_after_ring_release(input string what);
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    while ((ring_fall_count != 0 || ring_release_count < 2) && guard < 1000) begin
+      @(ring_tick);
+      guard++;
+    end
+    ring_results.delete();
+    ring_push(1'b1, 1'b1, {OP_READ, 6'h15, 8'd0, 8'hA3, ADDR_STATUS});
+    ring_push(1'b1, 1'b0, 32'h5A5A_0F0F);
+    ring_wait_sent();
+    if (ring_results.size() == 0) begin
+      fail($sformatf("%s: no read data for STATUS", what));
+    end else begin
+      status = ring_results.pop_front();
+      if (injected("ring_status"))
+        status[0] = ~status[0];
+      if (status !== 32'd0)
+        fail($sformatf("%s: STATUS reads 0x%08h in the first frame after the ring reset, expected 0", what, status));
+    end
+  endtask
+
   // CONFIGURATION AND COMMANDS
   task automatic wait_transfer_idle();
     logic [31:0] status;
@@ -796,6 +840,8 @@ module rsu_tb;
       polls++;
       if (status[31:5] !== '0)
         fail($sformatf("STATUS reads 0x%08h, unlisted bits set", status));
+      if (injected("busy"))
+        status[0] = 1'b1;
     end while (status[1:0] !== 2'b00 && polls < 40);
     if (status[1:0] !== 2'b00)
       fail("transfer still busy after 40 STATUS reads");
@@ -1174,6 +1220,10 @@ module rsu_tb;
     $display("FIGURE records_per_kcycle %0d", rate);
     $display("FIGURE workload_start_ns %0d", start_ns);
     $display("FIGURE workload_end_ns %0d", longint'($time));
+    if (injected("rate"))
+      rate = rate * 9 / 10;
+    if (rate < 3500)
+      fail($sformatf("workload rate %0d records per 1000 cycles, below 3500", rate));
     drain_all(4000);
     snapshot_check();
   endtask
@@ -1312,6 +1362,7 @@ module rsu_tb;
       c = make_config(split, 6, 7, 8, 3);
       apply_config(c);
       build_bin_table(c);
+      every_bin_ages_case(c);
       burst_bins.delete();
       for (int i = 0; i < 4; i++)
         burst_bins.push_back(random_below(128));
@@ -1342,6 +1393,54 @@ module rsu_tb;
     apply_config(c);
     wait_cycles(500);
     drain_all(4000);
+  endtask
+
+  // EVERY BIN AGES
+  // One record in each of the 128 bins at an age limit of 1, with no flush. A record waits
+  // at most 11 cycles for its bin write, 2 epochs for the age check and 12 cycles from the
+  // offer to its first beat. The other 127 one-entry packets may queue ahead of it, and the
+  // drain takes at most 2 cycles for each.
+  task automatic every_bin_ages_case(input core_config_t c);
+    core_config_t aged;
+    int first_id;
+    int late;
+    int limit;
+    longint elapsed;
+    longint longest;
+    logic [511:0] beat;
+    aged = c;
+    aged.age_limit = 1;
+    apply_config(aged);
+    ready_percent = 100;
+    log_leaves = 1;
+    first_id = int'(next_ray_id);
+    for (int s = 0; s < 128; s += 4) begin
+      beat = '0;
+      for (int l = 0; l < 4; l++)
+        beat[128*l +: 128] = bin_lane_table[s + l][random_below(4)];
+      beat_queue.push_back(beat);
+    end
+    wait_input_idle(500);
+    limit = injected("age_sweep") ? 40 : 11 + 2 * 16 + 12 + 2 * 127;
+    wait_cycles(limit + 20);
+    late = 0;
+    longest = 0;
+    for (int id = first_id; id < first_id + 128; id++) begin
+      elapsed = leave_cycle.exists(id) && enter_cycle.exists(id) ? leave_cycle[id] - enter_cycle[id] : -1;
+      if (elapsed > longest)
+        longest = elapsed;
+      if (elapsed < 0 || elapsed > limit) begin
+        late++;
+        if (late <= 4)
+          fail($sformatf("age limit 1: ray id %0d of bank %0d bin %0d left %0d cycles after acceptance, limit %0d",
+                         id, (id - first_id) / 16, (id - first_id) % 16, elapsed, limit));
+      end
+    end
+    $display("age limit 1, one record per bin (split_types %0d): last left %0d cycles after acceptance, %0d late",
+             c.split_types, longest, late);
+    wait_empty(200, "one record per bin at age limit 1");
+    drain_all(2000);
+    apply_config(c);
   endtask
 
   // CLAIM RACES
@@ -1463,6 +1562,167 @@ module rsu_tb;
     burst_percent = 0;
   endtask
 
+  // LANE ORDER IN ONE BIN
+  // Neighbouring entries get ray IDs that differ in every bit, so an entry written to the
+  // wrong half of its SRAM word, even in one bit, shows up as a wrong or unknown ID.
+  logic [23:0] pair_ids_used [logic [23:0]];
+
+  function automatic logic [23:0] pair_id(input int position, input logic [23:0] previous);
+    logic [23:0] id;
+    if (position % 2 == 1)
+      return {2'b01, ~previous[21:0]};
+    do
+      id = {2'b10, 22'(random32())};
+    while (pair_ids_used.exists(id) || pair_ids_used.exists({2'b01, ~id[21:0]}));
+    pair_ids_used[id] = id;
+    pair_ids_used[{2'b01, ~id[21:0]}] = id;
+    return id;
+  endfunction
+
+  // Compare the packets logged for one bin with the IDs sent to it and the packet sizes expected.
+  function automatic void check_bin_packets(input int slot, input logic [23:0] sent [$], input int sizes [$]);
+    int first;
+    int taken;
+    int packet;
+    first = 0;
+    taken = 0;
+    packet = 0;
+    foreach (logged_headers[k]) begin
+      if (int'(logged_headers[k][14:8]) == slot) begin
+        if (packet >= sizes.size() || logged_sizes[k] != sizes[packet]) begin
+          fail($sformatf("bank %0d bin %0d: packet %0d holds %0d entries, expected %0d", slot / 16, slot % 16,
+                         packet, logged_sizes[k], packet < sizes.size() ? sizes[packet] : 0));
+        end else begin
+          for (int j = 0; j < logged_sizes[k]; j++) begin
+            if (taken + j < sent.size() && 24'(logged_ids[first + j]) !== sent[taken + j])
+              fail($sformatf("bank %0d bin %0d: entry %0d of packet %0d is ray id 0x%06h, expected 0x%06h",
+                             slot / 16, slot % 16, j, packet, logged_ids[first + j], sent[taken + j]));
+          end
+          taken += logged_sizes[k];
+        end
+        packet++;
+      end
+      first += logged_sizes[k];
+    end
+    if (packet != sizes.size())
+      fail($sformatf("bank %0d bin %0d: %0d packets, expected %0d", slot / 16, slot % 16, packet, sizes.size()));
+  endfunction
+
+  // One lane sends an odd number of records to one bin of every bank, then a fill and three more.
+  task automatic lane_order_case();
+    int sizes [$];
+    int lane_number;
+    int slots [8];
+    int total;
+    logic [23:0] sent [8][$];
+    logic [23:0] id;
+    lane_number = random_below(4);
+    for (int b = 0; b < 8; b++)
+      slots[b] = 16 * b + random_below(16);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0)
+        sizes = '{5};
+      else
+        sizes = '{16, 3};
+      total = 0;
+      foreach (sizes[k])
+        total += sizes[k];
+      for (int b = 0; b < 8; b++)
+        sent[b].delete();
+      logged_headers.delete();
+      logged_sizes.delete();
+      logged_ids.delete();
+      log_packets = 1;
+
+      for (int i = 0; i < total; i++) begin
+        for (int b = 0; b < 8; b++) begin
+          id = pair_id(i, i == 0 ? 24'd0 : sent[b][i - 1]);
+          sent[b].push_back(id);
+          chosen_ids.push_back(id);
+          beat_queue.push_back(one_lane_beat(lane_number, bin_lane_table[slots[b]][random_below(4)]));
+        end
+      end
+      wait_input_idle(2000);
+      wait_cycles(60);
+      issue_flush();
+      wait_empty(1000, "records of one lane to one bin of each bank");
+      log_packets = 0;
+
+      if (injected("pair_order"))
+        sent[4][1] = sent[4][0];
+      for (int b = 0; b < 8; b++)
+        check_bin_packets(slots[b], sent[b], sizes);
+    end
+    $display("lane %0d: 5, then 16 and 3 records to one bin of each bank left in order", lane_number);
+  endtask
+
+  // FLUSH WITH RECORDS IN THE FRONT END
+  // Start a flush frame on a ring edge and count core cycles until rec_ready falls.
+  task automatic flush_frame(output longint start, output longint close_at, input int beat_at,
+                             input logic [511:0] beat);
+    int guard;
+    @(ring_tick);
+    start = core_cycle;
+    close_at = -1;
+    ring_push(1'b1, 1'b1, ring_header(OP_WRITE, 8'd0, ADDR_COMMAND));
+    ring_push(1'b1, 1'b0, COMMAND_FLUSH);
+    guard = 0;
+    while ((close_at < 0 || core_cycle <= start + beat_at) && guard < 500) begin
+      if (beat_at >= 0 && core_cycle == start + beat_at && close_at < 0)
+        beat_queue.push_back(beat);
+      @(core_tick);
+      if (close_at < 0 && rec_ready !== 1'b1)
+        close_at = core_cycle;
+      guard++;
+    end
+    guard = 0;
+    while (rec_ready !== 1'b1 && guard < 500) begin
+      @(core_tick);
+      guard++;
+    end
+  endtask
+
+  // With ageing off only the flush's mark sends these records, so the flush must wait for
+  // the key lanes even when every bank FIFO is still empty.
+  task automatic flush_front_end_case();
+    longint start;
+    longint close_at;
+    longint records_before;
+    int close_delay;
+    int first_offset;
+    int gap;
+    int near_close;
+    logic [511:0] beat;
+    flush_frame(start, close_at, -1, '0);
+    close_delay = int'(close_at - start);
+    wait_transfer_idle();
+    first_offset = close_delay - 17 + (injected("front_window") ? 20 : 0);
+    if (first_offset < 0)
+      first_offset = 0;
+    near_close = 0;
+    withdraw = 1;
+    for (int offset = first_offset; offset < first_offset + 20; offset++) begin
+      beat = '0;
+      for (int l = 0; l < 4; l++)
+        beat[128*l +: 128] = bin_lane_table[random_below(128)][random_below(4)];
+      records_before = count_records;
+      flush_frame(start, close_at, offset, beat);
+      wait_input_idle(100);
+      if (count_records != records_before) begin
+        gap = int'(close_at - last_accept_cycle);
+        if (gap >= 1 && gap <= 3)
+          near_close++;
+      end
+      wait_empty(injected("front_flush") ? 1 : 200, "flush with records in the front end");
+      wait_transfer_idle();
+    end
+    withdraw = 0;
+    $display("flush reaches rec_ready %0d cycles after its frame, %0d beats accepted 1 to 3 cycles before it",
+             close_delay, near_close);
+    if (near_close == 0)
+      fail("no beat was accepted 1 to 3 cycles before a flush closed the input");
+  endtask
+
   // FLUSH
   task automatic test_flush();
     core_config_t c;
@@ -1497,6 +1757,10 @@ module rsu_tb;
     if (packet_starts.size() - start_count != 128)
       fail($sformatf("flush of 128 one-entry bins gave %0d packets", packet_starts.size() - start_count));
     $display("FIGURE flush_128_bins_cycles %0d", done_at - flush_at);
+
+    // directed flush cases on empty bins
+    lane_order_case();
+    flush_front_end_case();
 
     // stalled output, flush, release with ageing off
     ready_percent = 0;
@@ -1680,6 +1944,30 @@ module rsu_tb;
     end
   endtask
 
+  // STATUS is read back to back from before a core reset until well after its release.
+  // No command is outstanding, so the transfer and snapshot bits must stay clear throughout.
+  task automatic core_reset_status_reads(input int delay, input int cycles);
+    logic [31:0] status;
+    ring_results.delete();
+    for (int k = 0; k < 20; k++) begin
+      ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'd0, ADDR_STATUS));
+      ring_push(1'b1, 1'b0, 32'h0);
+    end
+    wait_packet_offer(400);
+    wait_cycles(delay);
+    core_reset(cycles);
+    ring_wait_sent();
+    if (ring_results.size() != 20)
+      fail($sformatf("%0d of 20 STATUS reads around a core reset came back", ring_results.size()));
+    foreach (ring_results[k]) begin
+      status = ring_results[k];
+      if (injected("quiet_status") && k == 6)
+        status[0] = 1'b1;
+      if (status[3:0] !== 4'd0)
+        fail($sformatf("STATUS read %0d around a core reset with no command written reads 0x%08h", k, status));
+    end
+  endtask
+
   task automatic test_reset_core();
     int lengths [12] = '{6, 6, 7, 6, 9, 6, 20, 6, 6, 12, 6, 8};
     core_config_t c;
@@ -1692,10 +1980,9 @@ module rsu_tb;
     auto_traffic = 1;
     wait_cycles(400);
     for (int i = 0; i < 12; i++) begin
-      wait_packet_offer(400);
-      wait_cycles(i % 6);
-      core_reset(lengths[i]);
+      core_reset_status_reads(i % 6, lengths[i]);
       traffic_config = reset_config();
+      wait_transfer_idle();
       wait_cycles(150 + random_below(100));
     end
     reg_expect(ADDR_CONTROL, {31'd0, c.split_types});
@@ -1758,7 +2045,7 @@ module rsu_tb;
     ring_push(1'b1, 1'b0, COMMAND_APPLY);
     repeat (6) @(ring_tick);
     ring_rst_n <= 1'b1;
-    repeat (6) @(ring_tick);
+    status_after_ring_release("ring reset with frames sent during it");
     reg_expect(ADDR_CONTROL, CONTROL_RESET);
     reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
     reg_expect(ADDR_STATUS, 32'd0);
@@ -1790,7 +2077,8 @@ module rsu_tb;
       transfer_cut = transfer_unresolved;
       repeat (4) @(ring_tick);
       ring_rst_n <= 1'b1;
-      repeat (5) @(ring_tick);
+      status_after_ring_release($sformatf("ring reset %0d ring cycles after an apply", d));
+      repeat (2) @(ring_tick);
       reg_expect(ADDR_STATUS, 32'd0);
       wait_transfer_idle();
       wait_cycles(100);
@@ -1829,7 +2117,7 @@ module rsu_tb;
         end
       join
       traffic_config = reset_config();
-      repeat (2) @(ring_tick);
+      status_after_ring_release("core and ring reset together");
       reg_expect(ADDR_ID, ID_VALUE);
       reg_expect(ADDR_CONTROL, CONTROL_RESET);
       reg_expect(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
@@ -1908,10 +2196,10 @@ module rsu_tb;
     core_rst_n <= #1ps 1'b1;
     @(posedge ring_clk);
     ring_rst_n <= #1ps 1'b1;
-    repeat (4) @(posedge ring_clk);
+    ring_checks_on = 1;
+    status_after_ring_release("power-up reset");
     $asserton(0, dut);
     checks_on = 1;
-    ring_checks_on = 1;
     wait_cycles(10);
 
     run_test();
