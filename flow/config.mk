@@ -30,3 +30,6 @@ TAP_CELL     := TAPCELL_ASAP7_75t_R
 TAP_DISTANCE := 25
 TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_DIR      := $(PLATFORM_DIR)/gds

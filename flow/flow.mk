@@ -35,6 +35,29 @@ SIGNAL_LAYERS  ?= M2-M7
 TOP_SIGNAL_LAYER ?= M7
 SUPPLY_LAYERS  ?= M8 M9
 
+# CLOCK TREE
+CLOCK_WIRE_LAYER    ?= M5
+CLOCK_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
+CLOCK_BUFFERS       ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_MAX_SKEW      ?= 40
+CLOCK_CLUSTER_SIZE  ?= 30
+CLOCK_CLUSTER_DIAMETER ?= 50
+MACRO_CLOCK_BUFFER  ?= BUFx12_ASAP7_75t_L
+MACRO_BUFFER_DELAY  ?= 25
+MACRO_CLOCK_ADVANCE ?= 10
+SETUP_MARGIN        ?= 10
+HOLD_MARGIN         ?= 10
+
+# ROUTING
+GRT_ADJUSTMENT   ?= 0.3
+ROUTE_ITERATIONS ?= 64
+
+# FINISH
+# FINISH_FROM=eco finishes the ECO's database in place of the routed one
+FINISH_FROM ?= route
+FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+PYTHON_EXE ?= python3
+
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) \
   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEF="$(MACRO_LEF)" \
@@ -43,7 +66,13 @@ PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) 
   TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) \
   MESH_WIDTH=$(MESH_WIDTH) MESH_PITCH=$(MESH_PITCH) MESH_OFFSET=$(MESH_OFFSET) \
   SCAN_KEEP="$(SCAN_KEEP)" SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) SCAN_RING_CHAIN=$(SCAN_RING_CHAIN) \
-  PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFER=$(PORT_BUFFER) SIGNAL_LAYERS=$(SIGNAL_LAYERS)
+  PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFER=$(PORT_BUFFER) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  LIBS_FF="$(LIBS_FF)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) \
+  CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+  CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) MACRO_CLOCK_ADVANCE=$(MACRO_CLOCK_ADVANCE) \
+  MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) MACRO_BUFFER_DELAY=$(MACRO_BUFFER_DELAY) MACRO_HALO=$(MACRO_HALO) \
+  HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(SETUP_MARGIN) GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) \
+  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FINISH_FROM=$(FINISH_FROM) FILL_CELLS="$(FILL_CELLS)" EXTRACTION_RULES=$(EXTRACTION_RULES)
 
 # STAGE RUNS
 # Each stage keeps its log, and only its tail is shown when it fails.
@@ -126,3 +155,47 @@ FORCE:
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# CLOCK TREE TO GDS
+$(eval $(call settings_file,cts,$(LIBS_FF) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(MACRO_CLOCK_BUFFER) $(MACRO_BUFFER_DELAY) $(MACRO_CLOCK_ADVANCE) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call settings_file,route,$(GRT_ADJUSTMENT) $(ROUTE_ITERATIONS)))
+$(eval $(call settings_file,finish,$(FINISH_FROM) $(FILL_CELLS) $(EXTRACTION_RULES)))
+
+STAGE_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(SDC) $(wildcard $(DONT_USE_FILE))
+
+.PHONY: cts route finish gds eco final-image
+
+cts: $(PNR_DIR)/cts.def
+route: $(PNR_DIR)/route.def
+finish: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds
+final-image: $(PNR_DIR)/final.png
+
+$(PNR_DIR)/cts.odb: $(FLOW_DIR)/cts.tcl $(STAGE_INPUTS) $(PNR_DIR)/placed.odb $(PNR_DIR)/cts.settings
+	$(call pnr_stage,cts)
+
+$(PNR_DIR)/route.odb: $(FLOW_DIR)/route.tcl $(STAGE_INPUTS) $(PNR_DIR)/cts.odb $(PNR_DIR)/route.settings
+	$(call pnr_stage,route)
+
+$(PNR_DIR)/final.odb: $(FLOW_DIR)/finish.tcl $(STAGE_INPUTS) $(PNR_DIR)/$(FINISH_FROM).odb $(PNR_DIR)/finish.settings
+	$(call pnr_stage,finish)
+
+$(PNR_DIR)/cts.def $(PNR_DIR)/route.def $(PNR_DIR)/final.def: $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
+	@test -f $@
+
+# The ECO is run by hand when the routed design still has violations, and is
+# then finished with FINISH_FROM=eco.
+eco: $(PNR_DIR)/eco.odb
+
+$(PNR_DIR)/eco.odb: $(FLOW_DIR)/eco.tcl $(STAGE_INPUTS) $(PNR_DIR)/route.odb
+	$(call pnr_stage,eco)
+
+$(PNR_DIR)/final.gds: $(FLOW_DIR)/merge_gds.py $(PNR_DIR)/final.def
+	$(PYTHON_EXE) $(FLOW_DIR)/merge_gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box $(MACRO) --out $@ > $(PNR_LOGS)/gds.log 2>&1 || { tail -25 $(PNR_LOGS)/gds.log; exit 1; }
+	@tail -3 $(PNR_LOGS)/gds.log
+
+$(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
+	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl \
+	  > $(PNR_LOGS)/final_image.log 2>&1 || { tail -25 $(PNR_LOGS)/final_image.log; exit 1; }

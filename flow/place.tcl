@@ -109,3 +109,4 @@ puts "scan_en tree: $tree_buffers buffers, $enable_pins enable pins, largest fan
 
 write_db $::env(PNR_DIR)/placed.odb
 write_def $::env(PNR_DIR)/placed.def
+write_verilog -remove_cells $::env(TAP_CELL) $::env(PNR_DIR)/placed.v

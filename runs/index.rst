@@ -39,3 +39,27 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0.099 (placer)
      - 
      - 10,675
+   * - cts_first
+     - clock tree
+     - +32.7
+     - 0
+     - +10.0
+     -
+     -
+     - 11,067
+   * - route_first
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 858
+     - 11,048
+   * - finish_first
+     - sign-off timing
+     - +37.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 11,148

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rsu.v"
-def = "build/pnr/placed.def"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

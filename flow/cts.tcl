@@ -1,0 +1,148 @@
+set_thread_count 4
+set macro_halo $::env(MACRO_HALO)
+set design_db $::env(PNR_DIR)/placed.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS
+# The tree builder would put the register files on a tree of their own and
+# clock them far ahead of the flops. Their pins come off the clock before the
+# tree and are hung on the register tree afterwards.
+set block [ord::get_db_block]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+
+# MACROS ON THE REGISTER TREE
+# Each macro gets a buffer of its own by its clock pins. The buffer's input
+# goes to the ungated tree net whose arrival comes closest to the flops' mean
+# less the advance and the buffer's delay, among the 25 nearest.
+estimate_parasitics -placement
+set flop_arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  lappend flop_arrivals [get_property $pin arrival_max_rise]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set target [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE) - $::env(MACRO_BUFFER_DELAY)}]
+
+# A net is ungated when only buffers lie between its driver and the port.
+proc ungated {inst} {
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set input [$inst findITerm A]
+    set upstream [[$input getNet] getFirstOutput]
+    if {$upstream eq "NULL"} {
+      return 1
+    }
+    set inst [$upstream getInst]
+  }
+  return 0
+}
+
+set tree_cells [list $::env(CLOCK_ROOT_BUFFER) {*}$::env(CLOCK_BUFFERS)]
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $tree_cells [[$inst getMaster] getName]] < 0 || ![ungated $inst]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set driver [get_pins -quiet [$inst getName]/Y]
+  if {[llength $driver] && "core_clk" in [lmap clock [get_property $driver clocks] {get_name $clock}]} {
+    lappend tree_nets [list [$output getNet] $output [get_property $driver arrival_max_rise]]
+  }
+}
+puts [format "core_clk: %d ungated tree nets, flop mean %.1f, macro buffer input aimed at %.1f" \
+  [llength $tree_nets] $flop_mean $target]
+
+# The buffer and its wires take more or less than the estimate, so each
+# buffer's input is moved up to four times by the error at the macro's pins.
+proc nearest_nets {tree_nets x y count} {
+  set ranked {}
+  foreach candidate $tree_nets {
+    lassign $candidate net driver arrival
+    lassign [$driver getAvgXY] found dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net $arrival]
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+}
+
+proc closest_arrival {candidates aim} {
+  set best {}
+  foreach candidate $candidates {
+    if {$best eq "" || abs([lindex $candidate 2] - $aim) < abs([lindex $best 2] - $aim)} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers {}
+set index 0
+foreach {rclk_pin wclk_pin} $macro_pins {
+  set macro [$rclk_pin getInst]
+  lassign [$rclk_pin getAvgXY] found x y
+  set candidates [nearest_nets $tree_nets $x $y 25]
+  lassign [closest_arrival $candidates $target] distance net arrival
+  $rclk_pin connect $net
+  $wclk_pin connect $net
+  set name [$macro getName]
+  set location [list [expr {double($x) / $dbu - 2 * $macro_halo}] [expr {double($y) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [list $name/rclk $name/wclk] \
+    -location $location -buffer_name macro_clkbuf_$index -net_name macro_clknet_$index]
+  lappend macro_buffers [list [$block findInst [get_full_name $buffer]] $name $candidates $arrival]
+  incr index
+}
+
+set macro_aim [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE)}]
+foreach pass {1 2 3 4} {
+  estimate_parasitics -placement
+  set moved {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer name candidates arrival
+    set error [expr {[get_property [get_pins $name/rclk] arrival_max_rise] - $macro_aim}]
+    lassign [closest_arrival $candidates [expr {$arrival - $error}]] distance net new_arrival
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+    }
+    puts [format "pass %d: %s %+.1f ps off, buffer input now %s at %.1f, %.1f um off" \
+      $pass $name $error [$net getName] $new_arrival [expr {$distance / double($dbu)}]]
+    lappend moved [list $buffer $name $candidates $new_arrival]
+  }
+  set macro_buffers $moved
+}
+estimate_parasitics -placement
+report_clock_sinks core_clk
+
+# REPAIR AFTER THE TREE
+# Port budgets now count from the mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_stage cts_built
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+write_db $::env(PNR_DIR)/cts.odb
+write_def $::env(PNR_DIR)/cts.def

@@ -1,0 +1,32 @@
+set_thread_count 8
+set ::clock_tree_built 1
+set design_db $::env(PNR_DIR)/cts.odb
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/reports.tcl
+set reports $::env(PNR_DIR)/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# Overflow stops the stage here, ahead of detailed routing.
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage global_route_repair
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+check_antennas -report_file $reports/route_antenna.rpt
+
+write_db $::env(PNR_DIR)/route.odb
+write_def $::env(PNR_DIR)/route.def
