@@ -80,6 +80,24 @@ def snap(value, offset, pitch, mode=round):
     return offset + mode((value - offset) / pitch) * pitch
 
 
+# The macro's west pins are 0.024 um wide and are reached from M5 tracks. Only
+# a column whose edge lies 0.018 um past an M5 track (offset 0.012, pitch
+# 0.048) puts the track's via on the pin; elsewhere the via lands on the M4
+# supply strips inside the edge and the router shorts there. Sites (0.054) and
+# tracks meet every 0.432 um, so columns move in steps of that.
+def pin_phase(value, core_lx, mode):
+    site_nm = round(SITE_WIDTH * 1000)
+    origin_nm = round(core_lx * 1000)
+    step = round(mode((value * 1000 - origin_nm) / site_nm))
+    direction = -1 if mode is math.floor else 1
+    for _ in range(16):
+        x_nm = origin_nm + step * site_nm
+        if (x_nm - 12) % 48 == 18:
+            return x_nm / 1000.0
+        step += direction
+    sys.exit(f"no column on the pin phase near x = {value:.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -126,10 +144,10 @@ def main():
     gap = max(middle / per_row - macro_w, args.channel + 2 * args.halo)
     east_edge = core_lx + (1.0 - args.east_band) * core_w
     slots = {}
-    x = snap(east_edge - macro_w, core_lx, SITE_WIDTH)
+    x = pin_phase(east_edge - macro_w, core_lx, math.floor)
     for column in reversed(range(per_row)):
         if column < per_row - 1:
-            x = snap(x - gap - macro_w, core_lx, SITE_WIDTH, math.floor)
+            x = pin_phase(x - gap - macro_w, core_lx, math.floor)
         # Pins sit 0.06 um from the bottom edge, so R0 and MX need different
         # offsets to land on the M4 tracks.
         y_north = snap(core_uy - macro_h, 0.0, 0.048, math.floor)
