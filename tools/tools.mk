@@ -106,9 +106,8 @@ equiv: $(SYNTH_NETLIST)
 equiv-placed: $(EQ_PLACED_NETLIST)
 	rm -rf $(EQ_DIR)/placed
 	mkdir -p $(EQ_DIR)/placed/in
-	sed -E -e '/^module $(SYNTH_TOP)\b/,/;/s/,?\s*\\?$(EQ_SCAN_OUTS)\b//' \
-	       -e 's/^(\s*)output(\s.*\b$(EQ_SCAN_OUTS)\s*;)/\1wire\2/' \
-	       $(EQ_PLACED_NETLIST) >$(EQ_DIR)/placed/in/netlist.v
+	python3 $(ROOT)/scripts/remove_port.py $(EQ_PLACED_NETLIST) --top $(SYNTH_TOP) --port $(EQ_SCAN_OUTS) \
+	  -o $(EQ_DIR)/placed/in/netlist.v
 	$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) \
 	  --remove-port $(EQ_SCAN_OUTS) --findings $(EQ_DIR)/placed/in/ref.found \
 	  -o $(EQ_DIR)/placed/in/ref.v $(SYNTH_RTL)
@@ -265,3 +264,10 @@ own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
 	@echo "own-cases: every bad input was refused"
 
 .PHONY: cell-audit clock-report reset-x scan-shift own-checks own-cases
+
+# TOOLS ON THE PATH
+tool-check:
+	@for tool in $(SYNTH) $(EQCHECK) $(firstword $(PNR_RUN)) $(firstword $(SIM_RUN)); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+.PHONY: tool-check
