@@ -27,10 +27,16 @@ early: $(PNR_DIR)/placed.def
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
 
 # Every check of a landing, in the order of their cost
-ci: model-test bench mutants synth check-cases place equiv early check-floorplan test-check-floorplan
+ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
+    test-check-floorplan own-cases
 
-# Full sign-off from an empty build folder
-signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# LAYOUT TO GDS
+layout: synth gds final-image check-floorplan
 
-.PHONY: model-test bench mutants coverage early ci signoff-run
+# Full sign-off, then the checks the sign-off command does not make. Run from
+# an empty build folder it rebuilds every result from the committed files.
+signoff: layout
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/rsu; status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+.PHONY: model-test bench mutants coverage early ci layout signoff
