@@ -22,10 +22,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The supply pins run east-west on M4 under the macro's M4 obstruction. M5
 # straps across each macro pick them up and climb to the M8 straps above.
+# The stack is held to eight rows of cuts at the V6 pitch. A stack as wide as
+# the M8 strap leaves a 1.536 um M6 pad, and M6 allows 640 nm across its
+# length. Eight rows give 0.600 um, and fewer cuts cost the SRAMs IR drop.
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 global_connect
