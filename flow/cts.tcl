@@ -23,9 +23,93 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+proc build_trees {} {
+  clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -max_skew $::env(CLOCK_MAX_SKEW) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+}
+build_trees
+
+# CLOCK GATES AT THE LEAVES
+# A gate with more flops than one leaf cluster gets its own subtree, and its
+# clock pin then lies 60 to 100 ps ahead of its flops, which the skew budget
+# counts. Each such gate is copied onto every leaf net below it, in place at
+# the leaf buffer, and the original is removed. The tree is then built again,
+# so each copy drives its cluster directly and is balanced like a leaf buffer.
+set db [ord::get_db]
+set small_gate [$db findMaster ICGx3_ASAP7_75t_L]
+set large_gate [$db findMaster ICGx5_ASAP7_75t_L]
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Nets under a gate that drive something other than tree buffers
+proc leaf_nets {net} {
+  set loads [input_loads $net]
+  foreach load $loads {
+    if {![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+      return [list $net]
+    }
+  }
+  set leaves {}
+  foreach load $loads {
+    lappend leaves {*}[leaf_nets [[[$load getInst] findITerm Y] getNet]]
+  }
+  return $leaves
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set moved 0
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set leaves [leaf_nets $gated_net]
+  if {[lindex $leaves 0] eq $gated_net} {
+    continue
+  }
+  set name [$gate getName]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set index 0
+  foreach leaf $leaves {
+    set driver [$leaf getFirstOutput]
+    set feed [odb::dbNet_create $block ${name}_leaf_clk$index]
+    $driver disconnect
+    $driver connect $feed
+    set master [expr {[llength [input_loads $leaf]] <= 12 ? $small_gate : $large_gate}]
+    set copy [odb::dbInst_create $block $master ${name}_leaf$index]
+    [$copy findITerm CLK] connect $feed
+    [$copy findITerm GCLK] connect $leaf
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  foreach load [input_loads $gated_net] {
+    $load disconnect
+    $load connect $clock_net
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+  incr moved
+  incr copies $index
+}
+puts "clock gates: $moved moved to the leaves as $copies copies"
+build_trees
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own by its clock pins. The buffer's input

@@ -63,3 +63,19 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,148
+   * - cts_gates
+     - finish
+     - +25.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 11,177
+   * - drc_m6
+     - sign-off drc, grid, ir
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
