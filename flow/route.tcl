@@ -14,8 +14,10 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
+# Slew is repaired with a 10% margin, because the extracted routes of the
+# scan-enable tree came out up to 4% slower than the global routes.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
