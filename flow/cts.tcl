@@ -219,6 +219,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_stage cts_built
+# The clock-gate copies share their scan enable, which left one inverter
+# driving 90 test-enable pins; a fanout bound makes repair split such nets.
+set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

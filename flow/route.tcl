@@ -17,7 +17,12 @@ report_stage global_route
 # Slew is repaired with a 10% margin, because the extracted routes of the
 # scan-enable tree came out up to 4% slower than the global routes.
 global_route -start_incremental
+set_max_fanout 24 [current_design]
+# The scan enable is held by case analysis, and repair leaves a constant net
+# alone, so the case is lifted while slew and fanout are repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
