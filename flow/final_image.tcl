@@ -9,6 +9,6 @@ read_def $::env(PNR_DIR)/final.def
 
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PNR_DIR)/final.png
 
-# Small picture for the README, cells and macros only
+# Small picture for the README
 save_image -width 720 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PNR_DIR)/final_small.png
+  $::env(PNR_DIR)/final_small.png

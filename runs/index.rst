@@ -79,3 +79,35 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - synth_depth
+     - synthesis at depths 3, 4, 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,186 (depth 4)
+   * - signoff_first
+     - whole sign-off (FAIL: structure, crossings, drc, record)
+     - +37.7
+     - 0
+     - +6.4
+     - 0
+     - 11
+     - 11,074
+   * - signoff_second
+     - whole sign-off (FAIL: electrical, slew)
+     - +34.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 11,097
+   * - signoff_pass
+     - whole sign-off, SIGNOFF PASS
+     - +74.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 11,097
