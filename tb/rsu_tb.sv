@@ -881,7 +881,7 @@ module rsu_tb;
     return c;
   endfunction
 
-  // CORE SIDE HELPERS
+  // CORE SIDE TASKS
   task automatic wait_cycles(input int n);
     repeat (n) @(core_tick);
   endtask
