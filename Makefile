@@ -39,4 +39,6 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/rsu; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-.PHONY: model-test bench mutants coverage early ci layout signoff
+handoff: layout views
+
+.PHONY: model-test bench mutants coverage early ci layout signoff handoff

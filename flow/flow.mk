@@ -199,3 +199,45 @@ $(PNR_DIR)/final.gds: $(FLOW_DIR)/merge_gds.py $(PNR_DIR)/final.def
 $(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl \
 	  > $(PNR_LOGS)/final_image.log 2>&1 || { tail -25 $(PNR_LOGS)/final_image.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, from a copy
+# of the constraints without set_driving_cell. With several corners loaded the
+# fast model takes the slow clock-to-output, and the model would count the
+# input driver into every arc. Sign-off's parasitics are taken when its copy of
+# the layout is the current one, and the layout's own extraction otherwise.
+VIEWS_DIR     ?= build/views
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_SIGNOFF ?= build/signoff/rsu
+VIEWS_LOGS    := $(VIEWS_DIR)/logs
+VIEWS_OUT     := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.sdc $(VIEWS_DIR)/rsu.gds \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef)
+
+define views_run
+	@echo "$(PNR_RUN) $(FLOW_DIR)/views.tcl ($(1))"
+	@PNR_DIR=$(PNR_DIR) CORNER=$(1) VIEW_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) \
+	  VIEW_SDC=$(VIEWS_LOGS)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/rsu_$(1).spef VIEW_LIB=$(VIEWS_DIR)/rsu_$(1).lib \
+	  $(if $(filter $(1),$(firstword $(VIEWS_CORNERS))),VIEW_LEF=$(VIEWS_DIR)/rsu.lef) \
+	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views_$(1).log 2>&1 \
+	  || { tail -25 $(VIEWS_LOGS)/views_$(1).log; exit 1; }
+
+endef
+
+.PHONY: views
+
+views: $(VIEWS_OUT)
+
+$(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds \
+  $(wildcard $(VIEWS_SIGNOFF)/parasitics/*.spef)
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_LOGS)
+	sed '/^[[:space:]]*set_driving_cell/d' $(PNR_DIR)/final.sdc > $(VIEWS_LOGS)/model.sdc
+	@for corner in $(VIEWS_CORNERS); do \
+	  spef=$(VIEWS_SIGNOFF)/parasitics/$$corner.spef; \
+	  if [ ! -f $$spef ] || ! cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(PNR_DIR)/final.def; then \
+	    spef=$(PNR_DIR)/final.spef; fi; \
+	  echo "cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef"; cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef; done
+	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(corner)))
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/rsu.v
+	cp $(PNR_DIR)/final.sdc $(VIEWS_DIR)/rsu.sdc
+	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/rsu.gds

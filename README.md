@@ -112,4 +112,8 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 - The bench sees the acceptance-to-write latency only through the
   first-beat latency of a bin, since the bin write is not visible at the
   ports.
-- Hand-off views (abstract LEF and Liberty per corner) are not built yet.
+- `make handoff` builds the hand-off views into build/views/ (abstract LEF,
+  Liberty at SS, TT and FF, netlist, SDC, SPEF, GDS). Their SDC still sources
+  the sign-off command's SDC helper, and the three SPEF files are one
+  extraction, since ASAP7 has one set of RC rules. No top-level route to the
+  abstract has been tried.
