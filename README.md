@@ -70,8 +70,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   with the RTL;
 - `signoff run --early` on the placed DEF, and the floorplan check.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 6.8 minutes at
-commit b6dd985.
+In a clean clone with an empty HOME, `.ci/run` passed in 6.5 minutes at
+commit a295627.
 
 `make layout` takes the RTL to GDS (about 90 s) and `make signoff` adds the
 whole sign-off run and the own checks: the cell audit (off-list count and
