@@ -75,3 +75,13 @@ macro_mw.fakeregfile_128x64 = 3.0  # each SRAM taken at 3 mW for the drop
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 3500                         # 3.5 records per cycle at FIFO depth 4
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 19290                        # 170.100 x 113.400 um die, 1.5:1
+
+# LATENCY
+[[goal]]
+figure = "bench_max_accept_to_write_cycles"
+max = 11                           # record acceptance to bin write, no bank contention
