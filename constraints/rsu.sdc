@@ -32,11 +32,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional mode holds scan_en and test_mode at 0. Shift mode holds both at 1, which also keeps
-# the reset synchronisers released and opens every clock gate.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports scan_en]
-set_case_analysis $test_level [get_ports test_mode]
+# test_mode holds the reset synchronisers released in shift mode. Functional mode holds scan_en at 0,
+# while shift mode times it as an input, since it must settle at every scan flop's and clock gate's
+# SE pin between the last shift edge and capture, and back.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT LOADS AND DRIVERS
 set_load 4 [all_outputs]
@@ -70,6 +72,18 @@ set_input_delay {*}$core_outside -max 365 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 455 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# The scan enable comes from the chip's test controller, and takes the budget of the core inputs against
+# both clocks, as chain 7 shifts on ring_clk
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max 365 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring_outside -max 365 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+    # The clocks are asynchronous, so each scan flop and clock gate takes scan_en against its own clock only
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+}
 
 # Ring input, north edge, and ring output, south edge
 set ring_inputs  [get_ports {ring_in_valid ring_in_sof ring_in_data[*] scan_in[7]}]

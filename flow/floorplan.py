@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+from fractions import Fraction
 import math
 import re
 import sys
@@ -124,12 +125,28 @@ def main():
     macro_area = len(macros) * macro_w * macro_h
     cells = sum(1 for m, _ in instances if classes.get(m) == "CORE")
 
-    # CORE OUTLINE
-    core_area = (cell_area + macro_area) / (args.util / 100.0)
-    rows = round(math.sqrt(core_area / args.aspect) / ROW_HEIGHT)
-    rows += rows % 2
-    core_h = rows * ROW_HEIGHT
-    core_w = round(core_area / core_h / SITE_WIDTH) * SITE_WIDTH
+    # DIE OUTLINE
+    # The die is the outline that chip integration reserves, so the aspect ratio
+    # holds for the die exactly. With the core inset by the margin on every side,
+    # only some row counts give a die width on the site grid; of those, the one
+    # nearest the utilisation target is taken.
+    row_nm, site_nm, margin_nm = round(ROW_HEIGHT * 1000), round(SITE_WIDTH * 1000), round(args.margin * 1000)
+    ratio = Fraction(str(args.aspect))
+    used_area = cell_area + macro_area
+    best = None
+    for rows in range(2, 4000, 2):
+        die_h_nm = 2 * margin_nm + rows * row_nm
+        die_w_nm = ratio * die_h_nm
+        if die_w_nm.denominator != 1 or (die_w_nm - 2 * margin_nm) % site_nm:
+            continue
+        core_w = float(die_w_nm - 2 * margin_nm) / 1000
+        core_h = rows * ROW_HEIGHT
+        utilisation = 100 * used_area / (core_w * core_h)
+        if best is None or abs(utilisation - args.util) < abs(best[0] - args.util):
+            best = (utilisation, rows, core_w, core_h)
+    if best is None:
+        sys.exit(f"no die at {args.aspect}:1 on the row and site grid")
+    _, rows, core_w, core_h = best
     core_lx = core_ly = args.margin
     core_ux, core_uy = core_lx + core_w, core_ly + core_h
     die_w, die_h = core_ux + args.margin, core_uy + args.margin
@@ -196,7 +213,7 @@ def main():
         out.write("}\n")
 
     print(f"cells {cells}, cell area {cell_area:.1f} um2, macros {len(macros)}, macro area {macro_area:.1f} um2")
-    print(f"core {core_w:.3f} x {core_h:.3f} um ({rows} rows), die {die_w:.3f} x {die_h:.3f} um")
+    print(f"core {core_w:.3f} x {core_h:.3f} um ({rows} rows), die {die_w:.3f} x {die_h:.3f} um, {die_w / die_h:.4f}:1")
     print(f"utilisation {100 * (cell_area + macro_area) / (core_w * core_h):.2f} %")
     print(f"macro gap {gap:.2f} um edge to edge, rows between halos {gap - 2 * args.halo:.2f} um")
     print(f"channel between macro rows {slots[0][1] - slots[per_row][1] - macro_h:.2f} um")

@@ -139,17 +139,24 @@ $(PNR_DIR)/placed.png: $(FLOW_DIR)/image.tcl $(PNR_DIR)/placed.def
 check-floorplan: $(PNR_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --floorplan-def $(PNR_DIR)/floorplan.def \
 	  --lef $(CELL_LEFS) $(MACRO_LEF) --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) \
-	  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) \
-	  --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
+	  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --aspect $(CORE_ASPECT) --margin $(DIE_MARGIN) \
+	  --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
 	  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)')
 
-# The bad layout must be rejected, or the check itself is broken.
+# The bad layout must be rejected, among others for its portrait die, or the
+# check itself is broken.
 test-check-floorplan:
+	@mkdir -p build/cases
 	@! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
 	  --floorplan-def tests/cases/floorplan_bad.def --lef $(CELL_LEFS) $(MACRO_LEF) \
 	  --pins tests/cases/floorplan_bad.cfg --macro $(MACRO) --util $(CORE_UTIL) --halo $(MACRO_HALO) \
+	  --aspect $(CORE_ASPECT) --margin $(DIE_MARGIN) \
 	  --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
-	  --core-chains 1 --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)')
+	  --core-chains 1 --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)') \
+	  > build/cases/floorplan_bad.log
+	@grep -q "^MISS die .* not $(CORE_ASPECT):1" build/cases/floorplan_bad.log \
+	  || { echo "the floorplan check missed the die ratio"; cat build/cases/floorplan_bad.log; exit 1; }
+	@echo "floorplan check rejects the bad layout: $$(grep -c ^MISS build/cases/floorplan_bad.log) misses"
 
 FORCE:
 

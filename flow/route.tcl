@@ -25,6 +25,18 @@ repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# SHIFT-MODE HOLD
+# Shift mode times scan_en as an input, and the enable pins fed by short
+# branches of its tree miss hold there. The constraints are read again in that
+# mode for a hold repair, and then in the functional mode for the rest. Setup
+# has the 10 ns shift period and needs no repair.
+unset_case_analysis [get_ports scan_en]
+set ::RSU_MODE shift
+read_sdc $::env(SDC)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set ::RSU_MODE func
+read_sdc $::env(SDC)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 check_placement -verbose

@@ -173,6 +173,14 @@ def check_utilisation(design, cells, sites, args, misses):
         if master["class"] == "CORE" and component["master"].startswith("TAPCELL"):
             continue
         area += master["size"][0] * master["size"][1]
+    die = design["die"]
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    print(f"die {die_w:.3f} x {die_h:.3f} um, {die_w / die_h:.4f}:1")
+    if abs(die_w - args.aspect * die_h) > 0.0005:
+        misses.append(f"die {die_w:.3f} x {die_h:.3f} um is {die_w / die_h:.4f}:1, not {args.aspect}:1")
+    insets = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    if any(abs(inset - args.margin) > 0.0005 for inset in insets):
+        misses.append(f"core inset {' '.join(f'{inset:.3f}' for inset in insets)} um is not {args.margin} um on every side")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilisation = 100 * area / core_area
     print(f"floorplan utilisation {utilisation:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core")
@@ -383,6 +391,8 @@ def main():
     parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--util", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--margin", type=float, default=2.7)
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--channel", type=float, default=18.0)
     parser.add_argument("--flush", type=float, default=0.3)
