@@ -145,7 +145,9 @@ def main():
     physical = sum(count for name, count in cells.items() if PHYSICAL.match(name))
     total = sum(cells.values())
     logic = total - physical
-    slvt = sum(count for name, count in cells.items() if SLVT.search(name))
+    # SLVT fill and decap carry no logic, so only logic cells count towards the share
+    slvt = sum(count for name, count in cells.items() if SLVT.search(name) and not PHYSICAL.match(name))
+    slvt_physical = sum(count for name, count in cells.items() if SLVT.search(name) and PHYSICAL.match(name))
     off_list = Counter({name: count for name, count in cells.items() if name not in approved})
 
     print(f"cell_audit: {arguments.layout}")
@@ -153,9 +155,9 @@ def main():
     print(f"  fill, tap and decap   {physical:8d}")
     for name, count in sorted(macros.items()):
         print(f"  macro {name}  {count}")
-    print(f"  SLVT instances        {slvt:8d}")
-    print(f"  SLVT share            {percent(slvt, total):7.2f}%  of all standard cells")
-    print(f"  SLVT share            {percent(slvt, logic):7.2f}%  without fill, tap and decap (judged)")
+    print(f"  SLVT logic instances  {slvt:8d}")
+    print(f"  SLVT fill and decap   {slvt_physical:8d}")
+    print(f"  SLVT share            {percent(slvt, logic):7.2f}%  of {logic} logic instances (judged)")
     print(f"  off-list instances    {sum(off_list.values()):8d} of {len(off_list)} cells")
     for name, count in off_list.most_common():
         print(f"    {name:<32}{count:8d}")
