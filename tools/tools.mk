@@ -176,6 +176,31 @@ clock-report:
 	python3 $(ROOT)/scripts/clock_judge.py $(CLOCK_LIMITS) $(foreach mode,$(CLOCK_MODES),\
 	  $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_OUT)/$(mode)_$(corner).txt))
 
+# Scan-enable tree and its slack in shift mode
+# One layout session runs for each corner, with sign-off's parasitics where they exist.
+SE_LAYOUT  ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/placed.odb))
+SE_SPEF_DIR ?= $(if $(filter %/final.odb,$(SE_LAYOUT)),$(BUILD)/signoff/rsu/parasitics)
+SE_SDC     ?= $(ROOT)/constraints/rsu.sdc
+SE_CORNERS ?= SS FF
+SE_OUT     ?= $(OWN_DIR)/scan_enable
+
+define scan_enable_run
+	@echo "scan-enable report shift $(1)"
+	@SE_LAYOUT=$(SE_LAYOUT) SE_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) RC_TCL=$(RC_TCL) \
+	  SDC=$(SE_SDC) RSU_MODE=shift CORNER=$(1) \
+	  SE_SPEF=$(if $(SE_SPEF_DIR),$(SE_SPEF_DIR)/$(1).spef) SE_OUT=$(SE_OUT)/shift_$(1).txt \
+	  $(PNR_RUN) $(ROOT)/scripts/scan_enable_report.tcl >$(SE_OUT)/shift_$(1).log 2>&1 \
+	  || { grep -E 'scan_enable_report|Error' $(SE_OUT)/shift_$(1).log; exit 1; }
+	@grep -h scan_enable_report: $(SE_OUT)/shift_$(1).log
+
+endef
+
+scan-enable-report:
+	@test -f "$(SE_LAYOUT)" || { echo "scan-enable-report: no layout"; exit 1; }
+	@rm -rf $(SE_OUT)
+	@mkdir -p $(SE_OUT)
+	$(foreach corner,$(SE_CORNERS),$(call scan_enable_run,$(corner)))
+
 # Cell models for gate-level runs
 # The kit ships Verilog models of the R flavour only, so the L and SL cells are
 # renamed copies, kept in the build folder.
@@ -233,21 +258,24 @@ scan-shift: $(SCAN_OUT)/chains.txt $(SIM_MODELS)/cells.f
 	  >$(SCAN_OUT)/scan.log 2>&1; status=$$?; \
 	  grep -E '^ERROR|^scan:' $(SCAN_OUT)/scan.log | head -24; exit $$status
 
-# All four, each run even when another fails
-OWN_CHECKS := cell-audit clock-report reset-x scan-shift
+# Each run even when another fails
+OWN_CHECKS := cell-audit clock-report scan-enable-report reset-x scan-shift
 
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk $$check || { echo "own-checks: $$check FAIL"; status=1; }; \
 	done; exit $$status
 
-# Each bad input must make its check fail
+# Each bad input must make its check fail, and the audit must pass a layout whose SLVT cells are fill
 OWN_CASES := $(ROOT)/tests/cases
 
 own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
 	@for layout in $(OWN_CASES)/cell_audit/*; do \
 	  if python3 $(ROOT)/scripts/cell_audit.py $$layout --approved $(APPROVED) --macro $(MACRO) >/dev/null 2>&1; then \
 	    echo "cell audit passed on $$layout"; exit 1; fi; done
+	@for layout in $(OWN_CASES)/cell_audit_pass/*; do \
+	  python3 $(ROOT)/scripts/cell_audit.py $$layout --approved $(APPROVED) --macro $(MACRO) >/dev/null 2>&1 \
+	    || { echo "cell audit failed on $$layout, whose logic is within the limits"; exit 1; }; done
 	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk clock-report CLOCK_MODES=func CLOCK_CORNERS=SS \
 	     CLOCK_SDC=$(OWN_CASES)/clock_report/slew_limit.sdc CLOCK_LIMITS="--max-insertion 1 --max-skew 1" \
 	     CLOCK_OUT=$(OWN_DIR)/cases/clock >/dev/null 2>&1; then \
@@ -261,9 +289,12 @@ own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
 	@if $(GATE_SIM) $(SCAN_NETLIST) $(SCAN_TB) --top rsu_scan_tb +chains=$(OWN_CASES)/scan/wrong_chains.txt \
 	     >$(OWN_DIR)/cases_scan.log 2>&1; then \
 	  echo "scan shift passed with wrong chain lengths and polarity"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk scan-enable-report SE_CORNERS=SS \
+	     SE_SDC=$(OWN_CASES)/scan_enable/held.sdc SE_OUT=$(OWN_DIR)/cases/scan_enable >/dev/null 2>&1; then \
+	  echo "scan-enable report passed with scan_en held by case analysis"; exit 1; fi
 	@echo "own-cases: every bad input was refused"
 
-.PHONY: cell-audit clock-report reset-x scan-shift own-checks own-cases
+.PHONY: cell-audit clock-report scan-enable-report reset-x scan-shift own-checks own-cases
 
 # TOOLS ON THE PATH
 tool-check:
