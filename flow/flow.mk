@@ -213,29 +213,44 @@ $(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
 # fast model takes the slow clock-to-output, and the model would count the
 # input driver into every arc. Sign-off's parasitics are taken when its copy of
 # the layout is the current one, and the layout's own extraction otherwise.
-VIEWS_DIR     ?= build/views
-VIEWS_CORNERS ?= SS TT FF
-VIEWS_SIGNOFF ?= build/signoff/rsu
-VIEWS_LOGS    := $(VIEWS_DIR)/logs
-VIEWS_OUT     := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.sdc $(VIEWS_DIR)/rsu.gds \
+VIEWS_DIR        ?= build/views
+VIEWS_CORNERS    ?= SS TT FF
+VIEWS_MODES      ?= func shift
+VIEWS_MODEL_MODE ?= func
+VIEWS_SIGNOFF    ?= build/signoff/rsu
+VIEWS_LOGS       := $(VIEWS_DIR)/logs
+VIEWS_OUT        := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.gds \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rsu_$(mode).sdc) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef)
 
 define views_run
 	@echo "$(PNR_RUN) $(FLOW_DIR)/views.tcl ($(1))"
-	@PNR_DIR=$(PNR_DIR) CORNER=$(1) VIEW_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) \
+	@PNR_DIR=$(PNR_DIR) CORNER=$(1) VIEW_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) RSU_MODE=$(VIEWS_MODEL_MODE) \
 	  VIEW_SDC=$(VIEWS_LOGS)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/rsu_$(1).spef VIEW_LIB=$(VIEWS_DIR)/rsu_$(1).lib \
-	  $(if $(filter $(1),$(firstword $(VIEWS_CORNERS))),VIEW_LEF=$(VIEWS_DIR)/rsu.lef) \
+	  $(if $(filter $(1),$(firstword $(VIEWS_CORNERS))),VIEW_LEF=$(VIEWS_LOGS)/abstract.lef) \
 	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views_$(1).log 2>&1 \
 	  || { tail -25 $(VIEWS_LOGS)/views_$(1).log; exit 1; }
 
 endef
 
-.PHONY: views
+# The standalone constraints of a mode are written with every corner loaded,
+# so that one reference pin serves them all.
+define views_sdc
+	@echo "$(PNR_RUN) scripts/write_handoff_sdc.tcl ($(1))"
+	@RSU_MODE=$(1) SDC_MODE=$(1) SDC=$(PNR_DIR)/final.sdc SDC_CORNERS="$(VIEWS_CORNERS)" \
+	  $(foreach corner,$(VIEWS_CORNERS),LIBS_$(corner)="$(LIBS_$(corner))") MACRO_LIB=$(MACRO_LIB) \
+	  SDC_DB=$(PNR_DIR)/final.odb SDC_SPEF=$(PNR_DIR)/final.spef SDC_OUT=$(VIEWS_DIR)/rsu_$(1).sdc \
+	  $(PNR_RUN) scripts/write_handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$(1).log 2>&1 \
+	  || { tail -25 $(VIEWS_LOGS)/sdc_$(1).log; exit 1; }
 
-views: $(VIEWS_OUT)
+endef
 
-$(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds \
-  $(wildcard $(VIEWS_SIGNOFF)/parasitics/*.spef)
+.PHONY: views check-views views-cases
+
+views: $(VIEWS_OUT) check-views
+
+$(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl scripts/open_pin_access.py scripts/write_handoff_sdc.tcl \
+  $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(wildcard $(VIEWS_SIGNOFF)/parasitics/*.spef)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_LOGS)
 	sed '/^[[:space:]]*set_driving_cell/d' $(PNR_DIR)/final.sdc > $(VIEWS_LOGS)/model.sdc
@@ -245,6 +260,82 @@ $(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds 
 	    spef=$(PNR_DIR)/final.spef; fi; \
 	  echo "cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef"; cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef; done
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(corner)))
+	python3 scripts/open_pin_access.py $(VIEWS_LOGS)/abstract.lef --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/rsu.lef
+	$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(mode)))
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/rsu.v
-	cp $(PNR_DIR)/final.sdc $(VIEWS_DIR)/rsu.sdc
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/rsu.gds
+
+# READ-BACK CHECKS
+# Ports are timed on the routed layout with its own extraction, one session for
+# each mode and corner. The constraints are then read back by the plain timer.
+VIEWS_CHECK   := $(VIEWS_DIR)/check
+STA           ?= sta
+# Pins must match to one database unit (um). An arc may be off by the larger
+# of ARC_TOLERANCE (ps) and ARC_SHARE of its value, because the model reduces
+# each output net to a load table, which put scan outputs 1.5% low at SS.
+PIN_TOLERANCE ?= 0.001
+ARC_TOLERANCE ?= 3
+ARC_SHARE     ?= 0.02
+
+define views_timing
+	@echo "$(PNR_RUN) scripts/port_timing.tcl ($(1) $(2))"
+	@TIMING_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) TIMING_DB=$(PNR_DIR)/final.odb \
+	  TIMING_SPEF=$(VIEWS_DIR)/rsu_$(2).spef TIMING_SDC=$(VIEWS_DIR)/rsu_$(1).sdc \
+	  TIMING_LATENCY=$(VIEWS_CHECK)/latency_$(1)_$(2).csv TIMING_CLOCKS=$(VIEWS_CHECK)/clocks_$(2).csv \
+	  TIMING_ARCS=$(if $(filter $(1),$(VIEWS_MODEL_MODE)),$(VIEWS_CHECK)/timing_$(2).csv) \
+	  $(PNR_RUN) scripts/port_timing.tcl > $(VIEWS_CHECK)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -25 $(VIEWS_CHECK)/timing_$(1)_$(2).log; exit 1; }
+
+endef
+
+# The log is judged by the check, so the timer's exit code goes into it.
+define views_read_back
+	@echo "$(STA) scripts/read_sdc_back.tcl ($(1))"
+	@SDC_LIBS="$(LIBS_$(firstword $(VIEWS_CORNERS))) $(MACRO_LIB)" SDC_NETLIST=$(2) SDC_TOP=rsu SDC_FILE=$(3) \
+	  $(STA) -no_init -no_splash -exit scripts/read_sdc_back.tcl > $(4) 2>&1; echo "exit $$?" >> $(4)
+
+endef
+
+check-views: $(VIEWS_OUT) scripts/check_views.py scripts/port_timing.tcl scripts/read_sdc_back.tcl $(APPROVED)
+	@rm -rf $(VIEWS_CHECK)
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/cell_audit.py $(VIEWS_DIR)/rsu.v --approved $(APPROVED) --macro $(MACRO)
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner))))
+	$(foreach mode,$(VIEWS_MODES),$(call views_read_back,$(mode),$(VIEWS_DIR)/rsu.v,$(VIEWS_DIR)/rsu_$(mode).sdc,\
+	  $(VIEWS_CHECK)/read_back_$(mode).log))
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/rsu.lef --def $(PNR_DIR)/final.def --tech-lef $(TECH_LEF) \
+	  --netlist $(VIEWS_DIR)/rsu.v --physical $(FILL_CELLS) $(TAP_CELL) \
+	  --pin-tolerance $(PIN_TOLERANCE) --arc-tolerance $(ARC_TOLERANCE) --arc-share $(ARC_SHARE) \
+	  --model-sdc $(VIEWS_DIR)/rsu_$(VIEWS_MODEL_MODE).sdc --model-mode $(VIEWS_MODEL_MODE) \
+	  $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/rsu_$(corner).lib \
+	    --timing $(corner)=$(VIEWS_CHECK)/timing_$(corner).csv --clocks $(corner)=$(VIEWS_CHECK)/clocks_$(corner).csv) \
+	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_DIR)/rsu_$(mode).sdc \
+	    --timer-log $(mode)=$(VIEWS_CHECK)/read_back_$(mode).log \
+	    $(foreach corner,$(VIEWS_CORNERS),--latency $(mode):$(corner)=$(VIEWS_CHECK)/latency_$(mode)_$(corner).csv)) \
+	  --arcs-out $(VIEWS_CHECK)/arcs.csv --latency-out $(VIEWS_DIR)/rsu_clock_latency.csv --notes $(VIEWS_DIR)/README.md
+
+# Each bad input must make its check fail, and for its own fault
+VIEWS_CASES     := tests/cases/views
+VIEWS_CASES_OUT := build/cases/views
+
+define views_case
+	@if $(1) > $(VIEWS_CASES_OUT)/$(2).log 2>&1; then echo "check_views passed on $(2)"; exit 1; fi
+	@grep -q '$(3)' $(VIEWS_CASES_OUT)/$(2).log || { echo "check_views refused $(2) without '$(3)'"; \
+	  tail -5 $(VIEWS_CASES_OUT)/$(2).log; exit 1; }
+
+endef
+
+views-cases:
+	@rm -rf $(VIEWS_CASES_OUT)
+	@mkdir -p $(VIEWS_CASES_OUT)
+	$(call views_case,python3 scripts/check_views.py --lef $(VIEWS_CASES)/moved_pin.lef --def $(VIEWS_CASES)/block.def \
+	  --tech-lef $(TECH_LEF),moved_pin,MISS pin din: layout shape)
+	$(call views_case,python3 scripts/check_views.py --lef $(VIEWS_CASES)/covered_pin.lef --def $(VIEWS_CASES)/block.def \
+	  --tech-lef $(TECH_LEF),covered_pin,MISS pin dout: M4 obstruction)
+	$(call views_case,python3 scripts/check_views.py --lib SS=$(VIEWS_CASES)/arc_off.lib \
+	  --timing SS=$(VIEWS_CASES)/timing.csv --model-sdc $(VIEWS_CASES)/block.sdc,arc_off,MISS SS: din/clk/setup/rise)
+	$(call views_read_back,missing_port,$(VIEWS_CASES)/block.v,$(VIEWS_CASES)/missing_port.sdc,\
+	  $(VIEWS_CASES_OUT)/missing_port_timer.log)
+	$(call views_case,python3 scripts/check_views.py --sdc func=$(VIEWS_CASES)/missing_port.sdc \
+	  --timer-log func=$(VIEWS_CASES_OUT)/missing_port_timer.log,missing_port,not found)
+	@echo "views-cases: every bad input was refused"

@@ -12,11 +12,11 @@ read_spef $::env(VIEW_SPEF)
 
 # ABSTRACT
 # Every layer in use is blocked over the whole block, which takes in M1 to M9
-# here, so the top does not route across it.
+# here, so the top does not route across it. The blocks cover the pins as well,
+# so each pin's lane to the edge is cut out of this abstract afterwards.
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
 # TIMING MODEL
-report_checks -path_delay max -to [get_ports pkt_valid] -format end
 write_timing_model -library_name rsu_$::env(CORNER) -cell_name rsu $::env(VIEW_LIB)
