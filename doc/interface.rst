@@ -612,3 +612,18 @@ Rates
   its acceptance when its bank has no other work. A bin filled by a record
   accepted at edge a sends its first beat at edge a + 23 at the latest, with the
   output idle and ``pkt_ready`` high.
+
+Bank contention is left out of the 11-cycle latency. A record counts only when
+the following hold, as seen at the ports and at the SRAM ports (which the
+SRAM's simulation model shows to the testbench):
+
+- every record accepted before it for the same bank has been written, and no
+  other lane of its beat goes to that bank
+- its bin holds fewer than 16 entries and none of the other type (a bin is
+  empty again from the first read of its read-out)
+- ``rec_ready`` stays high from its acceptance to its write
+- no record accepted after it for the same bank is written before it
+
+A record queued behind others in a bank's FIFOs therefore does not count. The
+claim of its own bin can still hold a counted record for one cycle, within the
+limit.

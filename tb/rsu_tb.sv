@@ -176,8 +176,217 @@ module rsu_tb;
   bit     flush_since_reset = 0;
   longint packets_seen = 0;
 
+  // BIN WRITES
+  // Every accepted record waits here for its SRAM write, which the SRAM models post in
+  // fakeregfile_128x64_events, and is matched to it by ray ID.
+  typedef struct packed {
+    logic [31:0] accept_cycle;
+    logic [7:0]  banks;              // one bit for each bank its configuration versions give
+    logic [3:0]  bin;
+    logic [1:0]  lane;
+    logic        record_type;
+    logic        timed;
+    logic [2:0]  situation;
+  } write_wait_t;
+
+  localparam int WRITE_LIMIT = 11;
+
+  write_wait_t write_waiting [int];
+  logic [2:0]  written_bank [int];
+  int          bank_waiting [8];
+  longint      bank_last_accept [8];   // latest acceptance among the bank's written records
+  int          bin_fill [8][16];
+  logic        bin_type [8][16];
+  longint      read_start [8][16];
+  bit          bins_known = 1;
+  longint      ready_low_cycle = 0;
+  int unsigned sram_events_seen = 0;
+  int          write_situation = 0;
+  string       situation_names [7] = '{"traffic", "single record", "four banks in one beat",
+                                       "record that fills its bin", "first record after a claim",
+                                       "other bin during a read-out", "record at its bin's claim"};
+  longint      slowest_write = -1;
+  string       slowest_text = "";
+  int          timed_writes = 0;
+  int          directed_writes = 0;
+
+  function automatic void clear_bin_writes();
+    write_waiting.delete();
+    written_bank.delete();
+    for (int b = 0; b < 8; b++) begin
+      bank_waiting[b] = 0;
+      bank_last_accept[b] = -1;
+      for (int j = 0; j < 16; j++)
+        bin_fill[b][j] = 0;
+    end
+    bins_known = 1;
+  endfunction
+
+  function automatic int bank_of(input logic [7:0] banks);
+    for (int b = 0; b < 8; b++)
+      if (banks[b])
+        return b;
+    return -1;
+  endfunction
+
+  // A record is timed when its bank and bin are certain, no earlier record for its bank
+  // still waits for a write, no other lane of its beat goes to that bank, and its bin can
+  // take it without a claim first. Later records that overtake it, and a low rec_ready,
+  // are judged at its write.
+  function automatic void expect_writes(input logic [511:0] beat);
+    write_wait_t w [4];
+    bit           present [4];
+    logic [127:0] lane;
+    logic [31:0]  p;
+    core_config_t c;
+    logic [3:0]   bin_number;
+    bit           split;
+    int           bank;
+    for (int l = 0; l < 4; l++) begin
+      lane = beat[128*l +: 128];
+      present[l] = lane[127] === 1'b1;
+      if (!present[l])
+        continue;
+      w[l] = '0;
+      w[l].accept_cycle = 32'(core_cycle);
+      w[l].lane = 2'(l);
+      w[l].record_type = lane[126];
+      w[l].situation = 3'(write_situation);
+      w[l].timed = bins_known;
+      split = 1'b1;
+      foreach (allowed_versions[i]) begin
+        c = config_table[allowed_versions[i] % 256];
+        p = record_hash(lane, c);
+        bin_number = bin_of(p, lane[126], c.split_types);
+        w[l].banks[p[31:29]] = 1'b1;
+        if (i == 0) begin
+          w[l].bin = bin_number;
+          split = c.split_types;
+        end else if (bin_number != w[l].bin || c.split_types != split) begin
+          w[l].timed = 0;
+        end
+      end
+      if ($countones(w[l].banks) != 1)
+        w[l].timed = 0;
+      if (w[l].timed) begin
+        bank = bank_of(w[l].banks);
+        if (bank_waiting[bank] != 0 || bin_fill[bank][w[l].bin] >= 16)
+          w[l].timed = 0;
+
+        // A bin filled before split_types was set can still hold the other type.
+        if (bin_fill[bank][w[l].bin] != 0 && bin_type[bank][w[l].bin] != lane[126])
+          w[l].timed = 0;
+      end
+    end
+
+    // lanes of one beat for one bank meet at its arbiter
+    for (int l = 0; l < 4; l++)
+      for (int k = 0; k < 4; k++)
+        if (present[l] && present[k] && k != l && (w[l].banks & w[k].banks) != 0)
+          w[l].timed = 0;
+
+    for (int l = 0; l < 4; l++) begin
+      if (!present[l])
+        continue;
+      for (int b = 0; b < 8; b++)
+        if (w[l].banks[b])
+          bank_waiting[b]++;
+      write_waiting[int'(beat[128*l + 96 +: 24])] = w[l];
+    end
+  endfunction
+
+  function automatic void take_write(input logic [6:0] address, input logic [63:0] data,
+                                     input logic [63:0] mask);
+    write_wait_t w;
+    bit          overtaken;
+    logic        high;
+    logic [31:0] entry;
+    int          id;
+    int          bank;
+    int          slot;
+    int          limit;
+    longint      latency;
+    high = mask[32];
+    if (mask !== {{32{high}}, {32{~high}}}) begin
+      fail($sformatf("SRAM write to word %0d with mask 0x%016h, not one half", address, mask));
+      return;
+    end
+    entry = high ? data[63:32] : data[31:0];
+    id = int'(entry[23:0]);
+    if (injected("write_id") && core_cycle % 61 == 7)
+      id = id ^ 24'h40_0000;
+    if (!write_waiting.exists(id)) begin
+      fail($sformatf("SRAM write of entry 0x%08h to word %0d, but ray id %0d waits for no write", entry, address, id));
+      return;
+    end
+    w = write_waiting[id];
+    write_waiting.delete(id);
+    overtaken = 0;
+    for (int b = 0; b < 8; b++) begin
+      if (w.banks[b]) begin
+        bank_waiting[b]--;
+        if (bank_last_accept[b] > longint'(w.accept_cycle))
+          overtaken = 1;
+        else
+          bank_last_accept[b] = longint'(w.accept_cycle);
+      end
+    end
+    latency = core_cycle - longint'(w.accept_cycle);
+
+    // slot order within the bin
+    if ($countones(w.banks) != 1) begin
+      bins_known = 0;
+    end else begin
+      bank = bank_of(w.banks);
+      slot = int'({address[2:0], high});
+      written_bank[id] = 3'(bank);
+      if (bins_known) begin
+        if (w.timed && address[6:3] != w.bin)
+          fail($sformatf("ray id %0d written to bin %0d of bank %0d, expected bin %0d", id, address[6:3], bank, w.bin));
+        else if (slot != bin_fill[bank][address[6:3]])
+          fail($sformatf("ray id %0d written to slot %0d of bank %0d bin %0d, expected slot %0d", id, slot, bank,
+                         address[6:3], bin_fill[bank][address[6:3]]));
+      end
+      if (slot == 0)
+        bin_type[bank][address[6:3]] = w.record_type;
+      bin_fill[bank][address[6:3]] = slot + 1;
+    end
+
+    // A low rec_ready after acceptance means the front end may have held the record.
+    if (w.timed && !overtaken && ready_low_cycle < longint'(w.accept_cycle)) begin
+      timed_writes++;
+      if (w.situation != 0)
+        directed_writes++;
+      if (latency > slowest_write) begin
+        slowest_write = latency;
+        slowest_text = $sformatf("ray id %0d, bank %0d, lane %0d, %s, %s", id, bank_of(w.banks), w.lane,
+                                 w.record_type ? "hit" : "ray", situation_names[w.situation]);
+      end
+      limit = injected("write_latency") ? 7 : WRITE_LIMIT;
+      if (latency > limit)
+        fail($sformatf("ray id %0d (bank %0d, lane %0d, %s) written %0d cycles after acceptance, limit %0d", id,
+                       bank_of(w.banks), w.lane, situation_names[w.situation], latency, limit));
+    end
+  endfunction
+
+  // A read of word 0 starts the read-out of a claimed bin, which is empty from then on.
+  // Its bank is that of the entry in slot 0.
+  function automatic void take_read(input logic [6:0] address, input logic [63:0] word);
+    int id;
+    if (address[2:0] != 3'd0)
+      return;
+    id = int'(word[23:0]);
+    if ($isunknown(word[23:0]) || !written_bank.exists(id)) begin
+      bins_known = 0;
+      return;
+    end
+    bin_fill[written_bank[id]][address[6:3]] = 0;
+    read_start[written_bank[id]][address[6:3]] = core_cycle;
+  endfunction
+
   function automatic void clear_scoreboard();
     outstanding.delete();
+    clear_bin_writes();
     for (int l = 0; l < 4; l++)
       for (int b = 0; b < 128; b++)
         last_out_sequence[l][b] = -1;
@@ -216,6 +425,7 @@ module rsu_tb;
       if (window_open)
         accepted_in_window++;
     end
+    expect_writes(beat);
     last_accept_cycle = core_cycle;
   endfunction
 
@@ -240,6 +450,9 @@ module rsu_tb;
     end
     r = outstanding[id];
     outstanding.delete(id);
+    if (write_waiting.exists(id))
+      fail($sformatf("ray id %0d leaves in a packet, but no SRAM write of it was seen", id));
+    written_bank.delete(id);
     if (injected("type"))
       r.lane_bits[126] = ~r.lane_bits[126];
     if (header[15] !== r.lane_bits[126])
@@ -489,6 +702,8 @@ module rsu_tb;
         count_stall++;
 
       // record input
+      if (rec_ready !== 1'b1)
+        ready_low_cycle = core_cycle;
       accepted = rec_valid === 1'b1 && rec_ready === 1'b1 && core_fall_count < 4;
       if (accepted)
         accept_beat(rec_data);
@@ -584,6 +799,33 @@ module rsu_tb;
     pkt_ready <= chance(ready_percent);
 
     -> core_tick;
+  end
+
+  // SRAM PORT MONITOR
+  // Events are read half a cycle after the edge that posted them. Those of a core reset,
+  // from the edge at which the bench discards its records, are dropped.
+  always @(negedge core_clk) begin
+    int slot;
+    if (fakeregfile_128x64_events::count - sram_events_seen > fakeregfile_128x64_events::SLOTS) begin
+      if (checks_on)
+        fail("SRAM events were overwritten before the bench read them");
+      sram_events_seen = fakeregfile_128x64_events::count;
+    end
+    while (sram_events_seen != fakeregfile_128x64_events::count) begin
+      slot = int'(sram_events_seen % fakeregfile_128x64_events::SLOTS);
+      if (checks_on && core_fall_count < 4) begin
+        if (fakeregfile_128x64_events::is_write[slot])
+          take_write(fakeregfile_128x64_events::address[slot], fakeregfile_128x64_events::data[slot],
+                     fakeregfile_128x64_events::mask[slot]);
+        else
+          take_read(fakeregfile_128x64_events::address[slot], fakeregfile_128x64_events::data[slot]);
+      end
+      sram_events_seen++;
+    end
+
+    // Bins are known again once the block is empty.
+    if (!bins_known && outstanding.size() == 0 && write_waiting.size() == 0)
+      clear_bin_writes();
   end
 
   // RING MODEL
@@ -1193,6 +1435,162 @@ module rsu_tb;
     wait_empty(200, "fill latency");
   endtask
 
+  // ACCEPTANCE TO BIN WRITE
+  task automatic wait_written(input int id, input int bound);
+    int guard;
+    guard = 0;
+    while (write_waiting.exists(id) && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+    if (write_waiting.exists(id))
+      fail($sformatf("ray id %0d not written to its bin %0d cycles after it was sent", id, bound));
+  endtask
+
+  task automatic wait_all_written(input int bound);
+    int guard;
+    guard = 0;
+    while (write_waiting.size() != 0 && guard < bound) begin
+      @(core_tick);
+      guard++;
+    end
+    if (write_waiting.size() != 0)
+      fail($sformatf("%0d records not written to their bins after %0d cycles", write_waiting.size(), bound));
+  endtask
+
+  function automatic int slot_in_bank(input int bank, input bit record_type, input core_config_t c);
+    int slot;
+    slot = 16 * bank + random_below(16);
+    if (c.split_types)
+      slot[3] = record_type;
+    return slot;
+  endfunction
+
+  task automatic write_latency_case();
+    core_config_t c;
+    core_config_t aged;
+    logic [511:0] beat;
+    logic [127:0] lane;
+    int slot;
+    int bank;
+    int record_type;
+    int directed_before;
+    int expected;
+    longint first_accept;
+    longint calibration;
+    longint target;
+    c = traffic_config;
+    directed_before = directed_writes;
+    expected = 0;
+
+    // one record at a time, every bank, lane and type
+    write_situation = 1;
+    for (int t = 0; t < 2; t++)
+      for (int b = 0; b < 8; b++)
+        for (int l = 0; l < 4; l++) begin
+          send_beat(one_lane_beat(l, find_lane(t, slot_in_bank(b, t, c), c)));
+          expected++;
+          wait_written(last_id(), 40);
+        end
+
+    // four banks in one beat
+    write_situation = 2;
+    for (int i = 0; i < 8; i++) begin
+      beat = '0;
+      for (int l = 0; l < 4; l++) begin
+        record_type = random_below(2);
+        beat[128*l +: 128] = find_lane(record_type[0], slot_in_bank((i + 2 * l) % 8, record_type[0], c), c);
+      end
+      send_beat(beat);
+      expected += 4;
+      wait_all_written(40);
+    end
+    write_situation = 0;
+    drain_all(2000);
+
+    // the 16th record of a bin, then a record for the same bin after its claim or for
+    // another bin of the bank during the read-out
+    for (int b = 0; b < 8; b++) begin
+      record_type = b % 2;
+      slot = slot_in_bank(b, record_type[0], c);
+      for (int i = 0; i < 15; i++)
+        beat_queue.push_back(one_lane_beat(random_below(4), find_lane(record_type[0], slot, c)));
+      wait_input_idle(200);
+      wait_all_written(100);
+      write_situation = 3;
+      send_beat(one_lane_beat(b % 4, find_lane(record_type[0], slot, c)));
+      expected++;
+
+      // With the drain idle the claim lands 10 edges after the 16th record's acceptance
+      // and word 0 is read one edge later. Each record is accepted on the first edge at
+      // which it still counts.
+      if (b < 4) begin
+        write_situation = 4;
+        target = last_accept_cycle + 12;
+        lane = find_lane(record_type[0], slot, c);
+      end else begin
+        write_situation = 5;
+        target = last_accept_cycle + 9;
+        lane = find_lane(record_type[0], slot ^ 1, c);
+      end
+      while (core_cycle < target - 2)
+        @(core_tick);
+      send_beat(one_lane_beat(random_below(4), lane));
+      expected++;
+      wait_written(last_id(), 40);
+      write_situation = 0;
+    end
+    drain_all(2000);
+
+    // A second record for a one-entry bin at an age limit of 1, at offsets around the
+    // claim. Reaching its FIFO head in the cycle before the claim, it is allocated one
+    // cycle later.
+    aged = c;
+    aged.age_limit = 1;
+    apply_config(aged);
+    slot = random_slot(0, aged);
+    bank = slot / 16;
+    lane = find_lane(0, slot, aged);
+    align_epoch(3);
+    wait_cycles(32);
+    write_situation = 1;
+    send_beat(one_lane_beat(0, lane));
+    expected++;
+    write_situation = 0;
+    first_accept = last_accept_cycle;
+    read_start[bank][slot % 16] = -1;
+    while (read_start[bank][slot % 16] < 0 && core_cycle < first_accept + 200)
+      @(core_tick);
+    calibration = read_start[bank][slot % 16] - first_accept;
+    wait_empty(300, "calibration of the claim");
+    for (int offset = -3; offset <= 3; offset++) begin
+      align_epoch(3);
+      wait_cycles(32);
+      write_situation = 1;
+      send_beat(one_lane_beat(0, lane));
+      expected++;
+      first_accept = last_accept_cycle;
+
+      // The claim lands one edge before the read of word 0, and a beat queued now is
+      // accepted two edges later.
+      target = first_accept + calibration - 1 - 7 + offset;
+      while (core_cycle < target - 2)
+        @(core_tick);
+      write_situation = 6;
+      send_beat(one_lane_beat(random_below(4), lane));
+      expected++;
+      write_situation = 0;
+      wait_written(last_id(), 40);
+      wait_empty(400, "second record at a claim");
+    end
+    apply_config(c);
+    $display("%0d of %0d directed records timed to their bin write, slowest so far %0d cycles",
+             directed_writes - directed_before, expected, slowest_write);
+    if (directed_writes - directed_before != expected)
+      fail($sformatf("%0d of %0d directed records were timed to their bin write",
+                     directed_writes - directed_before, expected));
+  endtask
+
   task automatic test_workload();
     int window;
     longint start_ns;
@@ -1225,6 +1623,7 @@ module rsu_tb;
     if (rate < 3500)
       fail($sformatf("workload rate %0d records per 1000 cycles, below 3500", rate));
     drain_all(4000);
+    write_latency_case();
     snapshot_check();
   endtask
 
@@ -2183,6 +2582,7 @@ module rsu_tb;
     shadow_reset();
     traffic_config = reset_config();
     clear_scoreboard();
+    sram_events_seen = fakeregfile_128x64_events::count;
     for (int l = 0; l < 4; l++)
       lane_sequence[l] = 0;
 
@@ -2206,6 +2606,11 @@ module rsu_tb;
 
     wait_cycles(20);
     $display("checked %0d packets, %0d ring beats", packets_seen, ring_beats_checked);
+    if (timed_writes != 0) begin
+      $display("%0d records timed to their bin write, slowest %0d cycles: %s", timed_writes, slowest_write,
+               slowest_text);
+      $display("FIGURE accept_to_write_cycles %0d", slowest_write);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
