@@ -20,6 +20,7 @@ MACRO_CHANNEL  ?= 18
 MESH_WIDTH  ?= 1.6
 MESH_PITCH  ?= 10.8
 MESH_OFFSET ?= 2.7
+RAIL_STRAP_PITCH ?= 5.4
 
 # SCAN
 # Reset synchronisers keep both stages and signal synchronisers their first
@@ -64,7 +65,7 @@ PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) 
   LIBS_SS="$(LIBS_SS)" MACRO_LIB="$(MACRO_LIB)" DONT_USE_FILE=$(DONT_USE_FILE) \
   PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) \
   TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL) \
-  MESH_WIDTH=$(MESH_WIDTH) MESH_PITCH=$(MESH_PITCH) MESH_OFFSET=$(MESH_OFFSET) \
+  MESH_WIDTH=$(MESH_WIDTH) MESH_PITCH=$(MESH_PITCH) MESH_OFFSET=$(MESH_OFFSET) RAIL_STRAP_PITCH=$(RAIL_STRAP_PITCH) \
   SCAN_KEEP="$(SCAN_KEEP)" SCAN_CORE_CHAINS=$(SCAN_CORE_CHAINS) SCAN_RING_CHAIN=$(SCAN_RING_CHAIN) \
   PLACE_DENSITY=$(PLACE_DENSITY) PORT_BUFFER=$(PORT_BUFFER) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
   LIBS_FF="$(LIBS_FF)" CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) \
@@ -91,7 +92,7 @@ $(PNR_DIR)/$(1).settings: FORCE
 endef
 
 $(eval $(call settings_file,floorplan,$(NETLIST) $(CORE_UTIL) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)))
-$(eval $(call settings_file,pdn,$(MESH_WIDTH) $(MESH_PITCH) $(MESH_OFFSET)))
+$(eval $(call settings_file,pdn,$(MESH_WIDTH) $(MESH_PITCH) $(MESH_OFFSET) $(RAIL_STRAP_PITCH)))
 $(eval $(call settings_file,scan,$(SCAN_KEEP)))
 $(eval $(call settings_file,place,$(SDC) $(SCAN_CORE_CHAINS) $(SCAN_RING_CHAIN) $(PLACE_DENSITY) $(PORT_BUFFER) $(SIGNAL_LAYERS)))
 
@@ -332,6 +333,8 @@ views-cases:
 	  --tech-lef $(TECH_LEF),moved_pin,MISS pin din: layout shape)
 	$(call views_case,python3 scripts/check_views.py --lef $(VIEWS_CASES)/covered_pin.lef --def $(VIEWS_CASES)/block.def \
 	  --tech-lef $(TECH_LEF),covered_pin,MISS pin dout: M4 obstruction)
+	$(call views_case,python3 scripts/check_views.py --lef $(VIEWS_CASES)/short_supply.lef --def $(VIEWS_CASES)/block.def \
+	  --tech-lef $(TECH_LEF),short_supply,MISS pin VDD: M9 shape .* does not reach the outline)
 	$(call views_case,python3 scripts/check_views.py --lib SS=$(VIEWS_CASES)/arc_off.lib \
 	  --timing SS=$(VIEWS_CASES)/timing.csv --model-sdc $(VIEWS_CASES)/block.sdc,arc_off,MISS SS: din/clk/setup/rise)
 	$(call views_read_back,missing_port,$(VIEWS_CASES)/block.v,$(VIEWS_CASES)/missing_port.sdc,\

@@ -6,14 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M2 and M8 run the same way, so a rail can't climb through an M8 strap of
-# the other net. The rails are tied to M7 straps under the mesh instead. The
-# V6 and V8 cuts get wider pitches, since the defaults break the via spacing.
+# the other net. The rails are tied to M7 straps under the mesh instead, at
+# half the mesh pitch, because the rows beside the macros' halos are fed from
+# one end only. The V6 and V8 cuts get wider pitches, since the defaults break
+# the via spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $::env(RAIL_STRAP_PITCH) -offset $::env(MESH_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_WIDTH) -pitch $::env(MESH_PITCH) -offset $::env(MESH_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

@@ -255,8 +255,9 @@ def overlap(a, b, margin=1e-6):
 
 # A signal pin is reached along its own layer from the nearest edge of the
 # outline, so the lane from that edge to the pin's far end, widened by the
-# layer's spacing on both sides, must be free of obstruction. A supply pin is
-# reached from above, so only the pin grown by the spacing must be free.
+# layer's spacing on both sides, must be free of obstruction. A supply pin must
+# run to the outline, where the top's strap of the same layer meets it, and the
+# pin grown by the spacing must be free.
 def access_lane(box, size, clearance):
     x1, y1, x2, y2 = box
     width, height = size
@@ -284,7 +285,13 @@ def check_access(abstract, tech, misses):
                 continue
             clearance = tech[layer]["spacing"] or 0.0
             if pin["use"] in ("POWER", "GROUND"):
-                edge = "above"
+                width, height = abstract["size"]
+                gaps = {"west": box[0], "east": width - box[2], "south": box[1], "north": height - box[3]}
+                touching = [edge for edge, gap in gaps.items() if abs(gap) < 1e-6]
+                if not touching:
+                    misses.append(f"pin {name}: {layer} shape {fmt_box(box)} does not reach the outline")
+                    continue
+                edge = "/".join(touching)
                 lane = (box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
             else:
                 edge, lane = access_lane(box, abstract["size"], clearance)

@@ -7,11 +7,11 @@ DIEAREA ( 0 0 ) ( 20000 10000 ) ;
 PINS 5 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER M9 ( -800 -4000 ) ( 800 4000 )
+        + LAYER M9 ( -800 -5000 ) ( 800 5000 )
         + FIXED ( 6000 5000 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER M9 ( -800 -4000 ) ( 800 4000 )
+        + LAYER M9 ( -800 -5000 ) ( 800 5000 )
         + FIXED ( 14000 5000 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT

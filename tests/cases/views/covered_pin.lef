@@ -38,7 +38,7 @@ MACRO rsu
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  5.2 1 6.8 9 ;
+        RECT  5.2 0 6.8 10 ;
     END
   END VDD
   PIN VSS
@@ -46,7 +46,7 @@ MACRO rsu
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  13.2 1 14.8 9 ;
+        RECT  13.2 0 14.8 10 ;
     END
   END VSS
   OBS

@@ -38,7 +38,7 @@ MACRO rsu
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  5.2 1 6.8 9 ;
+        RECT  5.2 0 6.8 10 ;
     END
   END VDD
   PIN VSS
@@ -46,7 +46,7 @@ MACRO rsu
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  13.2 1 14.8 9 ;
+        RECT  13.2 0 14.8 10 ;
     END
   END VSS
   OBS
@@ -61,11 +61,9 @@ MACRO rsu
      RECT  10.044 0 20 0.424 ;
      RECT  0 0.424 20 10 ;
     LAYER M9 ;
-     RECT  0 0 20 0.96 ;
-     RECT  0 0.96 5.16 9.04 ;
-     RECT  6.84 0.96 13.16 9.04 ;
-     RECT  14.84 0.96 20 9.04 ;
-     RECT  0 9.04 20 10 ;
+     RECT  0 0 5.16 10 ;
+     RECT  6.84 0 13.16 10 ;
+     RECT  14.84 0 20 10 ;
   END
 END rsu
 

@@ -1,0 +1,70 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO rsu
+  FOREIGN rsu 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  9.996 0 10.02 0.4 ;
+    END
+  END clk
+  PIN din
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  0 5.004 0.4 5.028 ;
+    END
+  END din
+  PIN dout
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT  19.6 5.004 20 5.028 ;
+    END
+  END dout
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT  5.2 1 6.8 9 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT  13.2 0 14.8 10 ;
+    END
+  END VSS
+  OBS
+    LAYER M1 ;
+     RECT  0 0 20 10 ;
+    LAYER M4 ;
+     RECT  0 0 20 4.98 ;
+     RECT  0.424 4.98 19.576 5.052 ;
+     RECT  0 5.052 20 10 ;
+    LAYER M5 ;
+     RECT  0 0 9.972 0.424 ;
+     RECT  10.044 0 20 0.424 ;
+     RECT  0 0.424 20 10 ;
+    LAYER M9 ;
+     RECT  0 0 5.16 10 ;
+     RECT  6.84 0 13.16 10 ;
+     RECT  14.84 0 20 10 ;
+  END
+END rsu
+
+END LIBRARY
