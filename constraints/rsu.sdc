@@ -80,9 +80,13 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
     set_input_delay {*}$ring_outside -max 365 -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-    # The clocks are asynchronous, so each scan flop and clock gate takes scan_en against its own clock only
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    # The clocks are asynchronous, so the paths from scan_en against one clock to the other clock's pins
+    # are crossings. They are bounded by half the shift period, since scan_en changes only between
+    # edges, and have no hold check against the other clock.
+    foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
+        set_max_delay 5000 -ignore_clock_latency -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -through [get_ports scan_en] -to [get_clocks $capture]
+    }
 }
 
 # Ring input, north edge, and ring output, south edge
