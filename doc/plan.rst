@@ -207,12 +207,13 @@ for at least two cycles of the receiving clock before it is sampled.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 52% utilisation (standard
-cells and macros over the core) and a width 1.5 times the height. The first
-full netlist gave 6,970 um2 of cells (LEF sizes) and 2,247 um2 of macros, so
-the core is 162.5 x 109.1 um (17,724 um2, 404 rows), and the die adds a margin
-of 2.7 um for the 751 edge pins. The floorplan notes in ``flow/floorplan.rst``
-give every coordinate.
+The 1.5:1 outline is the die, the area that chip integration reserves. The
+core is inset 2.7 um on every side for the 751 edge pins, and the row count is
+the one whose utilisation (standard cells and macros over the core) is nearest
+52%. The frozen netlist has 6,984 um2 of cells (LEF sizes) and 2,247 um2 of
+macros, so the die is 170.100 x 113.400 um (19,289 um2) and the core
+164.700 x 108.000 um (400 rows) at 51.9%. The floorplan notes in
+``flow/floorplan.rst`` give every coordinate.
 
 - West band: the input register along the west pins and the four key lanes,
   lane 0 northmost, in the order of ``rec_data``.
@@ -221,7 +222,7 @@ give every coordinate.
   edge in MX, so every macro's pins face west towards its bank logic. Between
   neighbouring macros there are 18 um of rows beside the 2 um halos, so every
   row segment gets taps (rows under 14 um beside a macro get none). The
-  crossbar bus runs east-west in the 41.8 um channel between the rows.
+  crossbar bus runs east-west in the 40.8 um channel between the rows.
 - East band: the drain, its packet buffers and the output register along the
   east pins.
 - The ring node sits by the north pins and its output by the south pins.
@@ -246,9 +247,12 @@ flop skew and at most 36 ps of advance at SS, and the rest of their hold is
 met by buffers near the pins. ``ring_clk`` enters at the north edge and
 clocks about 400 flops of the ring unit.
 
-In shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
-high, every clock gate is open and both reset synchronisers are held
-released. Eight chains are stitched by placement: chains 0 to 6 hold the
+In shift mode both clocks run at 10 ns and ``test_mode`` is high, which holds
+both reset synchronisers released. ``scan_en`` is high while the chains shift,
+which opens every clock gate, and low for capture. It must settle at every
+scan flop and clock gate between the last shift edge and capture and back, so
+shift mode times it as an input of both clocks with the 365 ps budget of the
+core inputs. Eight chains are stitched by placement: chains 0 to 6 hold the
 ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain crosses a
 clock domain. The reset synchronisers and the synchronisers' first stages stay
 out of the chains.
@@ -262,6 +266,9 @@ Sizes and margins
    * - Item
      - Derivation
      - Value
+   * - Outline
+     - die at 1.5:1, core inset 2.7 um, row count nearest 52% utilisation
+     - die 170.100 x 113.400 um, core 164.700 x 108.000 um, 51.9%
    * - Core cycle
      - 909 ps less 25 ps of setup uncertainty and about 45 ps of 5% late derate
      - about 840 ps of logic, wire and setup
