@@ -201,6 +201,27 @@ scan-enable-report:
 	@mkdir -p $(SE_OUT)
 	$(foreach corner,$(SE_CORNERS),$(call scan_enable_run,$(corner)))
 
+# Five worst setup endpoints at SS and hold endpoints at FF in each mode, on sign-off's parasitics
+PATH_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+PATH_SPEF_DIR ?= $(BUILD)/signoff/rsu/parasitics
+PATH_OUT    ?= $(OWN_DIR)/paths
+
+define worst_paths_run
+	@PATH_LAYOUT=$(PATH_LAYOUT) PATH_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) SDC=$(ROOT)/constraints/rsu.sdc \
+	  RSU_MODE=$(1) CORNER=$(2) PATH_SPEF=$(PATH_SPEF_DIR)/$(2).spef PATH_OUT=$(PATH_OUT)/$(1)_$(2).txt \
+	  $(PNR_RUN) $(ROOT)/scripts/worst_paths.tcl >$(PATH_OUT)/$(1)_$(2).log 2>&1 \
+	  || { grep -E 'worst_paths|Error' $(PATH_OUT)/$(1)_$(2).log; exit 1; }
+	@echo "worst paths $(1) $(2): $(PATH_OUT)/$(1)_$(2).txt"
+
+endef
+
+worst-paths:
+	@rm -rf $(PATH_OUT)
+	@mkdir -p $(PATH_OUT)
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call worst_paths_run,$(mode),$(corner))))
+
+.PHONY: worst-paths
+
 # Cell models for gate-level runs
 # The kit ships Verilog models of the R flavour only, so the L and SL cells are
 # renamed copies, kept in the build folder.
