@@ -256,6 +256,70 @@ reset-x: $(SIM_MODELS)/cells.f
 	  grep -E '^ERROR|^reset_x:' $$log | head -8; \
 	done; exit $$status
 
+# Reset check on a drain whose channel_preferred has no reset
+# That mutant passes every two-state bench run. The reset bench must pass on the RTL and fail on
+# the patched copy, both as RTL and as a netlist.
+MUTANTS          := $(ROOT)/tests/cases/mutants
+RESET_MUTANT     ?= $(MUTANTS)/drain_preferred_reset.patch
+RESET_MUTANT_DIR ?= $(OWN_DIR)/mutants/reset_x
+RESET_MUTANT_RTL  = $(addprefix $(RESET_MUTANT_DIR)/rtl/,$(notdir $(SYNTH_RTL)))
+
+reset-x-mutant: $(SIM_MODELS)/cells.f
+	@rm -rf $(RESET_MUTANT_DIR)
+	@mkdir -p $(RESET_MUTANT_DIR)
+	@cp -r $(ROOT)/rtl $(RESET_MUTANT_DIR)/rtl
+	@patch -s -p1 -d $(RESET_MUTANT_DIR) <$(RESET_MUTANT)
+	@echo "reset-x on the RTL"
+	@$(GATE_SIM) $(SYNTH_RTL) $(RESET_TB) --top rsu_reset_x_tb >$(RESET_MUTANT_DIR)/rtl.log 2>&1; status=$$?; \
+	  grep -E '^ERROR|^reset_x:' $(RESET_MUTANT_DIR)/rtl.log | head -8; exit $$status
+	@echo "reset-x on the RTL with $(notdir $(RESET_MUTANT))"
+	@if $(GATE_SIM) $(RESET_MUTANT_RTL) $(RESET_TB) --top rsu_reset_x_tb >$(RESET_MUTANT_DIR)/mutant.log 2>&1; then \
+	  echo "reset-x passed on the RTL with $(notdir $(RESET_MUTANT))"; exit 1; fi
+	@grep -E '^reset_x:' $(RESET_MUTANT_DIR)/mutant.log
+	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk synth SYNTH_RTL="$(RESET_MUTANT_RTL)" \
+	  SYNTH_DIR=$(RESET_MUTANT_DIR)/synth >$(RESET_MUTANT_DIR)/synth.out 2>&1 || { tail -5 $(RESET_MUTANT_DIR)/synth.out; exit 1; }
+	@echo "reset-x on the netlist with $(notdir $(RESET_MUTANT))"
+	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk reset-x RESET_NETLISTS=$(RESET_MUTANT_DIR)/synth/rsu.v \
+	     RESET_OUT=$(RESET_MUTANT_DIR)/netlist >$(RESET_MUTANT_DIR)/netlist.out 2>&1; then \
+	  echo "reset-x passed on the netlist with $(notdir $(RESET_MUTANT))"; exit 1; fi
+	@grep -E '^reset_x:' $(RESET_MUTANT_DIR)/netlist/rsu.log; grep -m1 -E '^ERROR' $(RESET_MUTANT_DIR)/netlist/rsu.log
+	@echo "reset-x-mutant: pass on the RTL, fail on both mutated copies"
+
+# Proof that a drain mutant changes no output
+# A copy of the drain with the patch is compared with the drain by k-induction. Only a full proof
+# passes, and a copy without the channel_wait term must end with a counterexample.
+PROOF_RUN   ?= sby
+PROOF_SBY   ?= $(ROOT)/tests/formal/drain_mutant.sby
+PROOF_DIR   ?= $(OWN_DIR)/mutants/proof
+PROOF_PATCH ?= $(MUTANTS)/drain_capture_term.patch
+PROOF_BAD   ?= $(MUTANTS)/drain_wait_term.patch
+
+define drain_proof
+	@rm -rf $(PROOF_DIR)/$(1)
+	@mkdir -p $(PROOF_DIR)/$(1)/in
+	@cp $(PROOF_SBY) $(ROOT)/tests/formal/icg_blackbox.v $(ROOT)/rtl/rsu_clock_gate.sv $(ROOT)/rtl/rsu_drain.sv \
+	  $(PROOF_DIR)/$(1)/in/
+	@patch -s -o $(PROOF_DIR)/$(1)/patched.sv $(ROOT)/rtl/rsu_drain.sv $(2)
+	@sed 's/^module rsu_drain (/module rsu_drain_mutant (/' $(PROOF_DIR)/$(1)/patched.sv >$(PROOF_DIR)/$(1)/in/rsu_drain_mutant.sv
+	@echo "proof with $(notdir $(2))"
+	@cd $(PROOF_DIR)/$(1)/in && $(PROOF_RUN) -f -d ../run $(notdir $(PROOF_SBY)) >../proof.log 2>&1; \
+	  grep -E 'summary: (engine|successful|counterexample|Elapsed clock)|DONE' $(PROOF_DIR)/$(1)/proof.log \
+	  || tail -3 $(PROOF_DIR)/$(1)/proof.log
+
+endef
+
+mutant-proof:
+	$(call drain_proof,capture_term,$(PROOF_PATCH))
+	@read result rest <$(PROOF_DIR)/capture_term/run/status && [ "$$result" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(PROOF_DIR)/capture_term/proof.log \
+	  || { echo "mutant-proof: no full proof with $(notdir $(PROOF_PATCH))"; exit 1; }
+	$(call drain_proof,wait_term,$(PROOF_BAD))
+	@read result rest <$(PROOF_DIR)/wait_term/run/status && [ "$$result" = FAIL ] \
+	  || { echo "mutant-proof: no counterexample with $(notdir $(PROOF_BAD))"; exit 1; }
+	@echo "mutant-proof: $(notdir $(PROOF_PATCH)) proved equivalent, $(notdir $(PROOF_BAD)) refused"
+
+.PHONY: reset-x-mutant mutant-proof
+
 # Scan shift through every chain
 # Without a netlist from the layout flow, one is written from the placed database.
 SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/placed.v) $(OWN_DIR)/placed.v)
