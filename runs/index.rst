@@ -111,3 +111,51 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,097
+   * - slvt_count
+     - audit of the signoff_pass layout, rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - scan_enable
+     - shift-mode timing of the enable pins
+     - +3,322 (enable pins)
+     - 0
+     - +28.5 (FF, enable pins)
+     - 
+     - 
+     - 
+   * - accept_to_write
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mutant_survivors
+     - four-state bench and formal proof
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff_outline
+     - whole sign-off, 1.5:1 die (FAIL: constrained, record; goals open)
+     - +36.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,153
+   * - signoff_closing
+     - whole sign-off, 1.5:1 die, SIGNOFF PASS
+     - +92.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,200
