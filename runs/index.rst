@@ -159,3 +159,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,200
+   * - hold_margin_trial
+     - sign-off slack, HOLD_MARGIN 20 (not taken)
+     - +71.3
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 11,617 (layout's count, taps in)

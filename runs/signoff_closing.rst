@@ -46,7 +46,8 @@ Figures
    * - Setup slack, shift, SS
      - +604.1 ps
    * - Hold slack, FF / TT / SS (both modes)
-     - +8.2 / +20.7 / +31.2 ps
+     - +8.2 / +20.7 / +31.2 ps (at FF into an SRAM pin, estimate; +9.3 ps
+       between registers)
    * - Clock latency, skew and clock slew (sign-off's registers)
      - 253 ps, 30.2 ps, 28.5 ps
    * - core_clk at SS, own report
@@ -70,9 +71,11 @@ Figures
 Worst paths
 -----------
 
-From ``make worst-paths`` (the layout tool's timer on sign-off's SPEF, one
-session a mode and corner). It reads the same endpoints as sign-off and the
-hold slack within 1.1 ps of it.
+From sign-off's own reports of this run (timing/func/SS/setup.rpt and
+timing/func/FF/hold.rpt under build/signoff/rsu). ``make worst-paths`` (the
+layout tool's timer on sign-off's SPEF, one session a mode and corner) lists
+the same register endpoints with up to 4 ps less setup and 1.1 ps more hold,
+and leaves out the SRAM pins.
 
 Setup at SS, functional mode, core_clk:
 
@@ -82,17 +85,17 @@ Setup at SS, functional mode, core_clk:
    * - Endpoint
      - Slack (ps)
    * - g_bank[6].u_bank.search_pointer[3]
-     - +88.3
-   * - g_bank[6].u_bank.candidate_onehot[7]
-     - +89.5
-   * - g_bank[6].u_bank.candidate_onehot[15]
-     - +90.1
+     - +92.4
    * - g_bank[6].u_bank.age_difference[7]
      - +93.4
-   * - g_bank[6].u_bank.candidate_onehot[6]
-     - +97.2
+   * - g_bank[6].u_bank.candidate_onehot[7]
+     - +93.5
+   * - g_bank[6].u_bank.candidate_onehot[15]
+     - +94.1
+   * - u_drain.u_output_gate.u_icg_leaf0 (clock-gate enable)
+     - +96.9
 
-All five lie in the offer search and the age check of one bank. The search
+Four of the five lie in the offer search and the age check of one bank. The search
 pointer (4 bits) rotates the 16 offerable flags, a priority search picks the
 next bin, and the pointer is loaded from the result, so the path runs from the
 pointer back to itself and to the one-hot candidate. The age difference is
@@ -116,21 +119,24 @@ Hold at FF, both modes (equal, since scan_en only adds the enable pins):
 
    * - Endpoint
      - Slack (ps)
+   * - g_bank[1].u_bank.u_sram.u_macro, waddr_in[3] (estimate)
+     - +8.2
    * - g_bank[7].u_bank.g_lane[3].u_fifo.g_slot[2].data[10]/SI
      - +9.3
    * - g_bank[2].u_bank.g_lane[3].u_fifo.g_slot[2].data[12]/SI
      - +9.7
    * - u_drain.g_buffer[0].g_word[3].data[32]/SI
-     - +9.8
+     - +9.7
    * - g_bank[5].u_bank.g_bin[15].stamp_value[0]/SI
      - +9.8
-   * - g_bank[4].u_bank.g_lane[1].u_fifo.g_slot[1].data[11]/SI
-     - +9.9
 
-All five are scan links, each from a flop to its neighbour in the chain's
-serpentine, with a hold buffer that repair sized to the 10 ps hold margin of
-the flow. The ring_clk side leads with the same kind of link at +10.0 ps. The
-margin is what limits them.
+The first is the write address of bank 1's SRAM from its register through
+one inverter, against the SRAM's clock buffer, and rests on the SRAM's
+typical-only view with its 10% derate. The other four are scan links, each
+from a flop to its neighbour in the chain's serpentine, with a hold buffer
+that repair sized to the flow's 10 ps hold margin. The ring_clk side leads
+with the same kind of link at +10.1 ps. The margin is what limits them; a
+trial at 20 ps is in runs/hold_margin_trial.rst.
 
 Not checked
 -----------

@@ -1,0 +1,709 @@
+Ray sorting unit: integration notes
+===================================
+
+The ray sorting unit (``rsu``) is a flat ASAP7 hard block with eight
+fakeregfile_128x64 SRAM macros. It runs ``core_clk`` at 909 ps (1.1 GHz) and
+its configuration ring on ``ring_clk`` at 5 ns. The chip carries 128 copies,
+one per ray-tracing core, each placed between the ray generation and shader
+dispatch front end to the west and the traversal dispatcher to the east.
+``core_clk`` of every copy comes from the same spine point as the port
+registers of its two neighbours.
+
+The SRAM has a typical Liberty view only, so every figure that rests on it
+(power, IR drop and the paths to and from the macros) is an estimate and is
+marked so below. Each figure names the run that gave it. ``signoff_closing`` is
+the closing sign-off run on the routed layout together with the block's clock,
+scan and scan-enable reports on the same layout. It ended in SIGNOFF PASS, with
+28 checks passed and the rest not applicable. ``signoff_closing (views)`` is
+the hand-off view build, read back against that layout.
+
+Outline and orientation
+-----------------------
+
+The die is 170.100 x 113.400 um (1.5:1, 19,289 um2), and the whole of it is
+the area the chip reserves. The origin is the south-west corner of the die,
+and the abstract is ``CLASS BLOCK`` with ``FOREIGN rsu 0 0``. The core is inset
+2.7 um on every side (2.700 2.700 167.400 110.700). Nothing of the block lies
+outside the die, and it needs no halo of its own.
+
+Every copy must be placed in R0 (N). MY would put the record pins on the east
+edge, facing the dispatcher, and would shift the M9 straps by 2.7 um against
+the 10.8 um grid, since the width is not a multiple of the pitch. MX keeps the
+record and packet edges, but moves ``core_clk``, the ring ports and the scan
+ports to the opposite edges. Only R0 has been built and checked, and the
+abstract carries no ``SYMMETRY`` statement.
+
+The signal pins are centred on the block's tracks, which start 12 nm from the
+origin at a 48 nm pitch on M4 and M5 and 16 nm from it at a 64 nm pitch on M6
+and M7. An origin on a multiple of 0.192 um in x and y keeps them on the top's
+tracks, provided that the top defines its tracks with the same offsets. The
+top's track definition has not been checked.
+
+Pins
+----
+
+The 751 signal pins sit on the die edge, 514 on the west, 147 on the east,
+44 on the north and 46 on the south. Each is 0.4 um deep, 0.024 um wide on M4
+and M5 and 0.032 um wide on M6 and M7. Pins of a group alternate between the
+two layers of their edge. Bit indices increase southwards on the west and east
+edges and eastwards on the north and south edges. The order comes from the
+pin order file ``flow/pin_order.cfg``. Coordinates are pin centres, from the
+routed DEF of ``signoff_closing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Dir
+     - Edge
+     - Layers
+     - Centres along the edge (um)
+   * - Record lane 0
+     - rec_data[0:127]
+     - in
+     - west
+     - M4, M6
+     - y 109.644 to 84.752
+   * - Record lane 1
+     - rec_data[128:255]
+     - in
+     - west
+     - M4, M6
+     - y 83.724 to 57.808
+   * - Record handshake
+     - rec_valid, rec_ready
+     - in, out
+     - west
+     - M4, M6
+     - y 57.228, 56.144
+   * - Record lane 2
+     - rec_data[256:383]
+     - in
+     - west
+     - M4, M6
+     - y 55.596 to 29.712
+   * - Record lane 3
+     - rec_data[384:511]
+     - in
+     - west
+     - M4, M6
+     - y 28.620 to 3.792
+   * - Packet handshake
+     - pkt_valid, pkt_ready, pkt_last
+     - out, in, out
+     - east
+     - M4, M6
+     - y 109.644, 107.984, 106.380
+   * - Packet header
+     - pkt_header[0:15]
+     - out
+     - east
+     - M4, M6
+     - y 105.324 to 93.392
+   * - Packet data
+     - pkt_data[0:127]
+     - out
+     - east
+     - M4, M6
+     - y 91.260 to 3.792
+   * - Core clock and reset
+     - core_clk, core_rst_n
+     - in
+     - south
+     - M5
+     - x 85.068, 90.012
+   * - Test controls
+     - scan_en, test_mode
+     - in
+     - south
+     - M5, M7
+     - x 75.180, 80.080
+   * - Ring clock and reset
+     - ring_clk, ring_rst_n
+     - in
+     - north
+     - M5, M7
+     - x 139.404, 144.336
+   * - Ring input
+     - ring_in_valid, ring_in_sof, ring_in_data[0:31]
+     - in
+     - north
+     - M5, M7
+     - x 145.980 to 164.112
+   * - Ring output
+     - ring_out_valid, ring_out_sof, ring_out_data[0:31]
+     - out
+     - south
+     - M5, M7
+     - x 139.404 to 164.112
+   * - Scan inputs
+     - scan_in[0:6], scan_in[7]
+     - in
+     - north
+     - M5, M7
+     - x 9.276 to 127.884, 134.460
+   * - Scan outputs
+     - scan_out[0:6], scan_out[7]
+     - out
+     - south
+     - M5, M7
+     - x 9.276 to 127.884, 134.460
+
+Supply
+------
+
+VDD and VSS are pins on M9 only. They are vertical straps 1.6 um wide at a
+pitch of 10.8 um for each net, with 5.4 um between a VDD and a VSS strap.
+Every strap runs the full height of the die, so both supply pins reach the
+north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Strap centres x (um)
+     - Extent y (um)
+     - Straps
+   * - VDD
+     - M9
+     - 1.6
+     - 10.8 to 162.0, every 10.8
+     - 0 to 113.4
+     - 15
+   * - VSS
+     - M9
+     - 1.6
+     - 5.4 to 167.4, every 10.8
+     - 0 to 113.4
+     - 16
+
+Under them the block has horizontal M8 straps of the same width and pitch (VDD
+at y = 10.8 to 108.0, VSS at y = 5.4 to 102.6), vertical M7 straps 0.544 um
+wide, M1 and M2 rails, and M5 straps over each macro. The M7 straps alternate
+between the nets every 2.7 um, which gives each net a strap every 5.4 um, half
+the mesh pitch (VSS at x = 5.4 to 167.4, VDD at x = 8.1 to 164.7). Where they
+cross a macro column they are cut to the channel between the two macro rows
+(y = 38.4 to 75.0). There is no ring, because the mesh is fed from the M9
+straps.
+
+The abstract obstructs M9 everywhere except the straps, with 0.04 um of
+clearance on each side, so every strap is open over its whole length up to
+the north and south edges. The top's M9 straps meet them at the edge and
+must therefore run at the block's pitch and phase (VSS at x0 + 5.4 + 10.8k and
+VDD at x0 + 10.8k for a block at x0). No top-level supply route has been
+tried.
+
+IR drop
+~~~~~~~
+
+The static drop was computed with ideal supplies on the M9 pin shapes (45 for
+VDD, 48 for VSS), with the TT power of the workload bench run and each SRAM
+taken at 3 mW. The limit is 2% of 0.7 V, 14 mV, per rail, for block and top
+together. Figures are from ``signoff_closing`` and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block
+     - Worst point
+     - Left for the top
+   * - VDD
+     - 11.40 mV (1.63%)
+     - bank 0 SRAM supply pin at (38.146, 94.032)
+     - 2.60 mV (0.37%)
+   * - VSS
+     - 9.91 mV (1.42%)
+     - bank 7 SRAM supply pin at (130.162, 19.752)
+     - 4.09 mV (0.58%)
+
+Both worst points are on the SRAMs' own supply pins. Away from the macros the
+standard-cell rows drop at most 3.7 mV on VDD and 5.8 mV on VSS.
+
+The power behind it is 92.4 mW at TT on the workload run in func mode, of which
+72.5 mW is in the eight macros, 6.9 mW in the clock network and 1.1 mW is
+leakage (``signoff_closing``, estimate).
+
+Clocks
+------
+
+``core_clk`` enters at the south edge at x = 85.068 um, the centre of the
+edge. Its tree is built at SS from LVT buffers over 14,257 flops, 653 clock
+gate pins and the 16 SRAM clock pins. Every SRAM has a BUFx12 at its clock pins,
+tapped so that the macros sit slightly ahead of the flops. ``ring_clk`` enters
+at the north edge at x = 139.404 um and clocks the ring unit (412 scan flops
+and its synchronisers).
+
+Insertion and skew of ``core_clk`` are from the late rising arrival, in ps
+(``signoff_closing``, clock report). The shift mode gives the same figures.
+The limits at SS are 350 ps of insertion and 80 ps of skew over flops, clock
+gates and SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion min
+     - Insertion max
+     - Skew, all sinks
+     - Skew, flops and SRAM pins
+     - SRAM ahead of flops
+   * - SS
+     - 211.0
+     - 287.6
+     - 76.6
+     - 31.8
+     - 6.2
+   * - TT
+     - 157.5
+     - 213.3
+     - 55.8
+     - 23.8
+     - 4.7
+   * - FF
+     - 127.8
+     - 171.6
+     - 43.9
+     - 18.5
+     - 4.2
+
+The mean arrival at the registers, from ``signoff_closing``, is 252.7, 188.0 and
+151.8 ps for ``core_clk`` and 124.6, 91.7 and 73.8 ps for ``ring_clk`` at SS,
+TT and FF. The port registers are close to that mean. At SS the 691 core port
+registers are within 12.3 ps of it and the 68 ring port registers within
+1.8 ps. The worst clock slew is 28.5 ps at TT.
+
+Port budgets
+------------
+
+The standalone constraints (``rsu_func.sdc``, ``rsu_shift.sdc``) hold fixed
+values and read no other file. Every port delay counts from the clock arrival
+at one reference register clock pin (``-reference_pin``), the register nearest
+the mean arrival of its clock at every corner. Both clocks have 8 ps of hold
+uncertainty, and 25 ps (``core_clk``) or 150 ps (``ring_clk``) of setup
+uncertainty. Ports are loaded with 4 fF and driven by BUFx2_ASAP7_75t_R. Cells
+and wires are derated by 5%, the SRAM by 10%. The driver is set on the clock
+ports too, so a block-level run with these files adds its delay to the clock
+latency. The reference latencies below leave it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay max, min (ps)
+     - Output delay max, min (ps)
+   * - Record input (rec_valid, rec_data, rec_ready)
+     - core_clk
+     - 365, 0
+     - 455, 0
+   * - Packet output (pkt_ready, pkt_valid, pkt_data, pkt_header, pkt_last)
+     - core_clk
+     - 365, 0
+     - 455, 0
+   * - Ring (ring_in_*, ring_out_*)
+     - ring_clk
+     - 2,250, 0
+     - 2,250, 0
+   * - Scan chains 0 to 6 (scan_in, scan_out)
+     - core_clk
+     - 365, 0
+     - 455, 0
+   * - Scan chain 7 (scan_in[7], scan_out[7])
+     - ring_clk
+     - 2,250, 0
+     - 2,250, 0
+   * - scan_en, shift mode only
+     - both
+     - 365, 0 against each
+     - 
+   * - core_rst_n
+     - core_clk
+     - 0, bounded by 909 ps, no hold
+     - 
+   * - ring_rst_n
+     - ring_clk
+     - 0, bounded by 5,000 ps, no hold
+     - 
+
+``test_mode`` is held by case analysis (0 in func, 1 in shift), and so is
+``scan_en`` in func (0). In shift both clocks run at 10 ns and the paths from
+``scan_en`` against one clock to the other clock's pins are bounded at 5 ns,
+half the shift period, with no hold check.
+
+The delays are the requirement's budgets (365 ps in, 455 ps out, 2.25 ns on
+the ring), counted from the block's own registers rather than from its clock
+pin. At the top, the budget of a port against the block's clock pin is the
+delay plus the latency of the reference pin below, taken from an ideal edge at
+that pin (``signoff_closing (views)``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS early, late (ps)
+     - TT early, late (ps)
+     - FF early, late (ps)
+   * - core_clk
+     - ``g_bank[1].u_bank.g_lane[1].u_fifo.g_slot[0].data[27]$_DFF_P_/CLK``
+     - 214.98, 250.82
+     - 162.06, 188.29
+     - 132.52, 153.58
+   * - ring_clk
+     - ``u_ring.counter_copy[1][15]$_DFF_P_/CLK``
+     - 90.58, 107.13
+     - 69.59, 81.88
+     - 58.22, 68.17
+
+The latencies are the same in both modes. At SS, for example, a record input
+must arrive at most 365 + 250.8 = 615.8 ps after the edge at the ``core_clk``
+pin, and must not change earlier than 215.0 ps after it (132.5 ps at FF).
+
+These budgets hold as written when the neighbours' port registers are clocked
+at the block's mean register arrival. The 350 ps insertion cap bounds what
+the top has to match, and the block reaches at most 287.6 ps at SS. If the
+neighbours' port registers are clocked d ps earlier than the block's
+registers, the record inputs gain d ps of setup and lose d ps of hold, and the
+packet outputs lose d ps of setup. The timing models show the same thing from
+the pin (``signoff_closing (views)``, 4 fF load). At SS the record inputs need
+up to 146.5 ps of setup at the pin, and ``pkt_data`` is valid up to 519.2 ps
+after the pin edge. That output time is 162.5 ps inside the 681.7 ps
+(909 - 25 - 455 + 252.7) that the 455 ps budget allows, in line with the
+output slack below. At FF the record inputs need up to 103.3 ps of hold at the
+pin, so a neighbour clocked straight from the spine without matching
+insertion will need hold buffers at the top.
+
+Port slack in func mode (``signoff_closing``, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - rec_data, rec_valid
+     - 111.2
+     - 21.4
+   * - rec_ready
+     - 150.4
+     - 85.8
+   * - pkt_ready
+     - 96.9
+     - 27.9
+   * - pkt_data, pkt_header, pkt_last, pkt_valid
+     - 158.0
+     - 45.4
+   * - ring_in_*
+     - 2,435.1
+     - 12.9
+   * - ring_out_*
+     - 2,287.3
+     - 84.5
+   * - scan_in
+     - 274.4
+     - 12.6
+   * - scan_out
+     - 194.0
+     - 62.1
+   * - core_rst_n, ring_rst_n (bound)
+     - 553.3, 4,785.4
+     - 
+
+Slack over the whole block, in ps (``signoff_closing``). The SRAM rows are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Mode
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - all
+     - func
+     - 92.4, 31.2
+     - 222.8, 20.7
+     - 272.6, 8.2
+   * - all
+     - shift
+     - 604.1, 31.2
+     - 685.5, 20.7
+     - 730.8, 8.2
+   * - into the SRAM pins
+     - func
+     - 187.4, 87.9
+     - 421.2, 37.1
+     - 548.5, 8.2
+   * - out of the SRAM
+     - func
+     - 579.9, 142.3
+     - 597.0, 154.2
+     - 602.4, 156.9
+
+The worst hold at FF is into an SRAM pin (``waddr_in[3]`` of bank 1), so the
+8.2 ps of the first two rows is an estimate. Between the block's own registers
+the worst hold at FF is 9.3 ps, on a scan link.
+
+Resets
+------
+
+Each reset has a two-flop synchroniser on its own clock, synchronous on
+assertion and on release, so the clock must run while the pin is low.
+``test_mode`` high holds both synchronisers released. Both pins may fall at
+any time, alone or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Outputs in reset
+     - Ready after release
+   * - core_rst_n
+     - 6 core_clk cycles
+     - rec_ready and pkt_valid low
+     - rec_ready high within 6 core_clk edges
+   * - ring_rst_n
+     - 4 ring_clk cycles
+     - ring_out_valid low, ring input ignored
+     - frames sampled from the 4th ring_clk edge on are executed
+
+Handshakes on the first three ``core_clk`` edges after ``core_rst_n`` falls
+complete normally, and from the fourth edge on no record is taken and no beat
+is offered. Ring beats sampled from the third ``ring_clk`` edge after
+``ring_rst_n`` falls are ignored.
+
+A core reset alone:
+
+- It discards every record in the block and every packet not yet sent. A
+  packet cut by the reset ends without ``pkt_last``, and the dispatcher must
+  discard it.
+- It returns the core configuration to its reset values and clears the
+  counters, whatever the ring's shadows hold, so an apply is needed to restore
+  the configuration.
+- It returns the core half of both handshakes to idle. The core holds its
+  acknowledge high during reset and for 12 ``core_clk`` cycles after release,
+  which covers a ring reset that acts up to 15 ns after the pins fall at
+  power-up.
+
+A ring reset alone returns the shadows, STATUS, counter registers and pending
+commands to their reset values. The core keeps running on its current
+configuration, and a transfer or snapshot in progress is abandoned.
+
+The reset pins feed only the first synchroniser stage. Their setup arcs in the
+models count the clock latency as any input does, so the top must keep the
+bounds of the constraints (909 ps and 5 ns, no hold) for them.
+
+Scan
+----
+
+Eight chains are stitched by placement. Chains 0 to 6 hold the ``core_clk``
+flops and chain 7 the ``ring_clk`` flops, so no chain crosses a clock domain.
+The two reset synchronisers and the first stages of the signal synchronisers
+(eight flops) are not in any chain. In shift mode both clocks run at 10 ns
+(100 MHz) with ``test_mode`` high. ``scan_en`` high opens every clock gate
+and must be low for capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - scan_in, north x (um)
+     - scan_out, south x (um)
+     - Flops
+     - scan_out
+   * - 0
+     - core_clk
+     - 9.276
+     - 9.276
+     - 2,036
+     - upright
+   * - 1
+     - core_clk
+     - 29.072
+     - 27.984
+     - 2,036
+     - upright
+   * - 2
+     - core_clk
+     - 48.828
+     - 46.620
+     - 2,036
+     - upright
+   * - 3
+     - core_clk
+     - 68.560
+     - 65.296
+     - 2,036
+     - upright
+   * - 4
+     - core_clk
+     - 88.332
+     - 98.220
+     - 2,036
+     - upright
+   * - 5
+     - core_clk
+     - 108.112
+     - 113.040
+     - 2,036
+     - upright
+   * - 6
+     - core_clk
+     - 127.884
+     - 127.884
+     - 2,037
+     - inverted
+   * - 7
+     - ring_clk
+     - 134.460
+     - 134.460
+     - 412
+     - upright
+
+The scan flop (SDFH) has only QN, so every link of a chain inverts. A chain of
+odd length returns its input inverted, which applies to chain 6, and the test
+patterns must allow for it. Lengths and polarities are from the chain trace of
+the final netlist (``signoff_closing``). A gate-level simulation without delays
+shifted 128 bits through every chain at 100 MHz with both clocks in phase, with
+no wrong bit (``signoff_closing``).
+
+``scan_en`` is timed in shift mode against both clocks with the 365 ps budget
+of the core inputs. Its tree has 1,071 buffers, 11 levels and at most 24 loads
+a net, and reaches 15,330 enable pins (14,665 scan flops and 665 clock gates).
+The worst setup slack at the enable pins is 3,321.6 ps at SS, on a crossing
+against its 5 ns bound (8,382 ps against the pin's own clock). The worst
+hold slack is 71.4 ps at SS and 28.5 ps at FF (``signoff_closing``,
+scan-enable report).
+
+Routing over the block
+----------------------
+
+The top may route nothing over the block on M1 to M9. The abstract obstructs
+M1 to M9 and the threshold-voltage implant layers over the whole outline. It
+opens only a lane 0.424 to 0.432 um deep from the edge to each signal pin, in
+the plane of the pin's layer, and leaves the M9 supply straps open over their
+whole length, up to the north and south edges.
+The top reaches each signal pin from outside the outline, so its tracks in
+front of the pins on that edge's two layers must be kept free for those nets.
+Inside, signals and clocks use M2 to M7, and the supply uses M1, M2, M5, M7,
+M8 and M9.
+
+The Pad layer above M9 is not obstructed. Routing on it over the block would
+pass over the VDD and VSS pin straps and has not been checked.
+
+Models and abstract
+-------------------
+
+Built by ``make handoff`` into ``build/views`` and read back against the
+layout (``signoff_closing (views)``).
+
+Included:
+
+- The abstract with the outline, the 751 signal pins, VDD and VSS on M9, and
+  the obstructions with their pin lanes (753 pins read back with 0 misses,
+  844 pin shapes with no lane blocked). The read-back also fails on a supply
+  pin that stops short of the outline.
+- Liberty models at SS, TT and FF in func mode with the propagated clock tree.
+  Setup and hold carry the block's derates, and clock-to-output carries none,
+  so that the top derates it like its own cells. There are arcs on every port
+  except ``scan_en``, ``test_mode`` and the twelve ignored ``rec_data`` bits
+  (122:120 of each lane). Each corner's 2,932 arcs are within 3 ps or 2% of
+  the layout, the worst being ``scan_out[4]`` at -5.21 ps at SS. No port arc
+  passes through the SRAM.
+- The standalone constraints of both modes, each read by a plain timer on the
+  final netlist without a warning or an error.
+- The final netlist (57,874 instances, no fill or tap cells), the GDS and the
+  extracted parasitics of each corner.
+
+The models' minimum period is the period that the worst path of the layout
+needs, plus the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk needs, model (ps)
+     - ring_clk needs, model (ps)
+   * - SS
+     - 795.65, 820.65
+     - 1,081.68, 1,231.80
+   * - TT
+     - 556.32, 581.32
+     - 730.21, 880.31
+   * - FF
+     - 431.77, 456.77
+     - 528.64, 678.64
+
+Left out, or not checked:
+
+- The models are func mode only. Shift mode is given by its constraints alone.
+- The handshake exceptions between the clocks are not in the models, since
+  they bound only paths inside the block.
+- The models' pulse-width, minimum-period and clock-tree arcs were not
+  compared with the layout.
+- The three SPEF files are one extraction, because ASAP7 has one RC rule set
+  (54.65 pF of wire at every corner).
+- The SRAM's timing, power and drop rest on its typical view at every corner.
+- The GDS holds the SRAMs as empty cells of their own name, since the kit has
+  no layout for them.
+- The abstract carries no antenna values (ASAP7 has no antenna rules) and no
+  ``SYMMETRY`` statement.
+- No top-level route to the abstract has been tried.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Contents
+   * - ``build/views/rsu.lef``
+     - abstract
+   * - ``build/views/rsu_SS.lib``, ``rsu_TT.lib``, ``rsu_FF.lib``
+     - timing models, func mode
+   * - ``build/views/rsu_func.sdc``, ``rsu_shift.sdc``
+     - standalone constraints of each mode
+   * - ``build/views/rsu_clock_latency.csv``
+     - reference pin latencies by mode and corner
+   * - ``build/views/rsu_SS.spef``, ``rsu_TT.spef``, ``rsu_FF.spef``
+     - parasitics read for each model
+   * - ``build/views/rsu.v``
+     - final netlist without fill and taps
+   * - ``build/views/rsu.gds``
+     - routed layout, SRAMs as empty cells
+   * - ``flow/pin_order.cfg``
+     - pin order by edge, layers and span
+   * - ``scripts/cell_list.py``
+     - approved cell list from the kit's Liberty files (``make cell-list``,
+       411 cells approved and 225 barred)
+
+``make handoff`` rebuilds the layout and then the views, and ``make views``
+rebuilds the views alone whenever the finished layout changes.
+
+Open points
+-----------
+
+- Hold margins are small: 8.2 ps into the SRAM pins at FF (estimate), 9.3 ps
+  between the block's own registers at FF and 12.6 ps at ``scan_in`` at FF.
+  No margin for the top's own variation was checked.
+- The block leaves the top 2.60 mV (0.37%) of the 2% IR limit on VDD at its
+  worst point, and 4.09 mV (0.58%) on VSS (estimate). The top's drop up to the
+  block's supply pins has to fit in that share.
+- The budgets assume that the neighbours' port registers are clocked at the
+  block's register arrival. The top's spine and neighbour insertion have not
+  been checked against them.
+- Only R0 has been checked, and no top-level route to the abstract has been
+  tried.
+- The models are func mode only, and the three SPEF files are one extraction.
+- The SRAM has a typical view only, so its timing, power and drop are
+  estimates at every corner.
+- The Pad layer over the block is not obstructed, and routing on it has not
+  been checked.

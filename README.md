@@ -32,7 +32,7 @@ Figures that rest on the SRAM's typical-only view are estimates.
 | Acceptance to bin write, no bank contention | at most 11 cycles | 9 cycles, worst of every record timed by the bench | signoff_closing, accept_to_write |
 | Same-bin burst | specified rate | 19 cycles per 16 records, as specified | signoff_closing |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | met | +92.4 ps func, +604 ps shift (estimate on SRAM paths) | signoff_closing |
-| Hold at FF and SS | met | +8.2 ps at FF, +31.2 ps at SS | signoff_closing |
+| Hold at FF and SS | met | +8.2 ps at FF into an SRAM address pin (estimate), +9.3 ps between registers; +31.2 ps at SS | signoff_closing, hold_margin_trial |
 | Scan enable in shift mode | met at SS and FF | setup +3,322 ps, hold +71.4 ps at SS and +28.5 ps at FF, over 15,330 enable pins | signoff_closing, scan_enable |
 | core_clk insertion at SS | at most 350 ps | 211 to 288 ps | signoff_closing (own clock report) |
 | core_clk skew at SS | at most 80 ps | 76.6 ps over flops, clock gates and SRAM pins; 31.8 ps without the gates' own pins | signoff_closing (own clock report) |
@@ -131,8 +131,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items and weak points
 
-- Hold at FF has 8.2 ps of margin, set by scan links that repair buffered to
-  the flow's 10 ps hold margin.
+- Hold at FF has 8.2 ps of margin into an SRAM address pin (estimate) and
+  9.3 ps between registers, on scan links that repair buffered to the flow's
+  10 ps hold margin. A 20 ps margin gave 15.0 ps for 5,128 more cells and
+  21 ps less setup, and was not taken (runs/hold_margin_trial.rst).
 - The core_clk skew over flops, clock gates and SRAM pins is 76.6 ps against
   80 ps. The gates' own CLK pins arrive up to 77 ps ahead of the latest flop;
   over flops and SRAM pins the skew is 31.8 ps.
