@@ -495,7 +495,7 @@ Clocks and modes
      - 0.909 ns
      - 5.0 ns
    * - shift
-     - 1
+     - 1 while shifting, 0 for capture
      - 1
      - 10 ns
      - 10 ns
@@ -503,6 +503,11 @@ Clocks and modes
 ``core_clk`` and ``ring_clk`` are asynchronous. The only paths between them are
 the two handshakes of the ring unit, each made of a request, an acknowledge and
 held data.
+
+In shift mode ``scan_en`` must settle at every scan flop and clock gate between
+the last shift edge and capture, and back. It is timed as an input of both
+clocks with the budget of the core inputs (at most 365 ps after the clock
+edge, held to the edge), and changes only between edges of the other clock.
 
 Resets
 ------
