@@ -167,3 +167,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,617 (layout's count, taps in)
+   * - signoff_release
+     - empty build folder, whole sign-off and --release, SIGNOFF PASS
+     - +92.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 11,200
