@@ -231,8 +231,10 @@ macros, so the die is 170.100 x 113.400 um (19,289 um2) and the core
   the ring input, ``ring_clk``, ``ring_rst_n`` and ``scan_in`` on the north
   edge, and the ring output, ``core_clk`` (centre), ``core_rst_n``, the test
   controls and ``scan_out`` on the south edge, on M5 and M7.
-- Power: rails on M1 and M2, straps on M7 under a mesh on M8 and M9 over the
-  whole core, and M5 straps over each macro down to its M4 supply pins.
+- Power: rails on M1 and M2, straps on M7 at half the mesh pitch under a mesh
+  on M8 and M9 over the whole core, with the M9 straps running to the die's
+  north and south edges as the supply pins, and M5 straps over each macro down
+  to its M4 supply pins.
   Signals are routed on M1 to M7 only.
 
 Clocking
