@@ -39,6 +39,6 @@ signoff: layout
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/rsu; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-handoff: layout views
+handoff: layout views top-trial
 
 .PHONY: model-test bench mutants coverage early ci layout signoff handoff

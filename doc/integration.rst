@@ -587,9 +587,13 @@ Routing over the block
 
 The top may route nothing over the block on M1 to M9. The abstract obstructs
 M1 to M9 and the threshold-voltage implant layers over the whole outline. It
-opens only a lane 0.424 to 0.432 um deep from the edge to each signal pin, in
-the plane of the pin's layer, and leaves the M9 supply straps open over their
-whole length, up to the north and south edges.
+opens only a lane from the edge to each signal pin in the plane of the pin's
+layer, 0.472 um deep and 0.072 um (the wide-metal spacing) wider than the pin
+on each side, so the lanes of one pin row merge into one opening, and it
+leaves the M9 supply straps open over their whole length, up to the north and
+south edges. A trial top routed a straight net from the die edge to each of
+the 751 signal pins with no router violation (``make top-trial``, run
+top_route_trial).
 The top reaches each signal pin from outside the outline, so its tracks in
 front of the pins on that edge's two layers must be kept free for those nets.
 Inside, signals and clocks use M2 to M7, and the supply uses M1, M2, M5, M7,
@@ -655,7 +659,8 @@ Left out, or not checked:
   no layout for them.
 - The abstract carries no antenna values (ASAP7 has no antenna rules) and no
   ``SYMMETRY`` statement.
-- No top-level route to the abstract has been tried.
+- The top-level route trial uses straight nets on the pins' own tracks, with
+  no supply mesh, timing or other blocks (run top_route_trial).
 
 Hand-off
 --------
@@ -700,8 +705,8 @@ Open points
 - The budgets assume that the neighbours' port registers are clocked at the
   block's register arrival. The top's spine and neighbour insertion have not
   been checked against them.
-- Only R0 has been checked, and no top-level route to the abstract has been
-  tried.
+- Only R0 has been checked, and the top-level route was tried only with
+  straight nets to each pin, without a top supply mesh.
 - The models are func mode only, and the three SPEF files are one extraction.
 - The SRAM has a typical view only, so its timing, power and drop are
   estimates at every corner.

@@ -341,4 +341,33 @@ views-cases:
 	  $(VIEWS_CASES_OUT)/missing_port_timer.log)
 	$(call views_case,python3 scripts/check_views.py --sdc func=$(VIEWS_CASES)/missing_port.sdc \
 	  --timer-log func=$(VIEWS_CASES_OUT)/missing_port_timer.log,missing_port,not found)
+	@if $(MAKE) --no-print-directory top-trial TOP_ABSTRACT=$(VIEWS_CASES)/covered_pin.lef \
+	     TOP_DIR=$(VIEWS_CASES_OUT)/top_trial > $(VIEWS_CASES_OUT)/top_trial.log 2>&1; then \
+	  echo "top-trial passed on covered_pin"; exit 1; fi
+	@grep -q 'block pins reached 0 of' $(VIEWS_CASES_OUT)/top_trial.log \
+	  || { echo "top-trial refused covered_pin without unreached pins"; tail -5 $(VIEWS_CASES_OUT)/top_trial.log; exit 1; }
 	@echo "views-cases: every bad input was refused"
+
+# TOP-LEVEL ROUTING TRIAL
+# The abstract is placed as a fixed macro in a die TOP_MARGIN larger on every
+# side, and each signal pin is routed to a top pin on the same edge. The
+# margin must be a multiple of 8.64 um, where the tracks of M2 to M7 repeat.
+TOP_ABSTRACT ?= build/views/rsu.lef
+TOP_DIR      ?= build/top_trial
+TOP_MARGIN   ?= 17.28
+
+.PHONY: top-trial
+
+top-trial: $(FLOW_DIR)/top_trial.py $(FLOW_DIR)/top_trial.tcl $(TOP_ABSTRACT)
+	@rm -rf $(TOP_DIR)
+	@mkdir -p $(TOP_DIR)
+	python3 $(FLOW_DIR)/top_trial.py top --lef $(TOP_ABSTRACT) --margin $(TOP_MARGIN) \
+	  --verilog $(TOP_DIR)/rsu_top.v --tcl $(TOP_DIR)/top_geom.tcl
+	@echo "$(PNR_RUN) $(FLOW_DIR)/top_trial.tcl"
+	@TOP_DIR=$(TOP_DIR) TOP_ABSTRACT=$(TOP_ABSTRACT) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  PLACE_SITE=$(PLACE_SITE) TRACKS_TCL=$(TRACKS_TCL) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	  GRT_ADJUSTMENT=$(GRT_ADJUSTMENT) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(PNR_RUN) $(FLOW_DIR)/top_trial.tcl > $(TOP_DIR)/top_trial.log 2>&1 || { tail -25 $(TOP_DIR)/top_trial.log; exit 1; }
+	@grep -E '^Total +[0-9]|Number of violations' $(TOP_DIR)/top_trial.log | sed -n '1p;$$p'
+	python3 $(FLOW_DIR)/top_trial.py check --lef $(TOP_ABSTRACT) --tech-lef $(TECH_LEF) \
+	  --def $(TOP_DIR)/routed.def --drc $(TOP_DIR)/drc.rpt

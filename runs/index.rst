@@ -175,3 +175,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,200
+   * - top_route_trial
+     - top-level route to the abstract, then to the fixed abstract
+     - 
+     - 
+     - 
+     - 0
+     - 2,526, then 0
+     - 

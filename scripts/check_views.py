@@ -60,10 +60,11 @@ def read_tech(path):
             name = None
         elif words[0] == "TYPE":
             layer["type"] = words[1]
-        elif words[0] == "SPACING" and layer["spacing"] is None:
-            layer["spacing"] = float(words[1])
-        elif words[0] == "WIDTH" and len(words) > 2 and layer.get("table") and layer["spacing"] is None:
-            layer["spacing"] = float(words[2])
+        elif words[0] == "SPACING" and len(words) > 1 and words[1][0].isdigit():
+            layer["spacing"] = max(layer["spacing"] or 0.0, float(words[1]))
+        elif words[0] == "WIDTH" and len(words) > 2 and layer.get("table"):
+            values = [float(word) for word in words[2:] if word[0].isdigit()]
+            layer["spacing"] = max([layer["spacing"] or 0.0] + values)
         elif words[0] == "SPACINGTABLE":
             layer["table"] = True
     if not layers:
@@ -254,10 +255,11 @@ def overlap(a, b, margin=1e-6):
 
 
 # A signal pin is reached along its own layer from the nearest edge of the
-# outline, so the lane from that edge to the pin's far end, widened by the
-# layer's spacing on both sides, must be free of obstruction. A supply pin must
-# run to the outline, where the top's strap of the same layer meets it, and the
-# pin grown by the spacing must be free.
+# outline, so the lane from that edge to the pin's far end, widened on both
+# sides by the layer's wide-metal spacing (the blockage counts as wide metal),
+# must be free of obstruction. A supply pin must run to the outline, where the
+# top's strap of the same layer meets it, and the pin grown by the spacing must
+# be free.
 def access_lane(box, size, clearance):
     x1, y1, x2, y2 = box
     width, height = size

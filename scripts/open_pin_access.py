@@ -4,6 +4,8 @@ import re
 import sys
 
 
+# The blockage over the block is one wide shape, so the router keeps the wide
+# metal's spacing from it: the largest spacing the layer's rules give.
 def layer_spacing(path):
     spacing = {}
     name = None
@@ -19,12 +21,13 @@ def layer_spacing(path):
                 continue
             if words[:2] == ["END", name]:
                 name = None
-            elif words[0] == "SPACING" and name not in spacing:
-                spacing[name] = float(words[1])
+            elif words[0] == "SPACING" and len(words) > 1 and words[1][0].isdigit():
+                spacing[name] = max(spacing.get(name, 0.0), float(words[1]))
             elif words[0] == "SPACINGTABLE":
                 table = True
-            elif words[0] == "WIDTH" and table and name not in spacing and len(words) > 2:
-                spacing[name] = float(words[2])
+            elif words[0] == "WIDTH" and table and len(words) > 2:
+                values = [float(word) for word in words[2:] if word[0].isdigit()]
+                spacing[name] = max([spacing.get(name, 0.0)] + values)
     return spacing
 
 

@@ -103,7 +103,7 @@ hand-off views that `make handoff` builds from them into `build/views/`:
   as numbers against a named reference register and the reference latencies
   per corner;
 - an abstract LEF with lanes to every signal pin and VDD and VSS on M9 at the
-  outline;
+  outline, routed to in a trial top (`make top-trial`);
 - Liberty timing models at SS, TT and FF (functional mode, clock tree built)
   and SPEF;
 - the pin order (flow/pin_order.cfg) and the cell-list script
@@ -151,5 +151,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   (runs/mutant_survivors.rst); sign-off counts only its two-state runs.
 - The three SPEF files of the views are one extraction, since ASAP7 has one
   set of RC rules, and the Liberty models are of the functional mode only.
-  No top-level route to the abstract has been tried.
+  A trial top reached all 751 signal pins of the abstract with straight nets
+  and no router violation (runs/top_route_trial.rst), but no top with a supply
+  mesh, timing or other blocks has been tried.
 - The drc deck ran on 44 of the die's 216 windows, as sign-off draws them.
