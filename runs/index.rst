@@ -168,7 +168,7 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 11,617 (layout's count, taps in)
    * - signoff_release
-     - empty build folder, whole sign-off and --release, SIGNOFF PASS
+     - empty build folder (64a3e5c, then 2b75807), whole sign-off, views, top trial and --release, SIGNOFF PASS
      - +92.4
      - 0
      - +8.2

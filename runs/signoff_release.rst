@@ -26,6 +26,23 @@ The layout, synthesis to views, sign-off and own checks took 19.8 minutes, and
 the release run 16.7 minutes, on eight jobs. The figures equal those of
 signoff_closing, so the flow rebuilds that layout exactly.
 
+Second release run
+------------------
+
+The trial top route then changed how the abstract's pin lanes are cut
+(runs/top_route_trial.rst), which changes the views but not the layout. The
+same steps were repeated on a fresh clone of commit 2b75807, with
+``make handoff`` now ending in the trial top route:
+
+.. code-block:: text
+
+   make signoff:   SIGNOFF PASS rsu: 29 passed (record 22 of 22), own checks pass
+   make handoff:   views PASS (753 pins, 2,932 arcs a corner); top trial:
+                   block pins reached 751 of 751, router violations 0
+   signoff run signoff/rsu.toml --release: SIGNOFF PASS rsu: 29 passed
+
+The figures of both runs equal those of signoff_closing.
+
 Not applicable, as sign-off states: frozen (no ECO), antenna (the kit has no
 antenna rules), rebuilt (no committed views), levels (one level), faults (no
 fault listed).

@@ -22,10 +22,10 @@ and packet pins on the east edge.
 The design is signed off. The whole sign-off run of the layout of commit
 c4d9523 ended in **SIGNOFF PASS** (run signoff_closing, runs/signoff_closing.rst,
 figures in runs/signoff.csv), and the own checks passed on the same layout.
-From an empty build folder at commit 64a3e5c, `make signoff` rebuilt the same
-layout and passed with the recorded figures, `make handoff` passed, and
-`signoff run signoff/rsu.toml --release` passed (run signoff_release). Later
-commits change documents only. Figures that rest on the SRAM's typical-only
+From an empty build folder at commit 2b75807, `make signoff` rebuilt the same
+layout and passed with the recorded figures, `make handoff` passed with the
+trial top route, and `signoff run signoff/rsu.toml --release` passed (run
+signoff_release). Later commits change documents only. Figures that rest on the SRAM's typical-only
 view are estimates.
 
 | Target | Limit | Result | Run |
