@@ -79,8 +79,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 - `signoff run --early` on the placed DEF, the floorplan check and its bad
   layout, the views check's bad inputs, and the two mutant checks.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 8.2 minutes at
-commit 32828ba.
+In a clean clone with an empty HOME, `.ci/run` passed in 7.4 minutes at
+commit d9b6bf9.
 
 `make layout` takes the RTL to GDS (about 90 s) and `make signoff` adds the
 whole sign-off run and the own checks: the cell audit (off-list count and
