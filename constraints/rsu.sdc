@@ -31,6 +31,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# CLOCK-PATH TRANSITION
+# Leaf buffers of BUFx8 to BUFx16f drive clusters of at most 30 clock pins within 50 um, which the tree
+# builds to about 52 ps at TT and 65 ps at SS. The cell libraries are 1.25 times slower at SS than at
+# TT on these paths, so 70 ps at every corner keeps the typical transition below 56 ps.
+set_max_transition -clock_path 70 [all_clocks]
+
 # TEST CONTROLS
 # test_mode holds the reset synchronisers released in shift mode. Functional mode holds scan_en at 0,
 # while shift mode times it as an input, since it must settle at every scan flop's and clock gate's

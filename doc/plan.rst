@@ -237,6 +237,84 @@ macros, so the die is 170.100 x 113.400 um (19,289 um2) and the core
   to its M4 supply pins.
   Signals are routed on M1 to M7 only.
 
+Spare cells
+-----------
+
+The base layers carry spare gates and flops, so that a functional fix after
+the base masks are made needs new metal masks only. Spares sit in 40 clusters
+on a regular 8 x 5 grid over the core (pitch 20.59 x 21.60 um). A grid point
+that falls in a macro keep-out moves to the nearest place clear of it and of
+the taps. Every cluster holds every kind, so every point of the core outside
+the macros lies within 21.1 um of each kind, measured along the routing grid
+(``flow/spares.py`` computes it for the placed clusters). With the platform's
+average wire values a 21 um leg is about 3.6 fF and 0.7 kOhm, the load of a
+few gate inputs, so each spare gate in a patched path costs roughly its own
+delay and 10 ps of wire at SS. A fix in a register-to-register path of the
+core domain, where sign-off leaves at least 90 ps, then closes without
+repair, while a fix at a port needs its budget checked.
+
+The mix follows the cells that the design uses and the logic most likely to
+need a fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Reason
+   * - inv, buf
+     - INVx2, BUFx2
+     - 2, 1
+     - polarity, a delay for hold, splitting a load
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2, 2
+     - any small function, with the inverters
+   * - and2, or2
+     - AND2x2, OR2x2
+     - 2, 1
+     - enables and reset values (a register's reset value changes by an AND
+       or OR with the unit's synchronous reset in its D path)
+   * - xor2
+     - XOR2xp5
+     - 1
+     - the hash, the key lanes' compares and the bins' fill counters
+   * - ao22, oai22
+     - AO22x1, OAI22xp5
+     - 1, 1
+     - 2:1 multiplexers (the approved list has no mux cell; an AO22 with a
+       spare inverter on the select is one), as in the bins' and channels'
+       selects, where OAI22 is the design's most used gate
+   * - aoi21, oai21
+     - AOI21xp5, OAI21xp5
+     - 1, 1
+     - the offer search and the drain's age check, which are built of them
+   * - dff
+     - SDFHx1
+     - 2
+     - new state, such as a pipeline stage or a sticky flag
+
+All spares are LVT, like the flops and the clock tree, so they add no SLVT.
+There are 680 spares (17 a cluster), 1.19% of the logic instances, and one
+TIELO and one TIEHI a cluster. Every gate input is tied low, and gate outputs
+are open.
+
+Spare flops are clocked in the base layers, so an ECO never touches a clock
+tree. Each flop is a sink of the tree and sits on a scan chain, with D tied
+low, so its clock pin is balanced with the rest and the chains test it. One
+flop of each of the four clusters centred over the ring unit (east of the
+last macro column, north of the channel) is on ``ring_clk``, the other 76
+are on ``core_clk``. The design resets synchronously, so an ECO gives a spare
+flop its reset through a spare AND2 (reset value 0) or OR2 with the inverted
+reset (reset value 1) in its D path, fed from the unit's reset register. An
+ECO rewires D only, and the flop's QN keeps its chain load.
+
+All spares are named ``spare_c<cluster>_<kind>_<index>``, the tie cells
+``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``. They are inserted
+after the scan swap, fixed, before global placement, so the logic is placed
+around them.
+
 Clocking
 --------
 

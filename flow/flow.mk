@@ -29,6 +29,16 @@ SCAN_KEEP        ?= *reset_sync*stage1* *reset_sync*stage2* *sync*stage1*
 SCAN_CORE_CHAINS ?= 7
 SCAN_RING_CHAIN  ?= 7
 
+# SPARE CELLS
+SPARE_MIX     ?= $(FLOW_DIR)/spares.cfg
+SPARE_COLUMNS ?= 8
+SPARE_ROWS    ?= 5
+SPARE_TIE_LOW  ?= TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH ?= TIEHIx1_ASAP7_75t_L
+# The ring unit's flops sit east of the last macro column and north of the
+# channel, where clusters give one of their flops to ring_clk.
+SPARE_RING_AREA ?= 136.3 75.1 167.4 110.7
+
 # PLACEMENT
 PLACE_DENSITY  ?= 0.60
 PORT_BUFFER    ?= BUFx2_ASAP7_75t_R
@@ -40,13 +50,13 @@ SUPPLY_LAYERS  ?= M8 M9
 CLOCK_WIRE_LAYER    ?= M5
 CLOCK_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
 CLOCK_BUFFERS       ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CLOCK_MAX_SKEW      ?= 40
+CLOCK_MAX_SKEW      ?= 25
 CLOCK_CLUSTER_SIZE  ?= 30
 CLOCK_CLUSTER_DIAMETER ?= 50
 MACRO_CLOCK_BUFFER  ?= BUFx12_ASAP7_75t_L
 MACRO_BUFFER_DELAY  ?= 25
 MACRO_CLOCK_ADVANCE ?= 10
-SETUP_MARGIN        ?= 10
+SETUP_MARGIN        ?= 40
 HOLD_MARGIN         ?= 10
 
 # ROUTING
@@ -54,7 +64,7 @@ GRT_ADJUSTMENT   ?= 0.3
 ROUTE_ITERATIONS ?= 64
 
 # FINISH
-# FINISH_FROM=eco finishes the ECO's database in place of the routed one
+# FINISH_FROM=timing_eco finishes the timing ECO's database instead of the routed one
 FINISH_FROM ?= route
 FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PYTHON_EXE ?= python3
@@ -94,13 +104,15 @@ endef
 $(eval $(call settings_file,floorplan,$(NETLIST) $(CORE_UTIL) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)))
 $(eval $(call settings_file,pdn,$(MESH_WIDTH) $(MESH_PITCH) $(MESH_OFFSET) $(RAIL_STRAP_PITCH)))
 $(eval $(call settings_file,scan,$(SCAN_KEEP)))
+$(eval $(call settings_file,spares,$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_RING_AREA)))
 $(eval $(call settings_file,place,$(SDC) $(SCAN_CORE_CHAINS) $(SCAN_RING_CHAIN) $(PLACE_DENSITY) $(PORT_BUFFER) $(SIGNAL_LAYERS)))
 
-.PHONY: floorplan pdn scan place congestion image check-floorplan test-check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan spares place congestion image check-floorplan test-check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
 scan: $(PNR_DIR)/scan.odb
+spares: $(PNR_DIR)/spares.odb
 place: $(PNR_DIR)/placed.def
 congestion: $(PNR_DIR)/reports/congestion.rpt
 image: $(PNR_DIR)/placed.png
@@ -122,7 +134,16 @@ $(PNR_DIR)/pdn.odb: $(FLOW_DIR)/pdn.tcl $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pdn.
 $(PNR_DIR)/scan.odb: $(FLOW_DIR)/scan_swap.tcl $(PNR_DIR)/pdn.odb $(PNR_DIR)/scan.settings
 	$(call pnr_stage,scan_swap)
 
-$(PNR_DIR)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_DIR)/scan.odb $(SDC) \
+$(PNR_DIR)/spares_geom.tcl: $(FLOW_DIR)/spares.py $(SPARE_MIX) $(PNR_DIR)/scan.odb $(PNR_DIR)/spares.settings
+	python3 $(FLOW_DIR)/spares.py --def $(PNR_DIR)/scan.def --lef $(CELL_LEFS) --mix $(SPARE_MIX) \
+	  --columns $(SPARE_COLUMNS) --rows $(SPARE_ROWS) --tie-low $(SPARE_TIE_LOW) --tie-high $(SPARE_TIE_HIGH) \
+	  --ring-area $(SPARE_RING_AREA) --tcl $@ > $(PNR_LOGS)/spares_geom.log || { cat $(PNR_LOGS)/spares_geom.log; exit 1; }
+	@cat $(PNR_LOGS)/spares_geom.log
+
+$(PNR_DIR)/spares.odb: $(FLOW_DIR)/spares.tcl $(PNR_DIR)/spares_geom.tcl
+	$(call pnr_stage,spares)
+
+$(PNR_DIR)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_DIR)/spares.odb $(SDC) \
   $(wildcard $(DONT_USE_FILE)) $(PNR_DIR)/place.settings
 	$(call pnr_stage,place)
 
@@ -171,7 +192,7 @@ $(eval $(call settings_file,finish,$(FINISH_FROM) $(FILL_CELLS) $(EXTRACTION_RUL
 
 STAGE_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(SDC) $(wildcard $(DONT_USE_FILE))
 
-.PHONY: cts route finish gds eco final-image
+.PHONY: cts route finish gds timing-eco final-image
 
 cts: $(PNR_DIR)/cts.def
 route: $(PNR_DIR)/route.def
@@ -191,18 +212,23 @@ $(PNR_DIR)/final.odb: $(FLOW_DIR)/finish.tcl $(STAGE_INPUTS) $(PNR_DIR)/$(FINISH
 $(PNR_DIR)/cts.def $(PNR_DIR)/route.def $(PNR_DIR)/final.def: $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
 	@test -f $@
 
-# The ECO is run by hand when the routed design still has violations, and is
-# then finished with FINISH_FROM=eco.
-eco: $(PNR_DIR)/eco.odb
+# The timing ECO is run by hand when the routed design still has violations,
+# and is then finished with FINISH_FROM=timing_eco.
+timing-eco: $(PNR_DIR)/timing_eco.odb
 
-$(PNR_DIR)/eco.odb: $(FLOW_DIR)/eco.tcl $(STAGE_INPUTS) $(PNR_DIR)/route.odb
-	$(call pnr_stage,eco)
+$(PNR_DIR)/timing_eco.odb: $(FLOW_DIR)/timing_eco.tcl $(STAGE_INPUTS) $(PNR_DIR)/route.odb
+	$(call pnr_stage,timing_eco)
+
+# GDS from a DEF: $(1) DEF, $(2) GDS, $(3) log
+define merge_gds
+	$(PYTHON_EXE) $(FLOW_DIR)/merge_gds.py --def $(1) --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box $(MACRO) --out $(2) > $(3) 2>&1 || { tail -25 $(3); exit 1; }
+	@tail -3 $(3)
+endef
 
 $(PNR_DIR)/final.gds: $(FLOW_DIR)/merge_gds.py $(PNR_DIR)/final.def
-	$(PYTHON_EXE) $(FLOW_DIR)/merge_gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --black-box $(MACRO) --out $@ > $(PNR_LOGS)/gds.log 2>&1 || { tail -25 $(PNR_LOGS)/gds.log; exit 1; }
-	@tail -3 $(PNR_LOGS)/gds.log
+	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_LOGS)/gds.log)
 
 $(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl \

@@ -5,7 +5,7 @@ foreach lib $::env(LIBS_SS) {
   read_liberty $lib
 }
 read_liberty $::env(MACRO_LIB)
-read_db $::env(PNR_DIR)/scan.odb
+read_db $::env(PNR_DIR)/spares.odb
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 # M8 and M9 carry only the supply mesh, but the drop analysis stops

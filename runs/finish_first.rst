@@ -71,7 +71,7 @@ it, gave +51.0 ps setup and +8.9 ps hold at sign-off, against +32.7 ps and
 at SS, and hold agrees within 1 ps. The current run agrees the same way
 (+21.8 against +37.4 ps, +8.0 against +7.4 ps).
 
-The ECO stage was not needed here. It was run once on a scratch copy of the
+The timing ECO stage was not needed here. It was run once on a scratch copy of the
 same design to prove the stage: at a hold margin of 10 ps it added 1,170 hold
 buffers for 23 ends, routed 2,337 changed nets to no violations, and the
 finish stage from its database gave +21.8 ps setup and +11.9 ps hold. Not checked here: drc, lvs, routing, power and

@@ -9,6 +9,7 @@ from pathlib import Path
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_SL$")
+SPARE = "spare_"
 KEYWORDS = {"input", "output", "inout", "wire", "tri", "reg", "assign", "supply0", "supply1",
             "parameter", "localparam", "defparam", "specify", "endspecify", "genvar"}
 
@@ -25,6 +26,7 @@ def def_instances(text):
         raise AuditError("no COMPONENTS section")
     declared = int(section.group(1))
     masters = Counter()
+    spares = Counter()
     for statement in section.group(2).split(";"):
         tokens = statement.split()
         if not tokens:
@@ -32,9 +34,11 @@ def def_instances(text):
         if tokens[0] != "-" or len(tokens) < 3:
             raise AuditError(f"cannot read component '{statement.strip()[:80]}'")
         masters[tokens[2]] += 1
+        if tokens[1].startswith(SPARE):
+            spares[tokens[2]] += 1
     if sum(masters.values()) != declared:
         raise AuditError(f"COMPONENTS declares {declared} and lists {sum(masters.values())}")
-    return masters
+    return masters, spares
 
 
 # VERILOG
@@ -67,6 +71,7 @@ def verilog_modules(text):
 def statements(tokens):
     """Cell type of every instance statement in one module body."""
     cells = Counter()
+    spares = Counter()
     start = tokens.index(";") + 1
     current = []
     for token in tokens[start:]:
@@ -79,19 +84,21 @@ def statements(tokens):
                 if not rest or not (rest[0].startswith("\\") or re.match(r"[A-Za-z_]", rest[0])):
                     raise AuditError(f"cannot read statement starting '{' '.join(current[:4])}'")
                 cells[cell] += 1
+                if rest[0].lstrip("\\").startswith(SPARE):
+                    spares[cell] += 1
             current = []
         else:
             current.append(token)
     if current:
         raise AuditError("statement without ';' at end of module")
-    return cells
+    return cells, spares
 
 
 def flatten(modules, top):
     if top not in modules:
         raise AuditError(f"no module {top}")
     masters = Counter()
-    for cell, count in modules[top].items():
+    for cell, count in modules[top][0].items():
         if cell in modules:
             for leaf, inner in flatten(modules, cell).items():
                 masters[leaf] += count * inner
@@ -103,12 +110,13 @@ def flatten(modules, top):
 def verilog_instances(text, top):
     modules = verilog_modules(text)
     if top is None:
-        used = {cell for cells in modules.values() for cell in cells}
+        used = {cell for cells, spares in modules.values() for cell in cells}
         roots = [name for name in modules if name not in used]
         if len(roots) != 1:
             raise AuditError(f"top module is not clear ({', '.join(roots) or 'none'}); give --top")
         top = roots[0]
-    return flatten(modules, top)
+    # Spares are counted in the top module, since they are placed there
+    return flatten(modules, top), modules[top][1]
 
 
 # REPORT
@@ -124,6 +132,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro master, reported apart")
     parser.add_argument("--top", help="top module of a hierarchical netlist")
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="percent of instances")
+    parser.add_argument("--min-spares", type=float, default=0.0, help="percent of logic instances")
     arguments = parser.parse_args()
 
     try:
@@ -133,9 +142,9 @@ def main():
         if not approved:
             raise AuditError(f"{arguments.approved} is empty")
         if arguments.layout.suffix == ".def" or re.search(r"^\s*DESIGN\s+\S+\s*;", text, flags=re.M):
-            masters = def_instances(text)
+            masters, spares = def_instances(text)
         else:
-            masters = verilog_instances(text, arguments.top)
+            masters, spares = verilog_instances(text, arguments.top)
     except (OSError, AuditError, ValueError) as error:
         print(f"cell_audit: {arguments.layout}: {error}", file=sys.stderr)
         return 2
@@ -158,6 +167,11 @@ def main():
     print(f"  SLVT logic instances  {slvt:8d}")
     print(f"  SLVT fill and decap   {slvt_physical:8d}")
     print(f"  SLVT share            {percent(slvt, logic):7.2f}%  of {logic} logic instances (judged)")
+    spare_count = sum(count for name, count in spares.items() if not name.startswith("TIE"))
+    print(f"  spare instances       {spare_count:8d}  {percent(spare_count, logic):.2f}% of logic instances, "
+          f"tie cells apart")
+    for name, count in sorted(spares.items()):
+        print(f"    {name:<32}{count:8d}")
     print(f"  off-list instances    {sum(off_list.values()):8d} of {len(off_list)} cells")
     for name, count in off_list.most_common():
         print(f"    {name:<32}{count:8d}")
@@ -167,6 +181,8 @@ def main():
         failed.append("no standard cell found")
     if off_list:
         failed.append(f"{sum(off_list.values())} instances outside {arguments.approved}")
+    if percent(spare_count, logic) < arguments.min_spares:
+        failed.append(f"spare instances {percent(spare_count, logic):.2f}% under {arguments.min_spares:g}%")
     if percent(slvt, logic) > arguments.slvt_limit:
         failed.append(f"SLVT share {percent(slvt, logic):.2f}% over {arguments.slvt_limit:g}%")
     for reason in failed:

@@ -25,7 +25,7 @@ proc set_max_transition {args} {
   if {[lsearch -exact $args -clock_path] >= 0} {
     set words [lsearch -all -inline -not -regexp $args {^-}]
     set value [lindex $words 0]
-    foreach clock [get_clocks [lrange $words 1 end]] {
+    foreach clock [get_clocks [concat {*}[lrange $words 1 end]]] {
       dict set clock_slew_limits [get_name $clock] $value
     }
   }

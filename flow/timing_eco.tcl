@@ -8,9 +8,9 @@ set reports $::env(PNR_DIR)/reports
 # EXTRACTED TIMING
 # Timing takes the extraction only through the SPEF, so it is written and read back.
 extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $::env(PNR_DIR)/eco_in.spef
-read_spef $::env(PNR_DIR)/eco_in.spef
-report_stage eco_before
+write_spef $::env(PNR_DIR)/timing_eco_in.spef
+read_spef $::env(PNR_DIR)/timing_eco_in.spef
+report_stage timing_eco_before
 
 # PIN SETS BEFORE THE REPAIR
 proc net_pins {net} {
@@ -70,9 +70,9 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "eco: $changed nets changed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+puts "timing_eco: $changed nets changed"
+global_route -end_incremental -congestion_report_file $reports/timing_eco_congestion.rpt
+detailed_route -output_drc $reports/timing_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-write_db $::env(PNR_DIR)/eco.odb
-write_def $::env(PNR_DIR)/eco.def
+write_db $::env(PNR_DIR)/timing_eco.odb
+write_def $::env(PNR_DIR)/timing_eco.def
