@@ -137,11 +137,12 @@ check-cases: $(DONT_USE)
 OWN_DIR    ?= $(BUILD)/own
 LAYOUT_DIR ?= $(BUILD)/pnr
 
-# Approved cells and SLVT share
+# Approved cells, SLVT share and spares
+SPARE_SHARE ?= 1.0
 AUDIT_INPUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/placed.def)
 
 cell-audit: $(APPROVED)
-	python3 $(ROOT)/scripts/cell_audit.py $(AUDIT_INPUT) --approved $(APPROVED) --macro $(MACRO)
+	python3 $(ROOT)/scripts/cell_audit.py $(AUDIT_INPUT) --approved $(APPROVED) --macro $(MACRO) --min-spares $(SPARE_SHARE)
 
 # Clock insertion delay and skew
 # One layout session runs for each mode and corner. Sign-off's parasitics are read when they
@@ -361,6 +362,10 @@ own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
 	@for layout in $(OWN_CASES)/cell_audit_pass/*; do \
 	  python3 $(ROOT)/scripts/cell_audit.py $$layout --approved $(APPROVED) --macro $(MACRO) >/dev/null 2>&1 \
 	    || { echo "cell audit failed on $$layout, whose logic is within the limits"; exit 1; }; done
+	@if python3 $(ROOT)/scripts/cell_audit.py $(OWN_CASES)/cell_audit_pass/slvt_fill.def --approved $(APPROVED) \
+	     --macro $(MACRO) --min-spares $(SPARE_SHARE) > $(OWN_DIR)/cases_spares.log 2>&1 \
+	     || ! grep -q "FAIL spare instances" $(OWN_DIR)/cases_spares.log; then \
+	  echo "cell audit did not refuse a layout without spares"; exit 1; fi
 	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk clock-report CLOCK_MODES=func CLOCK_CORNERS=SS \
 	     CLOCK_SDC=$(OWN_CASES)/clock_report/slew_limit.sdc CLOCK_LIMITS="--max-insertion 1 --max-skew 1" \
 	     CLOCK_OUT=$(OWN_DIR)/cases/clock >/dev/null 2>&1; then \
@@ -387,3 +392,81 @@ tool-check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 .PHONY: tool-check
+
+# ECO BENCH
+# The release bench runs in the simulator under the ECO's bench top, which holds its port-level
+# checkers, with the ECO's probes bound into the design. eco-bench runs both on a copy of the RTL
+# with the ECO's patch. eco-bench-cases runs the checkers alone on the release RTL, where they must be the
+# only part to fail while the release bench passes. Then both run on copies of the patched RTL with
+# each bad input of tests/cases/eco patched on top, where every error must come from the probes.
+ECO             ?= trial
+ECO_SRC         ?= $(ROOT)/eco/$(ECO)
+ECO_PATCH       ?= $(ECO_SRC)/rtl.patch
+ECO_OUT         ?= $(BUILD)/eco/$(ECO)/sim
+ECO_RUNS        ?= reset_core:8 reset_both:10 flush:6
+ECO_CASE_RUNS   ?= reset_both:10
+ECO_PROBE_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/eco/$(ECO)_*.patch))
+ECO_ICG         := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
+ECO_TB          := $(ROOT)/tb/rsu_tb_pkg.sv $(ROOT)/tb/rsu_tb.sv
+ECO_TOP         ?= rsu_$(ECO)_tb
+ECO_CHECK       := $(sort $(wildcard $(ECO_SRC)/bench/*.sv))
+ECO_PROBE       := $(sort $(wildcard $(ECO_SRC)/probe/*.sv))
+
+# Poppy reports $error as "ERROR: FILE:LINE: message" and exits 1, while a failing release bench
+# prints BENCH FAIL, so both are read. Each part's closing line shows that it was bound and ran to
+# the end. Arguments: RTL folder, part files, runs, log folder, pass condition, failure text.
+define eco_runs
+	@mkdir -p $(4)
+	@status=0; for run in $(3); do \
+	  test=$${run%:*}; seed=$${run#*:}; log=$(4)/$$test-$$seed.log; \
+	  cd $(ROOT) && $(SIM_RUN) $(1)/*.sv $(ECO_ICG) $(MACRO_MODEL) $(ECO_TB) $(2) \
+	    --top $(ECO_TOP) --timescale 1ns/1ps +test=$$test +seed=$$seed >$$log 2>&1; code=$$?; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  errors=$$(grep -c '^ERROR:' $$log); \
+	  check=$$(grep -c '^ERROR: [^ ]*: $(ECO): ' $$log); probe=$$(grep -c '^ERROR: [^ ]*: $(ECO) probe: ' $$log); \
+	  echo "$$test seed $$seed: exit $$code, $${bench:-no verdict}, $$errors errors ($$check checker, $$probe probe)"; \
+	  grep '^ERROR:' $$log | sed -E 's/^ERROR: [^ ]*: //; s/[0-9]+/N/g' | sort | uniq -c; \
+	  grep -E '^$(ECO)( probe)?: ' $$log; \
+	  closing=$$(grep -cE '^$(ECO)( probe)?: [0-9]+ resets' $$log); \
+	  if [ $$closing -ne $(if $(filter $(ECO_PROBE),$(2)),2,1) ] || ! { $(5); }; then \
+	    echo "$@: $(strip $(6)), see $$log"; status=1; fi; \
+	done; exit $$status
+endef
+
+eco-rtl:
+	@test -f $(ECO_PATCH) || { echo "eco-rtl: no patch $(ECO_PATCH)"; exit 1; }
+	@rm -rf $(ECO_OUT)/rtl
+	@mkdir -p $(ECO_OUT)
+	@cp -r $(ROOT)/rtl $(ECO_OUT)/rtl
+	@patch -s -p1 -d $(ECO_OUT) <$(ECO_PATCH)
+
+eco-parts:
+	@test -n "$(ECO_CHECK)" || { echo "$(ECO): no checker in $(ECO_SRC)/bench"; exit 1; }
+	@test -n "$(ECO_PROBE)" || { echo "$(ECO): no probe in $(ECO_SRC)/probe"; exit 1; }
+
+eco-bench: eco-rtl eco-parts
+	$(call eco_runs,$(ECO_OUT)/rtl,$(ECO_CHECK) $(ECO_PROBE),$(ECO_RUNS),$(ECO_OUT)/runs,\
+	  [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$errors -eq 0 ],failed)
+	@echo "eco-bench: $(ECO) passed $(words $(ECO_RUNS)) runs"
+
+define eco_probe_case
+	@rm -rf $(ECO_OUT)/cases/$(1)
+	@mkdir -p $(ECO_OUT)/cases/$(1)
+	@cp -r $(ECO_OUT)/rtl $(ECO_OUT)/cases/$(1)/rtl
+	@patch -s -p1 -d $(ECO_OUT)/cases/$(1) <$(2)
+	@echo "checkers and probes on the patched RTL with $(notdir $(2))"
+	$(call eco_runs,$(ECO_OUT)/cases/$(1)/rtl,$(ECO_CHECK) $(ECO_PROBE),$(ECO_CASE_RUNS),$(ECO_OUT)/cases/$(1),\
+	  [ $$code -ne 0 ] && [ $$probe -gt 0 ] && [ $$probe -eq $$errors ],not refused by the probes alone)
+
+endef
+
+eco-bench-cases: eco-rtl eco-parts
+	@test -n "$(ECO_PROBE_CASES)" || { echo "eco-bench-cases: no case in $(ROOT)/tests/cases/eco"; exit 1; }
+	@echo "checkers on the release RTL"
+	$(call eco_runs,$(ROOT)/rtl,$(ECO_CHECK),$(ECO_CASE_RUNS),$(ECO_OUT)/cases/release,\
+	  [ $$code -ne 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$check -gt 0 ] && [ $$check -eq $$errors ],\
+	  not refused by the checkers alone)
+	$(foreach case,$(ECO_PROBE_CASES),$(call eco_probe_case,$(basename $(notdir $(case))),$(case)))
+	@echo "eco-bench-cases: the $(ECO) checkers refused the release RTL, the probes $(notdir $(ECO_PROBE_CASES))"
+
+.PHONY: eco-rtl eco-parts eco-bench eco-bench-cases
