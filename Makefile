@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 
 SIGNOFF     ?= signoff
 CONFIG      := signoff/rsu.toml
@@ -28,7 +29,7 @@ early: $(PNR_DIR)/placed.def
 
 # Every check of a landing, in the order of their cost
 ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
-    test-check-floorplan own-cases views-cases reset-x-mutant mutant-proof
+    test-check-floorplan own-cases views-cases eco-cases reset-x-mutant mutant-proof
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
@@ -41,4 +42,10 @@ signoff: layout
 
 handoff: layout views top-trial
 
-.PHONY: model-test bench mutants coverage early ci layout signoff handoff
+# METAL-ONLY ECO
+# The ECO's frozen start is its base layout, the release's unless ECO_BASE
+# names another.
+eco-signoff: eco
+	$(SIGNOFF) run signoff/rsu_eco.toml -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) --out $(SIGNOFF_OUT)/eco_$(ECO)
+
+.PHONY: model-test bench mutants coverage early ci layout signoff handoff eco-signoff

@@ -1,0 +1,53 @@
+Trial ECO
+=========
+
+This change exists to prove the metal-only ECO flow on the release 1.1
+database. It is never released: the release RTL, bench and layout do not
+contain it.
+
+Change
+------
+
+Two behaviours change, both after every core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Trial
+   * - ``ready_armed`` (new, top level)
+     - none
+     - ``output_enable`` delayed by one ``core_clk`` edge, reset to 0
+   * - ``u_drain.bank_pointer``
+     - reset to 0
+     - reset to 4
+
+- The record input is open when both ``output_enable`` and ``ready_armed`` are
+  high. ``rec_ready`` and the beats that the input unit takes are gated by
+  it. After every core reset the record input therefore opens exactly one
+  ``core_clk`` edge later than in the release. Counting the first edge that
+  samples ``core_rst_n`` high as edge 1, ``rec_ready`` rises on edge 4 in the
+  release and on edge 5 in the trial, and the first beat can be taken at
+  edge 6. The interface specification allows up to six edges after the reset
+  release, and the trial stays inside that.
+- The drain's round-robin search over the banks starts at bank 4 after every
+  core reset. When the first claim after a reset finds offers from several
+  banks, it takes the first offering bank in the order 4, 5, 6, 7, 0, 1, 2, 3,
+  and that bank's packet leaves first. The specification promises no order
+  between packets of different bins, so only the trial's probes check it.
+
+Nothing else changes: every check of the release bench still holds.
+
+Files
+-----
+
+- ``rtl.patch``: the RTL change against ``rtl/``.
+- ``patch.txt``: the gate-level patch onto spare cells and existing nets.
+- ``bench/``: the trial's bench top ``rsu_trial_tb``, which holds the release
+  bench and a checker of the record input after every core reset. The
+  checker reads only the release bench's own signals.
+- ``probe/``: checks of the bank pointer, the first claim and its packet, and
+  the input unit, bound into the design. They run only in the simulator
+  targets described in ``tools/``, never in a sign-off bench, which must not
+  reach inside the design.

@@ -1,0 +1,1 @@
+disconnect u_inv/Y

@@ -1,0 +1,2 @@
+net eco_extra
+connect u_nand/A eco_extra

@@ -1,0 +1,1 @@
+connect scan_out n_inv

@@ -1,0 +1,2 @@
+disconnect spare_c1_nand2_0/A
+connect spare_c1_nand2_0/A din

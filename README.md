@@ -77,7 +77,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 - equivalence of the synthesized and the placed, scan-stitched netlists
   with the RTL;
 - `signoff run --early` on the placed DEF, the floorplan check and its bad
-  layout, the views check's bad inputs, and the two mutant checks.
+  layout, the bad inputs of the views check and of the ECO patch check, and
+  the two mutant checks.
 
 In a clean clone with an empty HOME, `.ci/run` passed in 7.4 minutes at
 commit d9b6bf9.
@@ -89,6 +90,13 @@ the scan-enable report (shift mode at SS and FF), the reset simulation from
 all-X, and the scan shift through every chain. `make worst-paths` writes the
 five worst endpoints of each mode. `build/` is meant to be a link to a folder
 outside the checkout.
+
+`make eco ECO=NAME` puts the change in `eco/NAME` onto spare cells of the
+released layout, rewiring only M1 to M7, and writes the patched RTL, its
+synthesis, the new layout, its GDS and a report of what changed into
+`build/eco/NAME/`. `make eco-signoff ECO=NAME` signs that layout off against
+the release as its frozen start (notes "Ray sorting unit: metal-only
+ECO").
 
 ## Release 1.0
 
@@ -129,8 +137,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | tb/ | self-checking top-level testbench, twelve runs |
 | model/ | reference model and cycle-level throughput model (Python) |
 | constraints/ | constraints for the func and shift modes |
-| flow/ | layout stages, floorplan and pin scripts, the pin-order file, GDS merge, hand-off views |
-| scripts/ | cell list, own checks, views checks |
+| flow/ | layout stages, floorplan and pin scripts, the pin-order file, GDS merge, hand-off views, metal-only ECO stage |
+| eco/ | metal-only changes, each with its RTL patch, its gate-level patch onto spare cells and its bench additions |
+| scripts/ | cell list, own checks, views checks, ECO patch check and report |
 | tools/ | everything that names the four implementation tools |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table and records |
