@@ -29,7 +29,7 @@ early: $(PNR_DIR)/placed.def
 
 # Every check of a landing, in the order of their cost
 ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
-    test-check-floorplan own-cases views-cases eco-cases reset-x-mutant mutant-proof
+    test-check-floorplan own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan

@@ -662,6 +662,45 @@ Left out, or not checked:
 - The top-level route trial uses straight nets on the pins' own tracks, with
   no supply mesh, timing or other blocks (run top_route_trial).
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.1 the base layers hold 680 spare cells in 40 clusters on an
+8 x 5 grid, so a functional fix after the base masks are made needs new
+metal masks only. Every cluster holds two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, two AND2x2, an OR2x2, an XOR2xp5, an AO22x1 and an OAI22xp5 (the
+approved list has no mux cell, so an AO22 with a spare inverter serves as a
+2:1 mux), an AOI21xp5, an OAI21xp5 and two SDFHx1 scan flops, all LVT. Every
+point of the core outside the macros lies within 21.1 um of a cluster, along
+the routing grid. The plan (Ray sorting unit: design plan, section Spare
+cells) derives the mix, the count and the spread.
+
+- Spare gate inputs are tied low through one TIELOx1 a cluster, and their
+  outputs are open. The cells are fixed and dont_touch.
+- Spare flops are sinks of a clock tree and links of a scan chain, with D tied
+  low, so the chains test them and an ECO never changes a tree. Four of the
+  80 are on ``ring_clk`` (clusters 30, 31, 38 and 39, over the ring unit), the
+  rest on ``core_clk``. An ECO rewires D only, and gives a spare flop its
+  synchronous reset through a spare AND2 or OR2.
+- Every spare is named ``spare_c<cluster>_<kind>_<index>``, and the tie cells
+  ``spare_c<cluster>_tielo`` and ``spare_c<cluster>_tiehi``. The final
+  netlist lists them, so a change can be planned from it.
+
+A change is made with ``make eco ECO=NAME`` on the released database. It takes
+the RTL change and a gate-level patch onto free spares and existing nets from
+``eco/NAME``, rewires the database, reroutes the changed nets on M1 to M7 and
+writes a new DEF, GDS, netlist and SPEF. The placement, fill, taps, pins,
+clock tree and supply mesh stay as released, so the base masks and the masks
+of V7 to M9 are reused. ``make eco-signoff ECO=NAME`` runs the whole sign-off
+on the result, with the release database as the frozen start, and with the
+equivalence and RTL checks against the changed RTL. The stage and the patch
+format are described in the notes Ray sorting unit: metal-only ECO. A trial
+change, never released, proved the flow (``runs/eco_trial.rst``).
+
+For the top, an ECO of the block changes the netlist, the SPEF and the GDS,
+and may change the timing models by a few picoseconds. The abstract, the pin
+positions and the constraints do not change.
+
 Hand-off
 --------
 

@@ -327,6 +327,11 @@ flop skew and at most 36 ps of advance at SS, and the rest of their hold is
 met by buffers near the pins. ``ring_clk`` enters at the north edge and
 clocks about 400 flops of the ring unit.
 
+Both trees are held to 70 ps of transition at every clock pin and corner. The
+leaf buffers (BUFx8 to BUFx16f) drive clusters of at most 30 pins within
+50 um, about 52 ps at TT and 65 ps at SS, and the cells are about 1.25 times
+slower at SS than at TT on these paths, so 70 ps at SS keeps TT under 56 ps.
+
 In shift mode both clocks run at 10 ns and ``test_mode`` is high, which holds
 both reset synchronisers released. ``scan_en`` is high while the chains shift,
 which opens every clock gate, and low for capture. It must settle at every
