@@ -230,6 +230,15 @@ endef
 $(PNR_DIR)/final.gds: $(FLOW_DIR)/merge_gds.py $(PNR_DIR)/final.def
 	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_LOGS)/gds.log)
 
+# Map of the spare clusters, with the cells that an ECO's summary claims
+SPARE_MAP_CLAIMED ?= $(wildcard build/eco/trial/summary.txt)
+
+spare-map: $(PNR_DIR)/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(PNR_DIR)/final.def $(if $(SPARE_MAP_CLAIMED),--claimed $(SPARE_MAP_CLAIMED)) \
+	  --out $(PNR_DIR)/spares.svg
+
+.PHONY: spare-map
+
 $(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl \
 	  > $(PNR_LOGS)/final_image.log 2>&1 || { tail -25 $(PNR_LOGS)/final_image.log; exit 1; }

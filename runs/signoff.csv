@@ -6,16 +6,16 @@ rsu,bench_flush_128_bins_cycles,225
 rsu,bench_records_per_kcycle,3625
 rsu,bench_workload_end_ns,19238
 rsu,bench_workload_start_ns,1058
-rsu,cell_area_um2,8952.63
+rsu,cell_area_um2,9026.97
 rsu,core_area_um2,17787.6
 rsu,die_area_um2,19289.3
-rsu,excepted_endpoints,31844
+rsu,excepted_endpoints,32856
 rsu,exceptions,12
-rsu,hold_slack_ns,0.008172
+rsu,hold_slack_ns,0.009261
 rsu,max_delays_ns,5.909
 rsu,period_ns,0.909
-rsu,power_mw,92.3594
-rsu,setup_slack_ns,0.092402
+rsu,power_mw,93.5036
+rsu,setup_slack_ns,0.069559
 rsu,synth_cells,48199
-rsu,timed_endpoints,77698
-rsu,wire_length_um,353157
+rsu,timed_endpoints,79210
+rsu,wire_length_um,355872
