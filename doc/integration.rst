@@ -11,11 +11,13 @@ registers of its two neighbours.
 
 The SRAM has a typical Liberty view only, so every figure that rests on it
 (power, IR drop and the paths to and from the macros) is an estimate and is
-marked so below. Each figure names the run that gave it. ``signoff_closing`` is
-the closing sign-off run on the routed layout together with the block's clock,
-scan and scan-enable reports on the same layout. It ended in SIGNOFF PASS, with
-28 checks passed and the rest not applicable. ``signoff_closing (views)`` is
-the hand-off view build, read back against that layout.
+marked so below. Each figure names the run that gave it. ``signoff_11`` is
+the whole sign-off of the release 1.1 layout (commit fcccd16), together with
+the block's own clock, scan and scan-enable reports on the same layout. It
+ended in SIGNOFF PASS, with 28 checks passed and the rest not applicable.
+``signoff_11 (views)`` is the hand-off view build on that layout, read back
+against it. Release 1.1 adds spare cells and a new clock tree to the layout
+and keeps the RTL, outline, pins and port delays of release 1.0.
 
 Outline and orientation
 -----------------------
@@ -48,7 +50,7 @@ and M5 and 0.032 um wide on M6 and M7. Pins of a group alternate between the
 two layers of their edge. Bit indices increase southwards on the west and east
 edges and eastwards on the north and south edges. The order comes from the
 pin order file ``flow/pin_order.cfg``. Coordinates are pin centres, from the
-routed DEF of ``signoff_closing``.
+routed DEF of ``signoff_11``.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +204,7 @@ IR drop
 The static drop was computed with ideal supplies on the M9 pin shapes (45 for
 VDD, 48 for VSS), with the TT power of the workload bench run and each SRAM
 taken at 3 mW. The limit is 2% of 0.7 V, 14 mV, per rail, for block and top
-together. Figures are from ``signoff_closing`` and are estimates.
+together. Figures are from ``signoff_11`` and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -221,24 +223,26 @@ together. Figures are from ``signoff_closing`` and are estimates.
      - 4.09 mV (0.58%)
 
 Both worst points are on the SRAMs' own supply pins. Away from the macros the
-standard-cell rows drop at most 3.7 mV on VDD and 5.8 mV on VSS.
+standard-cell rows drop at most 4.4 mV on VDD and 5.4 mV on VSS.
 
-The power behind it is 92.4 mW at TT on the workload run in func mode, of which
-72.5 mW is in the eight macros, 6.9 mW in the clock network and 1.1 mW is
-leakage (``signoff_closing``, estimate).
+The power behind it is 93.5 mW at TT on the workload run in func mode, of which
+72.5 mW is in the eight macros, 8.1 mW in the clock network and 1.1 mW is
+leakage (``signoff_11``, estimate).
 
 Clocks
 ------
 
 ``core_clk`` enters at the south edge at x = 85.068 um, the centre of the
-edge. Its tree is built at SS from LVT buffers over 14,257 flops, 653 clock
-gate pins and the 16 SRAM clock pins. Every SRAM has a BUFx12 at its clock pins,
-tapped so that the macros sit slightly ahead of the flops. ``ring_clk`` enters
+edge. Its tree is built at SS over 14,333 flops, 1,068 clock gate pins and
+the 16 SRAM clock pins. The trunk and leaf buffers are LVT (BUFx8 to BUFx24),
+while most of the short nets into the clock gates are driven by BUFx2 (564
+SLVT and 302 LVT in the final layout). Every SRAM has a BUFx12 at its clock
+pins, tapped so that the macros sit slightly ahead of the flops. ``ring_clk`` enters
 at the north edge at x = 139.404 um and clocks the ring unit (412 scan flops
-and its synchronisers).
+and its synchronisers) and four spare flops.
 
 Insertion and skew of ``core_clk`` are from the late rising arrival, in ps
-(``signoff_closing``, clock report). The shift mode gives the same figures.
+(``signoff_11``, clock report). The shift mode gives the same figures.
 The limits at SS are 350 ps of insertion and 80 ps of skew over flops, clock
 gates and SRAM pins.
 
@@ -252,29 +256,31 @@ gates and SRAM pins.
      - Skew, flops and SRAM pins
      - SRAM ahead of flops
    * - SS
-     - 211.0
-     - 287.6
-     - 76.6
-     - 31.8
-     - 6.2
+     - 218.1
+     - 278.7
+     - 60.6
+     - 33.5
+     - 13.9
    * - TT
-     - 157.5
-     - 213.3
-     - 55.8
-     - 23.8
-     - 4.7
+     - 162.3
+     - 207.8
+     - 45.6
+     - 25.3
+     - 11.5
    * - FF
-     - 127.8
-     - 171.6
-     - 43.9
-     - 18.5
-     - 4.2
+     - 130.9
+     - 168.1
+     - 37.2
+     - 22.4
+     - 10.6
 
-The mean arrival at the registers, from ``signoff_closing``, is 252.7, 188.0 and
-151.8 ps for ``core_clk`` and 124.6, 91.7 and 73.8 ps for ``ring_clk`` at SS,
+The mean arrival at the registers, from ``signoff_11``, is 246.8, 184.3 and
+149.2 ps for ``core_clk`` and 129.0, 94.2 and 75.2 ps for ``ring_clk`` at SS,
 TT and FF. The port registers are close to that mean. At SS the 691 core port
-registers are within 12.3 ps of it and the 68 ring port registers within
-1.8 ps. The worst clock slew is 28.5 ps at TT.
+registers are within 18.5 ps of it and the 69 ring port registers within
+9.5 ps. The worst clock slew at a register clock pin is 33.7 ps at TT. The
+constraints limit the transition on clock paths to 70 ps, and the worst is
+65.1 ps at SS, 45.1 ps at TT and 39.1 ps at FF (clock report).
 
 Port budgets
 ------------
@@ -338,7 +344,7 @@ The delays are the requirement's budgets (365 ps in, 455 ps out, 2.25 ns on
 the ring), counted from the block's own registers rather than from its clock
 pin. At the top, the budget of a port against the block's clock pin is the
 delay plus the latency of the reference pin below, taken from an ideal edge at
-that pin (``signoff_closing (views)``).
+that pin (``signoff_11 (views)``).
 
 .. list-table::
    :header-rows: 1
@@ -349,35 +355,35 @@ that pin (``signoff_closing (views)``).
      - TT early, late (ps)
      - FF early, late (ps)
    * - core_clk
-     - ``g_bank[1].u_bank.g_lane[1].u_fifo.g_slot[0].data[27]$_DFF_P_/CLK``
-     - 214.98, 250.82
-     - 162.06, 188.29
-     - 132.52, 153.58
+     - ``g_bank[3].u_bank.g_lane[1].u_fifo.g_slot[2].data[15]$_DFF_P_/CLK``
+     - 209.99, 244.72
+     - 159.04, 184.68
+     - 130.44, 151.14
    * - ring_clk
-     - ``u_ring.counter_copy[1][15]$_DFF_P_/CLK``
-     - 90.58, 107.13
-     - 69.59, 81.88
-     - 58.22, 68.17
+     - ``u_ring.counter_copy[1][3]$_DFF_P_/CLK``
+     - 88.85, 104.25
+     - 68.50, 80.00
+     - 57.35, 66.73
 
 The latencies are the same in both modes. At SS, for example, a record input
-must arrive at most 365 + 250.8 = 615.8 ps after the edge at the ``core_clk``
-pin, and must not change earlier than 215.0 ps after it (132.5 ps at FF).
+must arrive at most 365 + 244.7 = 609.7 ps after the edge at the ``core_clk``
+pin, and must not change earlier than 210.0 ps after it (130.4 ps at FF).
 
 These budgets hold as written when the neighbours' port registers are clocked
 at the block's mean register arrival. The 350 ps insertion cap bounds what
-the top has to match, and the block reaches at most 287.6 ps at SS. If the
+the top has to match, and the block reaches at most 278.7 ps at SS. If the
 neighbours' port registers are clocked d ps earlier than the block's
 registers, the record inputs gain d ps of setup and lose d ps of hold, and the
 packet outputs lose d ps of setup. The timing models show the same thing from
-the pin (``signoff_closing (views)``, 4 fF load). At SS the record inputs need
-up to 146.5 ps of setup at the pin, and ``pkt_data`` is valid up to 519.2 ps
-after the pin edge. That output time is 162.5 ps inside the 681.7 ps
-(909 - 25 - 455 + 252.7) that the 455 ps budget allows, in line with the
-output slack below. At FF the record inputs need up to 103.3 ps of hold at the
+the pin (``signoff_11 (views)``, 4 fF load). At SS the record inputs need
+up to 169.5 ps of setup at the pin, and ``pkt_data`` is valid up to 530.6 ps
+after the pin edge. That output time is 145.2 ps inside the 675.8 ps
+(909 - 25 - 455 + 246.8) that the 455 ps budget allows, in line with the
+output slack below. At FF the record inputs need up to 105.1 ps of hold at the
 pin, so a neighbour clocked straight from the spine without matching
 insertion will need hold buffers at the top.
 
-Port slack in func mode (``signoff_closing``, in ps):
+Port slack in func mode (``signoff_11``, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -386,34 +392,34 @@ Port slack in func mode (``signoff_closing``, in ps):
      - Setup at SS
      - Hold at FF
    * - rec_data, rec_valid
-     - 111.2
-     - 21.4
+     - 93.6
+     - 18.5
    * - rec_ready
-     - 150.4
-     - 85.8
+     - 97.9
+     - 87.5
    * - pkt_ready
-     - 96.9
-     - 27.9
+     - 86.7
+     - 20.2
    * - pkt_data, pkt_header, pkt_last, pkt_valid
-     - 158.0
-     - 45.4
+     - 143.5
+     - 65.0
    * - ring_in_*
-     - 2,435.1
-     - 12.9
+     - 2,447.9
+     - 10.1
    * - ring_out_*
-     - 2,287.3
-     - 84.5
+     - 2,307.8
+     - 77.3
    * - scan_in
-     - 274.4
-     - 12.6
+     - 283.4
+     - 12.9
    * - scan_out
-     - 194.0
-     - 62.1
+     - 171.9
+     - 59.5
    * - core_rst_n, ring_rst_n (bound)
-     - 553.3, 4,785.4
+     - 567.9, 4,765.1
      - 
 
-Slack over the whole block, in ps (``signoff_closing``). The SRAM rows are
+Slack over the whole block, in ps (``signoff_11``). The SRAM rows are
 estimates.
 
 .. list-table::
@@ -426,28 +432,29 @@ estimates.
      - FF setup, hold
    * - all
      - func
-     - 92.4, 31.2
-     - 222.8, 20.7
-     - 272.6, 8.2
+     - 69.6, 30.5
+     - 198.0, 15.7
+     - 254.4, 9.3
    * - all
      - shift
-     - 604.1, 31.2
-     - 685.5, 20.7
-     - 730.8, 8.2
+     - 609.9, 30.5
+     - 689.5, 15.7
+     - 733.5, 9.3
    * - into the SRAM pins
      - func
-     - 187.4, 87.9
-     - 421.2, 37.1
-     - 548.5, 8.2
+     - 210.8, 93.2
+     - 427.8, 41.8
+     - 547.6, 12.1
    * - out of the SRAM
      - func
-     - 579.9, 142.3
-     - 597.0, 154.2
-     - 602.4, 156.9
+     - 579.0, 136.9
+     - 597.3, 150.9
+     - 607.7, 158.4
 
-The worst hold at FF is into an SRAM pin (``waddr_in[3]`` of bank 1), so the
-8.2 ps of the first two rows is an estimate. Between the block's own registers
-the worst hold at FF is 9.3 ps, on a scan link.
+The worst hold at FF, 9.3 ps in the first two rows, is between the block's own
+registers, on scan links (one of them from the spare flop ``spare_c23_dff_1``),
+and rests on no SRAM view. Into the SRAM pins the worst hold at FF is 12.1 ps
+(``waddr_in[1]`` of bank 4, estimate).
 
 Resets
 ------
@@ -522,64 +529,64 @@ and must be low for capture.
      - core_clk
      - 9.276
      - 9.276
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 1
      - core_clk
      - 29.072
      - 27.984
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 2
      - core_clk
      - 48.828
      - 46.620
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 3
      - core_clk
      - 68.560
      - 65.296
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 4
      - core_clk
      - 88.332
      - 98.220
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 5
      - core_clk
      - 108.112
      - 113.040
-     - 2,036
-     - upright
+     - 2,047
+     - inverted
    * - 6
      - core_clk
      - 127.884
      - 127.884
-     - 2,037
+     - 2,047
      - inverted
    * - 7
      - ring_clk
      - 134.460
      - 134.460
-     - 412
+     - 416
      - upright
 
 The scan flop (SDFH) has only QN, so every link of a chain inverts. A chain of
-odd length returns its input inverted, which applies to chain 6, and the test
-patterns must allow for it. Lengths and polarities are from the chain trace of
-the final netlist (``signoff_closing``). A gate-level simulation without delays
-shifted 128 bits through every chain at 100 MHz with both clocks in phase, with
-no wrong bit (``signoff_closing``).
+odd length returns its input inverted, which applies to chains 0 to 6, and the
+test patterns must allow for it. Lengths and polarities are from the chain
+trace of the final netlist (``signoff_11``). A gate-level simulation without
+delays shifted 128 bits through every chain at 100 MHz with both clocks in
+phase, with no wrong bit (``signoff_11``).
 
 ``scan_en`` is timed in shift mode against both clocks with the 365 ps budget
-of the core inputs. Its tree has 1,071 buffers, 11 levels and at most 24 loads
-a net, and reaches 15,330 enable pins (14,665 scan flops and 665 clock gates).
-The worst setup slack at the enable pins is 3,321.6 ps at SS, on a crossing
-against its 5 ns bound (8,382 ps against the pin's own clock). The worst
-hold slack is 71.4 ps at SS and 28.5 ps at FF (``signoff_closing``,
+of the core inputs. Its tree has 1,030 buffers, 16 levels and at most 24 loads
+a net, and reaches 15,834 enable pins (14,745 scan flops and 1,089 clock gates).
+The worst setup slack at the enable pins is 2,768.7 ps at SS, on a crossing
+against its 5 ns bound (7,840.2 ps against the pin's own clock). The worst
+hold slack is 110.1 ps at SS and 40.3 ps at FF (``signoff_11``,
 scan-enable report).
 
 Routing over the block
@@ -593,7 +600,7 @@ on each side, so the lanes of one pin row merge into one opening, and it
 leaves the M9 supply straps open over their whole length, up to the north and
 south edges. A trial top routed a straight net from the die edge to each of
 the 751 signal pins with no router violation (``make top-trial``, run
-top_route_trial).
+top_route_trial, repeated on the abstract of ``signoff_11 (views)``).
 The top reaches each signal pin from outside the outline, so its tracks in
 front of the pins on that edge's two layers must be kept free for those nets.
 Inside, signals and clocks use M2 to M7, and the supply uses M1, M2, M5, M7,
@@ -606,7 +613,7 @@ Models and abstract
 -------------------
 
 Built by ``make handoff`` into ``build/views`` and read back against the
-layout (``signoff_closing (views)``).
+layout (``signoff_11 (views)``).
 
 Included:
 
@@ -619,11 +626,11 @@ Included:
   so that the top derates it like its own cells. There are arcs on every port
   except ``scan_en``, ``test_mode`` and the twelve ignored ``rec_data`` bits
   (122:120 of each lane). Each corner's 2,932 arcs are within 3 ps or 2% of
-  the layout, the worst being ``scan_out[4]`` at -5.21 ps at SS. No port arc
+  the layout, the worst being ``scan_out[4]`` at -4.22 ps at SS. No port arc
   passes through the SRAM.
 - The standalone constraints of both modes, each read by a plain timer on the
   final netlist without a warning or an error.
-- The final netlist (57,874 instances, no fill or tap cells), the GDS and the
+- The final netlist (58,099 instances, no fill or tap cells), the GDS and the
   extracted parasitics of each corner.
 
 The models' minimum period is the period that the worst path of the layout
@@ -636,14 +643,14 @@ needs, plus the setup uncertainty:
      - core_clk needs, model (ps)
      - ring_clk needs, model (ps)
    * - SS
-     - 795.65, 820.65
-     - 1,081.68, 1,231.80
+     - 814.83, 839.83
+     - 1,156.29, 1,306.39
    * - TT
-     - 556.32, 581.32
-     - 730.21, 880.31
+     - 570.00, 595.00
+     - 774.56, 924.71
    * - FF
-     - 431.77, 456.77
-     - 528.64, 678.64
+     - 441.29, 466.29
+     - 554.72, 704.77
 
 Left out, or not checked:
 
@@ -653,7 +660,7 @@ Left out, or not checked:
 - The models' pulse-width, minimum-period and clock-tree arcs were not
   compared with the layout.
 - The three SPEF files are one extraction, because ASAP7 has one RC rule set
-  (54.65 pF of wire at every corner).
+  (55.03 pF of wire at every corner).
 - The SRAM's timing, power and drop rest on its typical view at every corner.
 - The GDS holds the SRAMs as empty cells of their own name, since the kit has
   no layout for them.
@@ -695,7 +702,7 @@ of V7 to M9 are reused. ``make eco-signoff ECO=NAME`` runs the whole sign-off
 on the result, with the release database as the frozen start, and with the
 equivalence and RTL checks against the changed RTL. The stage and the patch
 format are described in the notes Ray sorting unit: metal-only ECO. A trial
-change, never released, proved the flow (``runs/eco_trial.rst``).
+change, never released, proved the flow (run ``eco_trial``).
 
 For the top, an ECO of the block changes the netlist, the SPEF and the GDS,
 and may change the timing models by a few picoseconds. The abstract, the pin
@@ -735,9 +742,9 @@ rebuilds the views alone whenever the finished layout changes.
 Open points
 -----------
 
-- Hold margins are small: 8.2 ps into the SRAM pins at FF (estimate), 9.3 ps
-  between the block's own registers at FF and 12.6 ps at ``scan_in`` at FF.
-  No margin for the top's own variation was checked.
+- Hold margins at FF are small: 9.3 ps between the block's own registers,
+  10.1 ps at ``ring_in_data``, 12.1 ps into the SRAM pins (estimate) and
+  12.9 ps at ``scan_in``. No margin for the top's own variation was checked.
 - The block leaves the top 2.60 mV (0.37%) of the 2% IR limit on VDD at its
   worst point, and 4.09 mV (0.58%) on VSS (estimate). The top's drop up to the
   block's supply pins has to fit in that share.

@@ -295,8 +295,8 @@ need a fix:
      - 2
      - new state, such as a pipeline stage or a sticky flag
 
-All spares are LVT, like the flops and the clock tree, so they add no SLVT.
-There are 680 spares (17 a cluster), 1.19% of the logic instances, and one
+All spares are LVT, so they add no SLVT. There are 680 spares (17 a
+cluster), 1.17% of the 58,091 logic instances of the 1.1 layout, and one
 TIELO and one TIEHI a cluster. Every gate input is tied low, and gate outputs
 are open.
 

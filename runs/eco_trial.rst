@@ -50,8 +50,11 @@ Results
    * - Hold, FF
      - +9.3 ps
      - +9.3 ps
+   * - Setup at rec_ready, func, SS
+     - +70.3 ps
+     - +63.3 ps
    * - Power, TT (estimate)
-     - see signoff_11
+     - 93.5 mW
      - 93.5 mW
    * - Cells added, removed, resized, moved (sign-off, frozen)
      - 
@@ -69,8 +72,8 @@ Results
 
 The layout stage took 33 s with synthesis, and detailed routing ended with
 no violation. Nothing changed on V7 to M9, and no cell moved. The rec_ready
-output path gained the spare OR2 and its wire (52 ps), which left it the
-worst setup path at +63.3 ps; the port budget still holds.
+output path now runs through the spare OR2 and lost 7 ps against the
+release, which made it the worst setup path at +63.3 ps.
 
 Sign-off
 --------
@@ -84,7 +87,16 @@ equivalence and the RTL check against the changed RTL, the trial's bench
 (``rsu_trial_tb``, the release bench with the port-level checker, 12 runs),
 gate-level simulation of the ECO netlist, coverage, mutants, DRC, LVS,
 routing, power, drop and every timing check. The run was repeated with
-``--record``, which wrote the ECO's row, as ``eco_trial`` (see below).
+``--record`` (run ``eco_trial``, 16.2 minutes), which wrote the ECO's rows
+of runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rsu-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The bank pointer's reset value cannot be seen at the ports alone, since which
 banks offered at the first claim is internal. It is checked by the probes of

@@ -183,3 +183,35 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 2,526, then 0
      - 
+   * - spares_closure
+     - sign-off slack and clock report, 1.1 layouts with spares (four layouts, the last taken)
+     - +54.0, +34.0, +79.7, +69.6
+     - 0
+     - +8.7, +7.8, +8.8, +9.3
+     - 0
+     - 0
+     - 
+   * - signoff_11
+     - whole sign-off of the 1.1 layout with spares (fcccd16), SIGNOFF PASS, recorded
+     - +69.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 11,274
+   * - eco_trial1
+     - whole sign-off of the trial ECO (FAIL: record, no row for the configuration)
+     - +63.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 11,274
+   * - eco_trial
+     - whole sign-off of the trial ECO with --record, frozen judged
+     - +63.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 11,274

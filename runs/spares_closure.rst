@@ -73,6 +73,7 @@ mean, inside the 36 ps allowed. Setup in v2 is 10 ps below v1 and 40 ps of
 margin still stands.
 
 v2 was taken (commit fcccd16). The clock-path transition limit of 70 ps held
-in every layout, the worst being 65.9 ps at SS on an SRAM clock buffer.
+in every layout, the worst being 65.9 ps at SS on an SRAM clock buffer in
+spares1 and 65.1 ps in v2.
 Nothing else of sign-off was run on these layouts. The whole sign-off of the
 taken layout is ``signoff_11``.
