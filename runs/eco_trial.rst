@@ -7,6 +7,11 @@ layout (commit fcccd16, the same layout as ``signoff_11``) with
 released. After every core reset the record input opens one edge later
 (``ready_armed``, a new register), and the drain's bank pointer resets to 4.
 
+The first RTL patch gated only ``rec_ready``. The trial's bench failed the
+reset_core and reset_both runs with it, since the input unit still took a
+beat in the cycle that the port refused. The patch now gates the input
+unit's valid with the same signal, and every run passes.
+
 Patch
 -----
 

@@ -48,6 +48,11 @@ sign-off's parasitics. The release 1.0 figures are those of
      - 33.5
      - 1,068
 
+The first layout with spares stopped in placement: eight XOR2 spares
+overlapped taps, because the planner took the last cell of one LEF file to be
+as wide as the site that the next file declares. The planner now ends a cell
+at its END line, and every cluster placed clear of the taps.
+
 spares1 passed equivalence, the RTL check and the structure check with the
 spares in place: the netlist checks flagged nothing on a spare (no entry was
 needed under ``[[allow]]``), and the cell audit counted 680 spares, 1.19% of
