@@ -215,3 +215,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,274
+   * - signoff_release_11
+     - empty build folder (5be1d22): whole sign-off, views, top trial, --release and the trial ECO's sign-off, all SIGNOFF PASS
+     - +69.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 11,274

@@ -21,12 +21,15 @@ the trial ECO uses in orange.
 
 ## Targets and results
 
-The design is signed off as release 1.1. The whole sign-off run of the
-layout of commit fcccd16 ended in **SIGNOFF PASS** (run signoff_11,
+The design is signed off as release 1.1. The whole sign-off run of the layout
+of commit fcccd16 ended in **SIGNOFF PASS** (run signoff_11,
 runs/signoff_11.rst, figures in runs/signoff.csv), and the own checks and the
-hand-off views passed on the same layout. Later commits change no input of
-the layout. RELEASE_RUN_SENTENCE Figures that rest on the SRAM's
-typical-only view are estimates.
+hand-off views passed on the same layout. Later commits change no input of the
+layout. From an empty build folder at commit 5be1d22, `make signoff` rebuilt
+the same layout and passed with the recorded figures, `make handoff` passed
+with the trial top route, `signoff run signoff/rsu.toml --release` passed, and
+the trial ECO's sign-off passed again (run signoff_release_11). Figures that
+rest on the SRAM's typical-only view are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -83,8 +86,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   layout, the bad inputs of the views check and of the ECO patch check, the
   trial ECO's bench and its bad inputs, and the two mutant checks.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 7.4 minutes at
-commit d9b6bf9.
+In a clean clone with an empty HOME, `.ci/run` passed in 7.1 minutes at
+commit 5be1d22.
 
 `make layout` takes the RTL to GDS (about 90 s) and `make signoff` adds the
 whole sign-off run and the own checks: the cell audit (off-list count, SLVT
