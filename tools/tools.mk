@@ -5,6 +5,9 @@ BUILD     ?= $(ROOT)/build
 ifndef LIBS_SS
 include $(ROOT)/flow/config.mk
 endif
+ifndef GRADES
+include $(ROOT)/flow/grades.mk
+endif
 
 # TOOL INVOCATIONS
 THREADS  ?= 4
@@ -39,9 +42,9 @@ SYNTH_SDC_FAULTS := SDC-00[1236]
 synth_env = SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(1) SYNTH_KEEP="$(2)" SYNTH_THREADS=$(THREADS) \
   SYNTH_LIBS="$(LIBS_SS)" SYNTH_MACRO_LIB=$(MACRO_LIB) SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
   SYNTH_DONT_USE=$(DONT_USE) SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=/opt/signoff \
-  RSU_MODE=$(SYNTH_MODE)
+  RSU_MODE=$(SYNTH_MODE) RSU_DESIGN=$(LAYOUT_DESIGN) DESIGN_DIR=$(dir $(LAYOUT_DESIGN))
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(DONT_USE)
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) $(LAYOUT_DESIGN) $(TOOLS_DIR)/synth.tcl $(DONT_USE)
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_env,$(SYNTH_DIR)) $(SYNTH) $(TOOLS_DIR)/synth.tcl >$(SYNTH_LOG) 2>&1 \
@@ -134,7 +137,10 @@ check-cases: $(DONT_USE)
 .PHONY: cell-list synth synth-units equiv equiv-placed check-cases
 
 # OWN CHECKS
-OWN_DIR    ?= $(BUILD)/own
+# Own checks run at GRADE, whose design file gives the constraints their period,
+# and read the parasitics of that grade's sign-off run.
+OWN_DIR    ?= $(BUILD)/own/$(GRADE)
+GRADE_SPEF ?= $(BUILD)/signoff/$(GRADE)/parasitics
 LAYOUT_DIR ?= $(BUILD)/pnr
 
 # Approved cells, SLVT share and spares
@@ -150,7 +156,7 @@ cell-audit: $(APPROVED)
 CLOCK_LAYOUT   ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/route.odb \
                     $(LAYOUT_DIR)/cts.odb) \
                     $(LAYOUT_DIR)/placed.odb)
-CLOCK_SPEF_DIR ?= $(if $(filter %/final.odb %/final.def,$(CLOCK_LAYOUT)),$(BUILD)/signoff/rsu/parasitics)
+CLOCK_SPEF_DIR ?= $(if $(filter %/final.odb %/final.def,$(CLOCK_LAYOUT)),$(GRADE_SPEF))
 CLOCK_SDC      ?= $(ROOT)/constraints/rsu.sdc
 CLOCK_MODES    ?= func shift
 CLOCK_CORNERS  ?= SS TT FF
@@ -161,14 +167,14 @@ define clock_run
 	@echo "clock report $(1) $(2)"
 	@CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) MACRO=$(MACRO) \
 	  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEF=$(MACRO_LEF) RC_TCL=$(RC_TCL) \
-	  SDC=$(CLOCK_SDC) RSU_MODE=$(1) CORNER=$(2) CLOCK_NAME=core_clk \
+	  SDC=$(CLOCK_SDC) RSU_MODE=$(1) RSU_DESIGN=$(GRADE_DESIGN) CORNER=$(2) CLOCK_NAME=core_clk \
 	  CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(2).spef) CLOCK_OUT=$(CLOCK_OUT)/$(1)_$(2).txt \
 	  $(PNR_RUN) $(ROOT)/scripts/clock_report.tcl >$(CLOCK_OUT)/$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(CLOCK_OUT)/$(1)_$(2).log; exit 1; }
 
 endef
 
-clock-report:
+clock-report: $(GRADE_DESIGN)
 	@test -f $(CLOCK_LAYOUT) || { echo "clock-report: no layout $(CLOCK_LAYOUT)"; exit 1; }
 	@rm -rf $(CLOCK_OUT)
 	@mkdir -p $(CLOCK_OUT)
@@ -180,7 +186,7 @@ clock-report:
 # Scan-enable tree and its slack in shift mode
 # One layout session runs for each corner, with sign-off's parasitics where they exist.
 SE_LAYOUT  ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/route.odb $(LAYOUT_DIR)/placed.odb))
-SE_SPEF_DIR ?= $(if $(filter %/final.odb,$(SE_LAYOUT)),$(BUILD)/signoff/rsu/parasitics)
+SE_SPEF_DIR ?= $(if $(filter %/final.odb,$(SE_LAYOUT)),$(GRADE_SPEF))
 SE_SDC     ?= $(ROOT)/constraints/rsu.sdc
 SE_CORNERS ?= SS FF
 SE_OUT     ?= $(OWN_DIR)/scan_enable
@@ -188,7 +194,7 @@ SE_OUT     ?= $(OWN_DIR)/scan_enable
 define scan_enable_run
 	@echo "scan-enable report shift $(1)"
 	@SE_LAYOUT=$(SE_LAYOUT) SE_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) RC_TCL=$(RC_TCL) \
-	  SDC=$(SE_SDC) RSU_MODE=shift CORNER=$(1) \
+	  SDC=$(SE_SDC) RSU_MODE=shift RSU_DESIGN=$(GRADE_DESIGN) CORNER=$(1) \
 	  SE_SPEF=$(if $(SE_SPEF_DIR),$(SE_SPEF_DIR)/$(1).spef) SE_OUT=$(SE_OUT)/shift_$(1).txt \
 	  $(PNR_RUN) $(ROOT)/scripts/scan_enable_report.tcl >$(SE_OUT)/shift_$(1).log 2>&1 \
 	  || { grep -E 'scan_enable_report|Error' $(SE_OUT)/shift_$(1).log; exit 1; }
@@ -196,7 +202,7 @@ define scan_enable_run
 
 endef
 
-scan-enable-report:
+scan-enable-report: $(GRADE_DESIGN)
 	@test -f "$(SE_LAYOUT)" || { echo "scan-enable-report: no layout"; exit 1; }
 	@rm -rf $(SE_OUT)
 	@mkdir -p $(SE_OUT)
@@ -204,19 +210,19 @@ scan-enable-report:
 
 # Five worst setup endpoints at SS and hold endpoints at FF in each mode, on sign-off's parasitics
 PATH_LAYOUT ?= $(LAYOUT_DIR)/final.odb
-PATH_SPEF_DIR ?= $(BUILD)/signoff/rsu/parasitics
+PATH_SPEF_DIR ?= $(GRADE_SPEF)
 PATH_OUT    ?= $(OWN_DIR)/paths
 
 define worst_paths_run
 	@PATH_LAYOUT=$(PATH_LAYOUT) PATH_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) SDC=$(ROOT)/constraints/rsu.sdc \
-	  RSU_MODE=$(1) CORNER=$(2) PATH_SPEF=$(PATH_SPEF_DIR)/$(2).spef PATH_OUT=$(PATH_OUT)/$(1)_$(2).txt \
+	  RSU_MODE=$(1) RSU_DESIGN=$(GRADE_DESIGN) CORNER=$(2) PATH_SPEF=$(PATH_SPEF_DIR)/$(2).spef PATH_OUT=$(PATH_OUT)/$(1)_$(2).txt \
 	  $(PNR_RUN) $(ROOT)/scripts/worst_paths.tcl >$(PATH_OUT)/$(1)_$(2).log 2>&1 \
 	  || { grep -E 'worst_paths|Error' $(PATH_OUT)/$(1)_$(2).log; exit 1; }
 	@echo "worst paths $(1) $(2): $(PATH_OUT)/$(1)_$(2).txt"
 
 endef
 
-worst-paths:
+worst-paths: $(GRADE_DESIGN)
 	@rm -rf $(PATH_OUT)
 	@mkdir -p $(PATH_OUT)
 	$(foreach mode,func shift,$(foreach corner,SS FF,$(call worst_paths_run,$(mode),$(corner))))
