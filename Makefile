@@ -1,12 +1,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+include flow/grades.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 
 SIGNOFF     ?= signoff
 CONFIG      := signoff/rsu.toml
+# RECORD=1 renews runs/signoff.csv from each grade's run
+RECORD      ?=
 SIGNOFF_OUT := build/signoff
 JOBS        ?= 8
 
@@ -14,8 +17,12 @@ JOBS        ?= 8
 model-test:
 	python3 -m pytest -q tests/model
 
-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(JOBS)
+# The bench at each grade's period
+bench: grade-designs
+	@status=0; for grade in $(GRADES); do \
+	  echo "$(SIGNOFF) run signoff/$$grade.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench_$$grade -j $(JOBS) \
+	    || status=1; done; exit $$status
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(JOBS)
@@ -24,8 +31,8 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(JOBS)
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
-early: $(PNR_DIR)/placed.def
-	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
+early: $(PNR_DIR)/placed.def grade-designs
+	$(SIGNOFF) run signoff/$(LAYOUT_GRADE).toml --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
 
 # Every check of a landing, in the order of their cost
 ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
@@ -34,11 +41,15 @@ ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
 
-# Full sign-off, then the checks the sign-off command does not make. Run from
-# an empty build folder it rebuilds every result from the committed files.
-signoff: layout
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/rsu; status=$$?; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# Full sign-off of the one layout at each grade, then the checks the sign-off
+# command does not make, at that grade's period. Run from an empty build folder
+# it rebuilds every result from the committed files.
+signoff: layout grade-designs
+	@status=0; for grade in $(GRADES); do \
+	  echo "$(SIGNOFF) run signoff/$$grade.toml $(if $(RECORD),--record )--out $(SIGNOFF_OUT)/$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml -j $(JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	  $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
+	done; exit $$status
 
 handoff: layout views top-trial
 

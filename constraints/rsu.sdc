@@ -11,12 +11,31 @@ if {$mode ni {func shift}} {
     error "rsu.sdc: unknown mode $mode"
 }
 
+# SPEED GRADE
+# The grade's design file states the core clock's period, and is the only place that does: the bench,
+# the layout, sign-off and the hand-off views read it from there. RSU_DESIGN (Tcl or environment
+# variable) names the file, design.json (the 1.1 GHz grade) when unset.
+if {[info exists ::RSU_DESIGN]} {
+    set design_file $::RSU_DESIGN
+} elseif {[info exists ::env(RSU_DESIGN)]} {
+    set design_file $::env(RSU_DESIGN)
+} else {
+    set design_file design.json
+}
+set design_channel [open $design_file r]
+set design_text [read $design_channel]
+close $design_channel
+if {![regexp {"port":\s*"core_clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> grade_period_ns]} {
+    error "rsu.sdc: no core_clk period_ns in $design_file"
+}
+set grade_period [expr {round($grade_period_ns * 1000.0)}]
+
 # CLOCKS
 if {$mode eq "shift"} {
     set core_period 10000
     set ring_period 10000
 } else {
-    set core_period 909
+    set core_period $grade_period
     set ring_period 5000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -107,9 +126,10 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Each reset pin feeds only the first stage of its own synchroniser. The input delay makes the pin
 # a start point for the timer, and the bound of one functional period of that clock then replaces
 # its setup check, which keeps assertion within the edges that the interface specification counts.
+# The bound is the functional period in both modes, as the pin is a functional input.
 # The pin has no hold check because it may change at any time.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -118,11 +138,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CORE AND RING HANDSHAKES
 # The transfer and snapshot handshakes are the only paths between the two clocks. Requests and
 # acknowledges pass two-flop synchronisers, and the held data is stable for two cycles of the
-# receiving clock before it is taken. Every crossing path is bounded by one core_clk period, so
+# receiving clock before it is taken. Every crossing path is bounded by one functional core_clk period, so
 # data never arrives later than its request, and has no hold check as the clocks are asynchronous.
 set ring_launch [get_cells {u_ring.transfer_req* u_ring.transfer_data* u_ring.snapshot_req*}]
 set core_launch [get_cells {u_ring.u_core.transfer_ack* u_ring.u_core.snapshot_ack* u_ring.u_core.snapshot_data*}]
-set_max_delay 909 -ignore_clock_latency -from $ring_launch -to [get_clocks core_clk]
+set_max_delay $grade_period -ignore_clock_latency -from $ring_launch -to [get_clocks core_clk]
 set_false_path -hold -from $ring_launch -to [get_clocks core_clk]
-set_max_delay 909 -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
+set_max_delay $grade_period -ignore_clock_latency -from $core_launch -to [get_clocks ring_clk]
 set_false_path -hold -from $core_launch -to [get_clocks ring_clk]

@@ -1,6 +1,9 @@
 ifndef LIBS_SS
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 endif
+ifndef GRADES
+include $(dir $(lastword $(MAKEFILE_LIST)))grades.mk
+endif
 
 FLOW_DIR ?= flow
 PNR_DIR  ?= build/pnr
@@ -70,7 +73,7 @@ FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 PYTHON_EXE ?= python3
 
 PNR_LOGS := $(PNR_DIR)/logs
-PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) \
+PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(SDC) RSU_DESIGN=$(LAYOUT_DESIGN) \
   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEF="$(MACRO_LEF)" \
   LIBS_SS="$(LIBS_SS)" MACRO_LIB="$(MACRO_LIB)" DONT_USE_FILE=$(DONT_USE_FILE) \
   PLACE_SITE=$(PLACE_SITE) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) \
@@ -143,7 +146,7 @@ $(PNR_DIR)/spares_geom.tcl: $(FLOW_DIR)/spares.py $(SPARE_MIX) $(PNR_DIR)/scan.o
 $(PNR_DIR)/spares.odb: $(FLOW_DIR)/spares.tcl $(PNR_DIR)/spares_geom.tcl
 	$(call pnr_stage,spares)
 
-$(PNR_DIR)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_DIR)/spares.odb $(SDC) \
+$(PNR_DIR)/placed.odb: $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(PNR_DIR)/spares.odb $(SDC) $(LAYOUT_DESIGN) \
   $(wildcard $(DONT_USE_FILE)) $(PNR_DIR)/place.settings
 	$(call pnr_stage,place)
 
@@ -190,7 +193,7 @@ $(eval $(call settings_file,cts,$(LIBS_FF) $(CLOCK_WIRE_LAYER) $(CLOCK_ROOT_BUFF
 $(eval $(call settings_file,route,$(GRT_ADJUSTMENT) $(ROUTE_ITERATIONS)))
 $(eval $(call settings_file,finish,$(FINISH_FROM) $(FILL_CELLS) $(EXTRACTION_RULES)))
 
-STAGE_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(SDC) $(wildcard $(DONT_USE_FILE))
+STAGE_INPUTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/reports.tcl $(SDC) $(LAYOUT_DESIGN) $(wildcard $(DONT_USE_FILE))
 
 .PHONY: cts route finish gds timing-eco final-image
 
@@ -253,15 +256,19 @@ VIEWS_DIR        ?= build/views
 VIEWS_CORNERS    ?= SS TT FF
 VIEWS_MODES      ?= func shift
 VIEWS_MODEL_MODE ?= func
-VIEWS_SIGNOFF    ?= build/signoff/rsu
+VIEWS_SIGNOFF    ?= build/signoff/$(LAYOUT_GRADE)
 VIEWS_LOGS       := $(VIEWS_DIR)/logs
+# Each grade has its own standalone constraints, GRADE_MODE.sdc; the timing
+# models and the port checks take the layout grade's.
+views_sdc_file    = $(VIEWS_DIR)/$(2)_$(1).sdc
 VIEWS_OUT        := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.gds \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rsu_$(mode).sdc) \
+  $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_sdc_file,$(mode),$(grade)))) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef)
 
 define views_run
 	@echo "$(PNR_RUN) $(FLOW_DIR)/views.tcl ($(1))"
 	@PNR_DIR=$(PNR_DIR) CORNER=$(1) VIEW_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) RSU_MODE=$(VIEWS_MODEL_MODE) \
+	  RSU_DESIGN=$(LAYOUT_DESIGN) \
 	  VIEW_SDC=$(VIEWS_LOGS)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/rsu_$(1).spef VIEW_LIB=$(VIEWS_DIR)/rsu_$(1).lib \
 	  $(if $(filter $(1),$(firstword $(VIEWS_CORNERS))),VIEW_LEF=$(VIEWS_LOGS)/abstract.lef) \
 	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views_$(1).log 2>&1 \
@@ -272,12 +279,13 @@ endef
 # The standalone constraints of a mode are written with every corner loaded,
 # so that one reference pin serves them all.
 define views_sdc
-	@echo "$(PNR_RUN) scripts/write_handoff_sdc.tcl ($(1))"
-	@RSU_MODE=$(1) SDC_MODE=$(1) SDC=$(PNR_DIR)/final.sdc SDC_CORNERS="$(VIEWS_CORNERS)" \
+	@echo "$(PNR_RUN) scripts/write_handoff_sdc.tcl ($(1), $(2))"
+	@RSU_MODE=$(1) RSU_DESIGN=$(call grade_design,$(2)) SDC_MODE="$(1) mode, grade $(2)" \
+	  SDC=$(PNR_DIR)/final.sdc SDC_CORNERS="$(VIEWS_CORNERS)" \
 	  $(foreach corner,$(VIEWS_CORNERS),LIBS_$(corner)="$(LIBS_$(corner))") MACRO_LIB=$(MACRO_LIB) \
-	  SDC_DB=$(PNR_DIR)/final.odb SDC_SPEF=$(PNR_DIR)/final.spef SDC_OUT=$(VIEWS_DIR)/rsu_$(1).sdc \
-	  $(PNR_RUN) scripts/write_handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$(1).log 2>&1 \
-	  || { tail -25 $(VIEWS_LOGS)/sdc_$(1).log; exit 1; }
+	  SDC_DB=$(PNR_DIR)/final.odb SDC_SPEF=$(PNR_DIR)/final.spef SDC_OUT=$(call views_sdc_file,$(1),$(2)) \
+	  $(PNR_RUN) scripts/write_handoff_sdc.tcl > $(VIEWS_LOGS)/sdc_$(2)_$(1).log 2>&1 \
+	  || { tail -25 $(VIEWS_LOGS)/sdc_$(2)_$(1).log; exit 1; }
 
 endef
 
@@ -286,7 +294,7 @@ endef
 views: $(VIEWS_OUT) check-views
 
 $(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl scripts/open_pin_access.py scripts/write_handoff_sdc.tcl \
-  $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(wildcard $(VIEWS_SIGNOFF)/parasitics/*.spef)
+  $(foreach grade,$(GRADES),$(call grade_design,$(grade))) $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(wildcard $(VIEWS_SIGNOFF)/parasitics/*.spef)
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_LOGS)
 	sed '/^[[:space:]]*set_driving_cell/d' $(PNR_DIR)/final.sdc > $(VIEWS_LOGS)/model.sdc
@@ -297,7 +305,7 @@ $(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl scripts/open_pin_access.py scripts/write_h
 	  echo "cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef"; cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef; done
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(corner)))
 	python3 scripts/open_pin_access.py $(VIEWS_LOGS)/abstract.lef --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/rsu.lef
-	$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(mode)))
+	$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(mode),$(grade))))
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/rsu.v
 	cp $(PNR_DIR)/final.gds $(VIEWS_DIR)/rsu.gds
 
@@ -316,7 +324,7 @@ ARC_SHARE     ?= 0.02
 define views_timing
 	@echo "$(PNR_RUN) scripts/port_timing.tcl ($(1) $(2))"
 	@TIMING_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) TIMING_DB=$(PNR_DIR)/final.odb \
-	  TIMING_SPEF=$(VIEWS_DIR)/rsu_$(2).spef TIMING_SDC=$(VIEWS_DIR)/rsu_$(1).sdc \
+	  TIMING_SPEF=$(VIEWS_DIR)/rsu_$(2).spef TIMING_SDC=$(call views_sdc_file,$(1),$(LAYOUT_GRADE)) \
 	  TIMING_LATENCY=$(VIEWS_CHECK)/latency_$(1)_$(2).csv TIMING_CLOCKS=$(VIEWS_CHECK)/clocks_$(2).csv \
 	  TIMING_ARCS=$(if $(filter $(1),$(VIEWS_MODEL_MODE)),$(VIEWS_CHECK)/timing_$(2).csv) \
 	  $(PNR_RUN) scripts/port_timing.tcl > $(VIEWS_CHECK)/timing_$(1)_$(2).log 2>&1 \
@@ -337,16 +345,17 @@ check-views: $(VIEWS_OUT) scripts/check_views.py scripts/port_timing.tcl scripts
 	@mkdir -p $(VIEWS_CHECK)
 	python3 scripts/cell_audit.py $(VIEWS_DIR)/rsu.v --approved $(APPROVED) --macro $(MACRO)
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner))))
-	$(foreach mode,$(VIEWS_MODES),$(call views_read_back,$(mode),$(VIEWS_DIR)/rsu.v,$(VIEWS_DIR)/rsu_$(mode).sdc,\
-	  $(VIEWS_CHECK)/read_back_$(mode).log))
+	$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_read_back,$(mode),$(VIEWS_DIR)/rsu.v,\
+	  $(call views_sdc_file,$(mode),$(grade)),$(VIEWS_CHECK)/read_back_$(grade)_$(mode).log)))
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/rsu.lef --def $(PNR_DIR)/final.def --tech-lef $(TECH_LEF) \
 	  --netlist $(VIEWS_DIR)/rsu.v --physical $(FILL_CELLS) $(TAP_CELL) \
 	  --pin-tolerance $(PIN_TOLERANCE) --arc-tolerance $(ARC_TOLERANCE) --arc-share $(ARC_SHARE) \
-	  --model-sdc $(VIEWS_DIR)/rsu_$(VIEWS_MODEL_MODE).sdc --model-mode $(VIEWS_MODEL_MODE) \
+	  --model-sdc $(call views_sdc_file,$(VIEWS_MODEL_MODE),$(LAYOUT_GRADE)) --model-mode $(VIEWS_MODEL_MODE) \
 	  $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/rsu_$(corner).lib \
 	    --timing $(corner)=$(VIEWS_CHECK)/timing_$(corner).csv --clocks $(corner)=$(VIEWS_CHECK)/clocks_$(corner).csv) \
-	  $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_DIR)/rsu_$(mode).sdc \
-	    --timer-log $(mode)=$(VIEWS_CHECK)/read_back_$(mode).log \
+	  $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),--sdc $(grade)_$(mode)=$(call views_sdc_file,$(mode),$(grade)) \
+	    --timer-log $(grade)_$(mode)=$(VIEWS_CHECK)/read_back_$(grade)_$(mode).log)) \
+	  $(foreach mode,$(VIEWS_MODES),\
 	    $(foreach corner,$(VIEWS_CORNERS),--latency $(mode):$(corner)=$(VIEWS_CHECK)/latency_$(mode)_$(corner).csv)) \
 	  --arcs-out $(VIEWS_CHECK)/arcs.csv --latency-out $(VIEWS_DIR)/rsu_clock_latency.csv --notes $(VIEWS_DIR)/README.md
 

@@ -628,7 +628,8 @@ def write_notes(path, facts, misses):
         ["rsu.gds", "routed block, with the register-file macros as empty cells of their own name"],
         ["rsu.v", "final netlist, without fill and tap cells"],
         ["rsu.lef", "abstract: outline, pins, and obstructions on every layer in use with a lane open to each pin"],
-        *[[f"rsu_{mode}.sdc", f"standalone constraints of the {mode} mode"] for mode in sorted(facts.get("sdcs", {}))],
+        *[[f"{key}.sdc", "standalone constraints of the grade {}, {} mode".format(*key.rsplit("_", 1))]
+          for key in sorted(facts.get("sdcs", {}))],
         ["rsu_clock_latency.csv", "latency of each reference pin, by mode and corner"],
         *[[f"rsu_{corner}.lib", f"timing model at {corner}, {facts['model_mode']} mode, clock tree propagated"]
           for corner in facts.get("corners", [])],

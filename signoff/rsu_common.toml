@@ -1,4 +1,7 @@
-include = "signoff/rsu.limits.toml"
+# Settings of the ray sorting unit that every grade and every ECO shares. Each
+# top configuration includes its grade's locked limits and this file, and sets
+# [vars] grade_design, the design file whose core clock period the constraints
+# read.
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -7,12 +10,12 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/rsu.sdc"]
-vars = { RSU_MODE = "func" }
+vars = { RSU_MODE = "func", RSU_DESIGN = "$grade_design" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rsu.sdc"]
-vars = { RSU_MODE = "shift" }
+vars = { RSU_MODE = "shift", RSU_DESIGN = "$grade_design" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,9 +1,14 @@
-include = "signoff/rsu_design.toml"
+# A metal-only ECO on the released layout, signed off at the 1.2 GHz grade, at
+# which the layout is closed. The ECO's design file is the grade's with the
+# patched RTL (scripts/eco_design.py); the constraints read the period from the
+# grade's own design file.
+include = ["signoff/rsu_1200.limits.toml", "signoff/rsu_common.toml"]
 name = "rsu-eco-$eco"
 design = "build/eco/$eco/design.json"
 
 [vars]
 eco = "trial"
+grade_design = "build/grades/rsu_1200/design.json"
 base = "build/pnr/final"
 
 [files]
