@@ -22,16 +22,36 @@ $(ECO_RTL) &: $(wildcard rtl/*.sv) $(ECO_CHANGE)/rtl.patch
 	cp rtl/*.sv $(ECO_DIR)/rtl/
 	patch -s -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_CHANGE)/rtl.patch
 
-$(ECO_DIR)/design.json: scripts/eco_design.py design.json $(ECO_RTL) $(ECO_BENCH)
-	python3 scripts/eco_design.py --design design.json --rtl $(ECO_DIR)/rtl --bench $(ECO_BENCH) \
+$(ECO_DIR)/design.json: scripts/eco_design.py $(LAYOUT_DESIGN) $(ECO_RTL) $(ECO_BENCH)
+	python3 scripts/eco_design.py --design $(LAYOUT_DESIGN) --rtl $(ECO_DIR)/rtl --bench $(ECO_BENCH) \
 	  $(if $(ECO_BENCH),--bench-top $(ECO_TOP)) --out $@
 
 # Synthesis decides for itself whether the netlist is out of date.
 eco-synth: $(ECO_RTL)
 	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk synth SYNTH_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
 
+# BASE CHECK
+# The base must be the released layout: its DEF's checksum must equal the one
+# that the release recorded in runs/, or a rebuilt base, from a changed tool or
+# kit, would take the patch without a word. `make release-checksum` writes the
+# record from the layout in $(PNR_DIR).
+ECO_BASE_RECORD ?= runs/release_12.sha256
+
+$(ECO_DIR)/base_check.txt: scripts/base_checksum.py $(ECO_BASE_RECORD) $(ECO_BASE).def
+	@mkdir -p $(ECO_DIR)
+	python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(ECO_BASE).def > $@ \
+	  || { cat $@; rm -f $@; exit 1; }
+	@cat $@
+
+release-checksum: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	python3 scripts/base_checksum.py record --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def \
+	  --gds $(PNR_DIR)/final.gds --commit $$(git rev-parse --short HEAD)
+
+.PHONY: release-checksum
+
 # PATCH CHECK
-$(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt &: scripts/eco_patch.py $(ECO_CHANGE)/patch.txt $(ECO_BASE).def
+$(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt &: scripts/eco_patch.py $(ECO_CHANGE)/patch.txt $(ECO_BASE).def \
+  $(ECO_DIR)/base_check.txt
 	@rm -f $(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt
 	@mkdir -p $(ECO_DIR)
 	python3 scripts/eco_patch.py --def $(ECO_BASE).def --lef $(ECO_LEFS) --patch $(ECO_CHANGE)/patch.txt \
@@ -117,4 +137,11 @@ eco-cases:
 	     > $(ECO_CASES_OUT)/stray_net.log 2>&1; then echo "eco_report passed a stray rewired net"; exit 1; fi
 	@grep -q '^eco_report: rewired nets differ from the patch summary: .*n_stray' $(ECO_CASES_OUT)/stray_net.log \
 	  || { echo "eco_report refused stray_net without naming n_stray"; cat $(ECO_CASES_OUT)/stray_net.log; exit 1; }
-	@echo "eco-cases: the good patch was accepted, every bad one refused, and the stray net found"
+	@python3 scripts/base_checksum.py check --record $(ECO_CASES)/base_record.txt --def $(ECO_CASES)/block.def \
+	  > $(ECO_CASES_OUT)/base_same.log 2>&1 || { echo "base_checksum refused the recorded base"; \
+	  cat $(ECO_CASES_OUT)/base_same.log; exit 1; }
+	@if python3 scripts/base_checksum.py check --record $(ECO_CASES)/base_record.txt --def $(ECO_CASES)/stray_net.def \
+	     > $(ECO_CASES_OUT)/base_changed.log 2>&1; then echo "base_checksum passed a changed base"; exit 1; fi
+	@grep -q '^base_checksum: REFUSED DEF .*stray_net.def is not the released block.def' $(ECO_CASES_OUT)/base_changed.log \
+	  || { echo "base_checksum refused the changed base for another reason"; cat $(ECO_CASES_OUT)/base_changed.log; exit 1; }
+	@echo "eco-cases: the good patch was accepted, every bad one refused, the stray net found and the changed base refused"
