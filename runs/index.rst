@@ -223,3 +223,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,274
+   * - bench_periods
+     - bench workload at 0.909 and 0.833 ns over seeds 1 to 32 (1faa01c with uncommitted changes), every figure at or above 3,500
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

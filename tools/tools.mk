@@ -476,3 +476,48 @@ eco-bench-cases: eco-rtl eco-parts
 	@echo "eco-bench-cases: the $(ECO) checkers refused the release RTL, the probes $(notdir $(ECO_PROBE_CASES))"
 
 .PHONY: eco-rtl eco-parts eco-bench eco-bench-cases
+
+# WORKLOAD FIGURE OVER SEEDS AND PERIODS
+# The release bench's workload run at every seed of BENCH_SEEDS and core period of BENCH_PERIODS,
+# BENCH_JOBS side by side. Each run leaves its log and exit status whatever its outcome, so that the
+# judge sees a failed run. Poppy compiles in threads of its own, which are capped as well.
+BENCH_SEEDS   ?= 1 2 3 4 5 6 7 8
+BENCH_PERIODS ?= 0.909 0.833
+BENCH_GOAL    ?= 3500
+BENCH_JOBS    ?= 4
+BENCH_THREADS ?= 1
+BENCH_OUT     ?= $(OWN_DIR)/bench_seeds
+BENCH_TB      ?= $(ROOT)/tb/rsu_tb.sv
+BENCH_FILES   := $(SYNTH_RTL) $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL) \
+                 $(ROOT)/tb/rsu_tb_pkg.sv $(abspath $(BENCH_TB))
+BENCH_LOGS    := $(foreach period,$(BENCH_PERIODS),$(foreach seed,$(BENCH_SEEDS),$(BENCH_OUT)/runs/$(period)_$(seed).log))
+BENCH_CASES   := $(sort $(wildcard $(ROOT)/tests/cases/bench_seeds/*/))
+
+$(BENCH_OUT)/runs/%.log:
+	@mkdir -p $(@D)
+	@echo "workload seed $(lastword $(subst _, ,$*)) at $(firstword $(subst _, ,$*)) ns"
+	@cd $(ROOT) && $(SIM_RUN) --build-threads $(THREADS) $(BENCH_FILES) --top rsu_tb --timescale 1ns/1ps \
+	  +test=workload +seed=$(lastword $(subst _, ,$*)) +period_ns=$(firstword $(subst _, ,$*)) >$(abspath $@) 2>&1; \
+	  echo $$? >$(abspath $(@:.log=.exit))
+
+bench-seeds:
+	@rm -rf $(BENCH_OUT)
+	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk -j $(BENCH_JOBS) THREADS=$(BENCH_THREADS) $(BENCH_LOGS)
+	python3 $(ROOT)/scripts/bench_seeds.py $(BENCH_OUT)/runs --periods $(BENCH_PERIODS) --seeds $(BENCH_SEEDS) \
+	  --goal $(BENCH_GOAL) --csv $(BENCH_OUT)/figures.csv
+
+# Each case folder holds the runs of seed 1 at 0.909 ns and, in expect.txt, the fault it must be refused for
+bench-seeds-cases:
+	@test -n "$(BENCH_CASES)" || { echo "bench-seeds-cases: no case in $(ROOT)/tests/cases/bench_seeds"; exit 1; }
+	@mkdir -p $(OWN_DIR)/cases/bench_seeds
+	@for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case); out=$(OWN_DIR)/cases/bench_seeds/$$name.txt; \
+	  if python3 $(ROOT)/scripts/bench_seeds.py $$case --periods 0.909 --seeds 1 --goal 3500 --no-model \
+	       >$$out 2>&1; then \
+	    echo "bench-seeds passed on $$name"; exit 1; fi; \
+	  grep -qF "$$(cat $$case/expect.txt)" $$out || { echo "bench-seeds refused $$name for another fault:"; cat $$out; exit 1; }; \
+	  echo "$$name: refused, $$(cat $$case/expect.txt)"; \
+	done
+	@echo "bench-seeds-cases: every bad input was refused"
+
+.PHONY: bench-seeds bench-seeds-cases
