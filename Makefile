@@ -35,8 +35,9 @@ early: $(PNR_DIR)/placed.def grade-designs
 	$(SIGNOFF) run signoff/$(LAYOUT_GRADE).toml --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
 
 # Every check of a landing, in the order of their cost
-ci: model-test bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
-    test-check-floorplan own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof
+ci: model-test grade-cases bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
+    test-check-floorplan own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof \
+    bench-seeds bench-seeds-cases
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan

@@ -345,8 +345,7 @@ check-views: $(VIEWS_OUT) scripts/check_views.py scripts/port_timing.tcl scripts
 	@mkdir -p $(VIEWS_CHECK)
 	python3 scripts/cell_audit.py $(VIEWS_DIR)/rsu.v --approved $(APPROVED) --macro $(MACRO)
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_timing,$(mode),$(corner))))
-	$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_read_back,$(mode),$(VIEWS_DIR)/rsu.v,\
-	  $(call views_sdc_file,$(mode),$(grade)),$(VIEWS_CHECK)/read_back_$(grade)_$(mode).log)))
+	$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_read_back,$(mode),$(VIEWS_DIR)/rsu.v,$(call views_sdc_file,$(mode),$(grade)),$(VIEWS_CHECK)/read_back_$(grade)_$(mode).log)))
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/rsu.lef --def $(PNR_DIR)/final.def --tech-lef $(TECH_LEF) \
 	  --netlist $(VIEWS_DIR)/rsu.v --physical $(FILL_CELLS) $(TAP_CELL) \
 	  --pin-tolerance $(PIN_TOLERANCE) --arc-tolerance $(ARC_TOLERANCE) --arc-share $(ARC_SHARE) \
@@ -415,3 +414,59 @@ top-trial: $(FLOW_DIR)/top_trial.py $(FLOW_DIR)/top_trial.tcl $(TOP_ABSTRACT)
 	@grep -E '^Total +[0-9]|Number of violations' $(TOP_DIR)/top_trial.log | sed -n '1p;$$p'
 	python3 $(FLOW_DIR)/top_trial.py check --lef $(TOP_ABSTRACT) --tech-lef $(TECH_LEF) \
 	  --def $(TOP_DIR)/routed.def --drc $(TOP_DIR)/drc.rpt
+
+# CLOSURE CLASSES
+# Times a routed layout at the grade GRADE with given parasitics, and sorts
+# the endpoints under PLAN_BELOW ps of setup slack at SS into the closure
+# plan's classes (flow/closure.rst).
+PLAN_LAYOUT ?= $(PNR_DIR)/final.odb
+PLAN_SPEF   ?= $(PNR_DIR)/final.spef
+PLAN_BELOW  ?= 15
+PLAN_OUT    ?= build/plan/$(GRADE)
+
+plan-classes: $(GRADE_DESIGN)
+	@mkdir -p $(PLAN_OUT)
+	@SLACK_LIBS="$(LIBS_SS)" MACRO_LIB=$(MACRO_LIB) SLACK_LAYOUT=$(PLAN_LAYOUT) SLACK_SPEF=$(PLAN_SPEF) SDC=$(SDC) \
+	  RSU_MODE=func RSU_DESIGN=$(GRADE_DESIGN) SLACK_OUT=$(PLAN_OUT)/endpoints.csv SLACK_BELOW=$(PLAN_BELOW) \
+	  $(PNR_RUN) scripts/endpoint_slack.tcl > $(PLAN_OUT)/endpoint_slack.log 2>&1 \
+	  || { tail -20 $(PLAN_OUT)/endpoint_slack.log; exit 1; }
+	python3 scripts/endpoint_classes.py $(PLAN_OUT)/endpoints.csv --below $(PLAN_BELOW) \
+	  --title "$(PLAN_LAYOUT) at $(GRADE), parasitics $(PLAN_SPEF)" | tee $(PLAN_OUT)/classes.txt
+
+.PHONY: plan-classes
+
+# LEAKAGE BY FLAVOUR
+# The SLVT share's leakage against the rest, at TT, on the finished layout.
+LEAK_CORNER ?= TT
+LEAK_OUT    ?= build/plan/leakage_$(LEAK_CORNER).txt
+
+leakage: $(PNR_DIR)/final.odb
+	@mkdir -p $(dir $(LEAK_OUT))
+	@LEAK_LIBS="$(LIBS_$(LEAK_CORNER))" MACRO_LIB=$(MACRO_LIB) LEAK_LAYOUT=$(PNR_DIR)/final.odb \
+	  LEAK_CORNER=$(LEAK_CORNER) LEAK_OUT=$(LEAK_OUT) $(PNR_RUN) scripts/leakage_by_vt.tcl \
+	  > $(LEAK_OUT).log 2>&1 || { tail -20 $(LEAK_OUT).log; exit 1; }
+	@cat $(LEAK_OUT)
+
+.PHONY: leakage
+
+# PORT SLACK BY GRADE
+# Worst setup at SS and hold at FF of each port group, at each grade's period,
+# on sign-off's parasitics of the layout grade's run.
+PORT_SPEF_DIR ?= build/signoff/$(LAYOUT_GRADE)/parasitics
+PORT_OUT_DIR  ?= build/plan/ports
+
+define port_slack_run
+	@PORT_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) PORT_LAYOUT=$(PNR_DIR)/final.odb PORT_SPEF=$(PORT_SPEF_DIR)/$(2).spef \
+	  SDC=$(SDC) RSU_DESIGN=$(call grade_design,$(1)) CORNER=$(2) PORT_OUT=$(PORT_OUT_DIR)/$(1)_$(2).csv \
+	  $(PNR_RUN) scripts/port_slack.tcl > $(PORT_OUT_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(PORT_OUT_DIR)/$(1)_$(2).log; exit 1; }
+	@cat $(PORT_OUT_DIR)/$(1)_$(2).csv
+
+endef
+
+port-slack: $(PNR_DIR)/final.odb $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
+	@rm -rf $(PORT_OUT_DIR)
+	@mkdir -p $(PORT_OUT_DIR)
+	$(foreach grade,$(GRADES),$(foreach corner,SS FF,$(call port_slack_run,$(grade),$(corner))))
+
+.PHONY: port-slack

@@ -30,3 +30,15 @@ $(GRADE_BUILD)/%/design.json: $(GRADE_ROOT)/scripts/grade_design.py $(GRADE_ROOT
 grade-designs: $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
 
 .PHONY: grade-designs
+
+# design.json is the 1.1 GHz grade's design file: its period must be that of
+# rsu.limits.toml, and the check must refuse the 1.2 GHz grade's limits.
+grade-cases:
+	python3 $(GRADE_ROOT)/scripts/grade_design.py --design $(GRADE_ROOT)/design.json \
+	  --limits $(GRADE_ROOT)/signoff/rsu.limits.toml --check
+	@if python3 $(GRADE_ROOT)/scripts/grade_design.py --design $(GRADE_ROOT)/design.json \
+	     --limits $(GRADE_ROOT)/signoff/rsu_1200.limits.toml --check > /dev/null 2>&1; then \
+	  echo "grade_design passed design.json against the 1.2 GHz limits"; exit 1; fi
+	@echo "grade-cases: design.json is the 1.1 GHz grade's, and the 1.2 GHz limits are refused"
+
+.PHONY: grade-cases
