@@ -8,8 +8,11 @@ include flow/eco.mk
 
 SIGNOFF     ?= signoff
 CONFIG      := signoff/rsu.toml
-# RECORD=1 renews runs/signoff.csv from each grade's run
+# RECORD=1 renews runs/signoff.csv from each grade's run, and RELEASE=1 holds
+# each run to the release bars
 RECORD      ?=
+RELEASE     ?=
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
 SIGNOFF_OUT := build/signoff
 JOBS        ?= 8
 
@@ -47,8 +50,8 @@ layout: synth gds final-image check-floorplan
 # it rebuilds every result from the committed files.
 signoff: layout grade-designs
 	@status=0; for grade in $(GRADES); do \
-	  echo "$(SIGNOFF) run signoff/$$grade.toml $(if $(RECORD),--record )--out $(SIGNOFF_OUT)/$$grade"; \
-	  $(SIGNOFF) run signoff/$$grade.toml -j $(JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/$$grade || status=1; \
+	  echo "$(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
 	  $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
 	done; exit $$status
 
