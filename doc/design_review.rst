@@ -149,3 +149,75 @@ Findings of the second review
      - The depth stays at 4 unless a measured area, timing or throughput need
        moves it, and the model must meet the limit at the chosen depth.
      - synthesis cell report; the throughput model; test=workload
+
+Findings for the 1.2 GHz grade
+------------------------------
+
+The plan for the 1.2 GHz grade, one layout closed at 833 ps and signed off at
+both grades, was read against its budgets before the closing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - ``make eco`` patches whatever base the build folder rebuilt. After a
+       tool or kit change the rebuilt base differs from the database that
+       was released, and the patch lands on the wrong database without a
+       word.
+     - The release records the SHA-256 of its final DEF and GDS in runs/;
+       ``make eco`` refuses a base whose DEF differs.
+     - scripts/base_checksum.py in ``make eco``; the changed-base case of
+       ``make eco-cases`` (CI)
+   * - G2
+     - high
+     - At 833 ps the port paths keep their budgets in picoseconds. rec_ready
+       used 372 of its 353 ps from the mean arrival on the 1.1 layout, and a
+       registered rec_ready would fall one edge late after core_rst_n falls.
+     - Close the port paths by repair at 833 ps; if the output_enable net
+       still limits rec_ready, duplicate that flop, one copy an edge, never
+       register rec_ready. The insertion is counted once, as the port delays
+       count from the mean arrival.
+     - ``make plan-classes`` on the 1.1 and 1.2 layouts (flow/closure.rst);
+       sign-off slack at both grades; test=reset_core
+   * - G3
+     - medium
+     - A configuration that includes a settings file which itself includes
+       the 1.1 limits carries two core_clk periods, and the first binds: a
+       1.2 GHz run is then timed at 909 ps.
+     - Each top configuration includes exactly one limit file and the shared
+       settings file, which includes none. The period comes from the grade's
+       design file, which is written from the grade's limits; the
+       constraints read it there, reset bound included.
+     - sign-off's sdc check and period goal in rsu_1200; ``make grade-cases``
+       (CI)
+   * - G4
+     - medium
+     - Under [frozen] nothing can be resized, moved or skewed after the
+       release, so the trial ECO's spare gates must fit in the slack left on
+       the paths they patch.
+     - The closure keeps at least 15 ps on rec_ready and bank_pointer[2]'s D,
+       and the trial's spares are chosen on the 1.2 layout.
+     - ``make eco-signoff ECO=trial`` against the 1.2 release
+   * - G5
+     - medium
+     - The bench's figure differs between the two periods (3,625 and 3,593
+       records per 1,000 cycles) and could be read as a design effect.
+     - The cause is measured: the bench's workload at several seeds and both
+       periods, against the cycle model's rate.
+     - ``make bench-seeds`` (runs/bench_periods.rst)
+   * - G6
+     - low
+     - The SRAM's drop adder of 3.3 mW sits on top of the view's own power,
+       which already follows the period, so the IR drop is judged at about
+       9 to 10 mW a macro.
+     - The limits stay as locked; the drop must close under them, and the
+       power is reported in three parts: logic, the view's own SRAM power,
+       the adder, which is not the block's power.
+     - sign-off's ir check at both grades; README power table

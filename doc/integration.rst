@@ -2,8 +2,9 @@ Ray sorting unit: integration notes
 ===================================
 
 The ray sorting unit (``rsu``) is a flat ASAP7 hard block with eight
-fakeregfile_128x64 SRAM macros. It runs ``core_clk`` at 909 ps (1.1 GHz) and
-its configuration ring on ``ring_clk`` at 5 ns. The chip carries 128 copies,
+fakeregfile_128x64 SRAM macros. It runs ``core_clk`` at 833 ps (1.2 GHz) or,
+in the lower speed bin, 909 ps (1.1 GHz), and its configuration ring on
+``ring_clk`` at 5 ns. The chip carries 128 copies,
 one per ray-tracing core, each placed between the ray generation and shader
 dispatch front end to the west and the traversal dispatcher to the east.
 ``core_clk`` of every copy comes from the same spine point as the port
@@ -18,6 +19,92 @@ ended in SIGNOFF PASS, with 28 checks passed and the rest not applicable.
 ``signoff_11 (views)`` is the hand-off view build on that layout, read back
 against it. Release 1.1 adds spare cells and a new clock tree to the layout
 and keeps the RTL, outline, pins and port delays of release 1.0.
+
+Speed grades
+------------
+
+Release 1.2 is one layout for two speed bins. The layout is closed at the
+1.2 GHz grade and signed off at both; every copy on the die is the same
+layout, binned by speed. The figures in the sections after this one are those
+of the release 1.1 layout (``signoff_11``) unless they name another run; this
+section gives the release 1.2 layout's, from ``signoff_12`` (the whole sign-off
+of the 1.2 GHz grade, commit 8028957's layout) and the port and clock reports
+on its parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - core_clk period
+     - Sign-off configuration
+     - Standalone constraints
+   * - 1.2 GHz
+     - 833 ps
+     - ``signoff/rsu_1200.toml``
+     - ``rsu_1200_func.sdc``, ``rsu_1200_shift.sdc``
+   * - 1.1 GHz
+     - 909 ps
+     - ``signoff/rsu.toml``
+     - ``rsu_func.sdc``, ``rsu_shift.sdc``
+
+The grades differ only in the core period and in what follows it: the bound of
+one functional period on ``core_rst_n`` and on the core and ring handshake
+paths (833 or 909 ps). ``ring_clk`` (5 ns), the shift mode (10 ns), the
+uncertainties, derates, loads, drivers and the port budgets are the same at
+both grades; the budgets stay in picoseconds (365 ps in, 455 ps out, 2.25 ns on
+the ring), since the neighbours' port paths do not shrink. Port delays count
+from the mean clock arrival, so at 833 ps an output has 833 - 455 - 25 =
+353 ps from that mean, which holds the launching register's own offset from
+it. The Liberty models are written with the 1.2 GHz grade's constraints; their
+arcs do not depend on the period.
+
+Port slack in func mode on the 1.2 layout, in ps (``make port-slack`` on the
+parasitics of ``signoff_12``). Hold does not depend on the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, 1.2 GHz
+     - Setup at SS, 1.1 GHz
+     - Hold at FF
+   * - rec_data, rec_valid
+     - 63.3
+     - 139.3
+     - 21.1
+   * - rec_ready
+     - 115.9
+     - 191.9
+     - 46.3
+   * - pkt_ready
+     - 93.5
+     - 169.5
+     - 25.6
+   * - pkt_data, pkt_header, pkt_last, pkt_valid
+     - 110.6
+     - 186.6
+     - 51.2
+   * - ring_in_*
+     - 2,449.9
+     - 2,449.9
+     - 9.0
+   * - ring_out_*
+     - 2,305.1
+     - 2,305.1
+     - 75.3
+   * - core_rst_n, ring_rst_n (bound)
+     - 501.2, 4,792.2
+     - 577.2, 4,792.2
+     - 
+
+``core_clk`` on the 1.2 layout (``signoff_12``, own clock report, late rising
+arrival): insertion 203.4 to 256.3 ps at SS, 150.6 to 188.1 ps at TT and 119.8
+to 152.0 ps at FF; skew 52.9, 37.5 and 32.2 ps over flops, clock gates and SRAM
+pins, 36.9, 24.9 and 22.8 ps without the gates' own pins. The worst clock-path
+transition is 66.1 ps at SS, 45.7 ps at TT and 39.4 ps at FF, under the 70 ps
+limit. Block slack at SS: setup +64.6 ps at 1.2 GHz; hold +21.7 ps at SS,
++15.1 ps at TT and +6.9 ps at FF, the last into an SRAM data pin (estimate),
++8.6 ps between registers.
 
 Outline and orientation
 -----------------------
@@ -702,7 +789,11 @@ of V7 to M9 are reused. ``make eco-signoff ECO=NAME`` runs the whole sign-off
 on the result, with the release database as the frozen start, and with the
 equivalence and RTL checks against the changed RTL. The stage and the patch
 format are described in the notes Ray sorting unit: metal-only ECO. A trial
-change, never released, proved the flow (run ``eco_trial``).
+change, never released, proved the flow on the 1.1 layout (run ``eco_trial``)
+and again on the 1.2 layout, with spares chosen there (run ``eco_trial_12``).
+An ECO is signed off at the 1.2 GHz grade. ``make eco`` refuses a base whose
+DEF differs from the released one (runs/release_12.sha256), so a patch never
+lands on a database rebuilt by another tool or kit version.
 
 For the top, an ECO of the block changes the netlist, the SPEF and the GDS,
 and may change the timing models by a few picoseconds. The abstract, the pin

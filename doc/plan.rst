@@ -6,8 +6,8 @@ dispatcher of a ray-tracing core. It computes a coherence key for up to four
 records a cycle and gathers records of equal key hash into bins, so that the
 dispatcher receives packets of rays that start in the same region of the scene
 and point into the same octant. It is built flat on ASAP7 as one level,
-``rsu``, with ``core_clk`` at 1.1 GHz and a configuration ring on ``ring_clk``
-at 200 MHz. What is visible at the ports is in the interface specification.
+``rsu``, with a configuration ring on ``ring_clk`` at 200 MHz and ``core_clk``
+at 1.2 GHz (833 ps); the same layout serves the 1.1 GHz (909 ps) speed bin. What is visible at the ports is in the interface specification.
 
 Units
 -----
@@ -355,16 +355,18 @@ Sizes and margins
      - die at 1.5:1, core inset 2.7 um, row count nearest 52% utilisation
      - die 170.100 x 113.400 um, core 164.700 x 108.000 um, 51.9%
    * - Core cycle
-     - 909 ps less 25 ps of setup uncertainty and about 45 ps of 5% late derate
-     - about 840 ps of logic, wire and setup
+     - 833 ps (909 ps) less 25 ps of setup uncertainty and about 40 ps of 5%
+       late derate
+     - about 770 ps (840 ps) of logic, wire and setup
    * - Record input
-     - 909 less the 365 ps input delay and 25 ps uncertainty
-     - about 480 ps for the port buffer, wire and setup of the west input
-       register
+     - 833 (909) less the 365 ps input delay and 25 ps uncertainty
+     - 443 ps (519 ps) for the port buffer, wire and setup of the west input
+       register, from the mean clock arrival
    * - Packet output
-     - 909 less the 455 ps output delay and 25 ps uncertainty
-     - 429 ps for clock-to-output (about 85 ps), the port buffer (about 60 ps)
-       and the wire from the east output register
+     - 833 (909) less the 455 ps output delay and 25 ps uncertainty
+     - 353 ps (429 ps) for clock-to-output (about 85 ps), the port buffer
+       (about 60 ps) and the wire from the output register, from the mean
+       clock arrival; the register's own offset from that mean is inside it
    * - Ring ports
      - 5 ns less 2.25 ns of port delay and 150 ps uncertainty
      - 2.6 ns

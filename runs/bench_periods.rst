@@ -5,13 +5,14 @@ The workload run of the bench counts the records accepted over a window of
 20,000 core cycles. The window opens 1,000 cycles after full-rate traffic
 starts on an empty block, and the figure is in records per 1,000 cycles. At
 seed 1 the run gave 3,625 at the design's core period of 0.909 ns and 3,593 at
-0.833 ns. We ran the workload at both periods over several seeds to find
+0.833 ns. The workload was run at both periods over several seeds to find
 where the difference comes from.
 
-Every figure below was made at commit 1faa01c with
-uncommitted changes (the ``bench-seeds`` targets, their judge and cases, and
-the two bench patches of tests/bench_phase), in the simulator that tools/
-names.
+Every figure below was made at commit 1faa01c with the changes of commit
+8f485cf not yet committed (the ``bench-seeds`` targets, their judge and cases,
+and the two bench patches of tests/bench_phase), in the simulator that tools/
+names. ``make bench-seeds`` at the default eight seeds, run again on top of
+commit 8f485cf, gave the same minimum, mean and maximum at both periods.
 
 Runs
 ----

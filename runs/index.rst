@@ -231,3 +231,27 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - plan_11_at_833
+     - static timing of the routed 1.1 layout (1faa01c) at 833 ps on its sign-off parasitics, 16 endpoints fail (closure_12)
+     - -6.8
+     - -0.05
+     - 
+     - 
+     - 
+     - 11,274
+   * - closure_12
+     - the 1.1 flow at 833 ps (8028957): synthesis to GDS, flow's own extraction; the 1.2 layout
+     - +59.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,285
+   * - signoff_12
+     - whole sign-off of the 1.2 layout at 1.2 GHz (rsu_1200), 28 passed, FAIL only on record (no row yet); own checks at 833 ps pass
+     - +64.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,285
