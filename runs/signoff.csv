@@ -23,19 +23,19 @@ rsu-eco-trial,bench_accept_to_write_cycles,9
 rsu-eco-trial,bench_burst_cycles_per_16,19
 rsu-eco-trial,bench_fill_to_first_beat_cycles,22
 rsu-eco-trial,bench_flush_128_bins_cycles,225
-rsu-eco-trial,bench_records_per_kcycle,3625
-rsu-eco-trial,bench_workload_end_ns,19238
-rsu-eco-trial,bench_workload_start_ns,1058
-rsu-eco-trial,cell_area_um2,9026.97
+rsu-eco-trial,bench_records_per_kcycle,3593
+rsu-eco-trial,bench_workload_end_ns,17635
+rsu-eco-trial,bench_workload_start_ns,975
+rsu-eco-trial,cell_area_um2,9037.78
 rsu-eco-trial,core_area_um2,17787.6
 rsu-eco-trial,die_area_um2,19289.3
-rsu-eco-trial,excepted_endpoints,32856
+rsu-eco-trial,excepted_endpoints,32762
 rsu-eco-trial,exceptions,12
-rsu-eco-trial,hold_slack_ns,0.009261
-rsu-eco-trial,max_delays_ns,5.909
-rsu-eco-trial,period_ns,0.909
-rsu-eco-trial,power_mw,93.5039
-rsu-eco-trial,setup_slack_ns,0.0633
-rsu-eco-trial,synth_cells,48325
-rsu-eco-trial,timed_endpoints,79212
-rsu-eco-trial,wire_length_um,355972
+rsu-eco-trial,hold_slack_ns,0.006854
+rsu-eco-trial,max_delays_ns,5.833
+rsu-eco-trial,period_ns,0.833
+rsu-eco-trial,power_mw,100.72
+rsu-eco-trial,setup_slack_ns,0.065145
+rsu-eco-trial,synth_cells,48288
+rsu-eco-trial,timed_endpoints,79071
+rsu-eco-trial,wire_length_um,352696
