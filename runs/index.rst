@@ -255,3 +255,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,285
+   * - eco_trial_12
+     - whole sign-off of the trial ECO on the 1.2 layout at 1.2 GHz, --record, frozen judged, SIGNOFF PASS (29)
+     - +65.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,285
