@@ -263,3 +263,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,285
+   * - signoff_12_record
+     - fresh clone of e1fc254, empty build folder: layout rebuilt (DEF checksum equal), make signoff RECORD=1, SIGNOFF PASS at both grades (28 each), own checks pass at both periods
+     - +64.6 (+140.6 at 1.1 GHz)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,285

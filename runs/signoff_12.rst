@@ -66,3 +66,73 @@ the block draws 74.3 mW. Leakage 1.13 mW, 1.03 mW of it in the SRAMs; of the
 logic's 93.9 uW, the SLVT cells (11.79% of logic instances) leak 81.8 uW
 (87%; ``make leakage``). IR drop 1.78% on VDD and 1.55% on VSS under the
 adder. All power and drop figures are estimates.
+
+signoff_12_record: both grades from an empty build folder
+---------------------------------------------------------
+
+A fresh clone of commit e1fc254, with ``build`` a link to an empty folder.
+
+1. ``make signoff RECORD=1 RELEASE=1 JOBS=8`` built the layout from the
+   committed files in 3.2 minutes, synthesis included. Its DEF had the
+   checksum of runs/release_12.sha256. Its GDS differed from the recorded
+   one only in the date records of the library and cell headers (BGNLIB and
+   BGNSTR), compared record by record. Both sign-off calls then stopped at
+   once: ``SIGNOFF ERROR: CI and releases compare figures with the record;
+   write it in a run of your own``.
+2. ``make signoff RECORD=1 JOBS=8`` on the same build folder signed off both
+   grades with ``--record`` and ran the own checks after each, on that grade's
+   parasitics and period.
+
+.. code-block:: text
+
+   signoff run signoff/rsu.toml --record --out build/signoff/rsu
+   PASS  sdc          21 of 21 items passed, 1503 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   figures: ... bench_records_per_kcycle=3625 ... power_mw=92.302 period_ns=0.909 setup_slack_ns=0.14064 hold_slack_ns=0.006854 ...
+   SIGNOFF PASS rsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   cell_audit: PASS; clock_report: PASS; scan_enable_report: hold 79.8 ps (SS), 28.9 ps (FF); reset_x: PASS; scan: 8 chains, 0 bits wrong
+
+The 1.1 GHz grade on the 1.2 layout, in ps (estimate on SRAM paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - func
+     - +140.6, +21.7
+     - +248.1, +15.1
+     - +301.7, +6.9
+   * - shift
+     - +636.9, +21.7
+     - +710.1, +15.1
+     - +751.5, +6.9
+
+Power at TT, 909 ps: 92.30 mW as sign-off counts it, 72.47 mW of it in the
+SRAMs with 3 mW added to each; logic 19.8 mW, the view's own SRAM power
+48.5 mW, the adder 24.0 mW, so the block draws 68.3 mW. IR drop 1.63% on VDD
+and 1.42% on VSS. Bench 3,625 records per 1,000 cycles.
+
+.. code-block:: text
+
+   signoff run signoff/rsu_1200.toml --record --out build/signoff/rsu_1200
+   PASS  slack        36 of 36 items passed, 329 s
+   PASS  clocks       16 of 16 items passed, 1415 s
+   PASS  sdc          21 of 21 items passed, 1416 s
+   figures: ... bench_records_per_kcycle=3593 ... power_mw=100.72 period_ns=0.833 setup_slack_ns=0.064637 hold_slack_ns=0.006854 ...
+   SIGNOFF PASS rsu_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   cell_audit: PASS; clock_report: PASS; scan_enable_report: hold 79.8 ps (SS), 28.9 ps (FF); reset_x: PASS; scan: 8 chains, 0 bits wrong
+
+The 1.2 GHz figures equal those of signoff_12 above. The second call took
+49.9 minutes for both grades with their own checks, and exited 0.
+runs/signoff.csv now holds the rows of both grades and of the trial ECO.
+
+signoff_12_release
+------------------
+
+``signoff run signoff/rsu_1200.toml --release -j 8`` on the same clone, with
+the renewed runs/signoff.csv, started after the record runs. No release run
+of the 1.1 GHz grade was made in this release's time: the two record runs and
+the ECO's sign-off came first, one whole sign-off at a time.

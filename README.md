@@ -113,6 +113,9 @@ the testbench). The outline is the die at 1.5:1 nearest 52% utilisation:
 | Core | 2.700 2.700 167.400 110.700 um (400 rows) |
 
 Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.2 keeps this RTL: closing at 833 ps needed no change to it
+(flow/closure.rst, section Release 1.2), so equivalence, the mutants and
+coverage ran again in both grades' sign-off on the same RTL.
 
 ## Building and testing
 
