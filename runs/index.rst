@@ -271,3 +271,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,285
+   * - signoff_12_release
+     - signoff run signoff/rsu_1200.toml --release on the same clone, SIGNOFF PASS (29, record 22 of 22)
+     - +64.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,285

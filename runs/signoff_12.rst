@@ -133,6 +133,13 @@ signoff_12_release
 ------------------
 
 ``signoff run signoff/rsu_1200.toml --release -j 8`` on the same clone, with
-the renewed runs/signoff.csv, started after the record runs. No release run
-of the 1.1 GHz grade was made in this release's time: the two record runs and
-the ECO's sign-off came first, one whole sign-off at a time.
+the renewed runs/signoff.csv, after the record runs. It took 22 minutes.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... bench_records_per_kcycle=3593 ... power_mw=100.72 period_ns=0.833 setup_slack_ns=0.064637 hold_slack_ns=0.006854 ...
+   SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run of the 1.1 GHz grade was started on the same clone after it
+and had not ended when these records were written.

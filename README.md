@@ -36,9 +36,10 @@ leakage and hand-off views; `signoff_12_record` is `make signoff RECORD=1` in a
 fresh clone of commit e1fc254 with an empty build folder, which signed off
 both grades, renewed runs/signoff.csv and ran the own checks at each period
 (a first call with RELEASE=1 as well had built the layout there from the empty
-folder and stopped, since sign-off refuses --record with --release); `signoff_12_release` and `eco_trial_12` are the release run
-and the trial ECO (runs/signoff_12.rst, runs/eco_trial_12.rst). Later commits
-change documents and records only.
+folder and stopped, since sign-off refuses --record with --release);
+`signoff_12_release` is the release run of the 1.2 GHz grade on that clone, and
+`eco_trial_12` the trial ECO (runs/signoff_12.rst, runs/eco_trial_12.rst).
+Later commits change documents and records only.
 
 ### 1.2 GHz grade (`rsu_1200`, 833 ps)
 
@@ -138,8 +139,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   checks, and the workload figure over eight seeds at both periods with its
   bad inputs.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 9.9 minutes at
-commit a69030c.
+In a clean clone with an empty HOME, `.ci/run` passed in 8.7 minutes at
+commit c3f71a5.
 
 `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from an empty build folder)
 and `make signoff` adds, for each grade, the whole sign-off run
@@ -267,10 +268,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   extraction against its 10 ps margin; a larger margin was not tried for this
   release. On the 1.0 layout a 20 ps margin cost 5,128 cells and 21 ps of setup
   (runs/hold_margin_trial.rst).
-- The 1.2 GHz grade has not been run through `make signoff` from an empty
-  build folder at the landing commit; its runs are those of runs/signoff_12.rst,
-  on a layout rebuilt from the committed files in a build folder that held
-  earlier results.
+- Both grades passed `make signoff RECORD=1` from an empty build folder at
+  commit e1fc254 (signoff_12_record); the landing commit differs from it in
+  records and documents only. `signoff run --release` passed for the 1.2 GHz
+  grade (signoff_12_release, 29 passed, record 22 of 22); the 1.1 GHz grade's
+  release run had not ended when this was written. Sign-off refuses --record and --release in one
+  run, so `make signoff RECORD=1 RELEASE=1` stops at once.
 - The Liberty models of the views are written at the 1.2 GHz grade's
   constraints; the 1.1 GHz grade has its own standalone constraints but no
   models of its own (the arcs do not depend on the period).
