@@ -133,7 +133,7 @@ signoff_12_release
 ------------------
 
 ``signoff run signoff/rsu_1200.toml --release -j 8`` on the same clone, with
-the renewed runs/signoff.csv, after the record runs. It took 22 minutes.
+the renewed runs/signoff.csv, after the record runs. It took 20.6 minutes.
 
 .. code-block:: text
 
