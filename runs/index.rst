@@ -272,7 +272,7 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 11,285
    * - signoff_12_release
-     - signoff run signoff/rsu_1200.toml --release on the same clone, SIGNOFF PASS (29, record 22 of 22)
+     - signoff run --release on the same clone, rsu_1200 then rsu, SIGNOFF PASS (29 each, record 22 of 22)
      - +64.6
      - 0
      - +6.9

@@ -141,5 +141,9 @@ the renewed runs/signoff.csv, after the record runs. It took 20.6 minutes.
    figures: ... bench_records_per_kcycle=3593 ... power_mw=100.72 period_ns=0.833 setup_slack_ns=0.064637 hold_slack_ns=0.006854 ...
    SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release run of the 1.1 GHz grade was started on the same clone after it
-and had not ended when these records were written.
+``signoff run signoff/rsu.toml --release -j 8`` on the same clone after it:
+
+.. code-block:: text
+
+   figures: ... bench_records_per_kcycle=3625 ... period_ns=0.909 ...
+   SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -37,7 +37,7 @@ fresh clone of commit e1fc254 with an empty build folder, which signed off
 both grades, renewed runs/signoff.csv and ran the own checks at each period
 (a first call with RELEASE=1 as well had built the layout there from the empty
 folder and stopped, since sign-off refuses --record with --release);
-`signoff_12_release` is the release run of the 1.2 GHz grade on that clone, and
+`signoff_12_release` is the release run of both grades on that clone, and
 `eco_trial_12` the trial ECO (runs/signoff_12.rst, runs/eco_trial_12.rst).
 Later commits change documents and records only.
 
@@ -270,9 +270,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   (runs/hold_margin_trial.rst).
 - Both grades passed `make signoff RECORD=1` from an empty build folder at
   commit e1fc254 (signoff_12_record); the landing commit differs from it in
-  records and documents only. `signoff run --release` passed for the 1.2 GHz
-  grade (signoff_12_release, 29 passed, record 22 of 22); the 1.1 GHz grade's
-  release run had not ended when this was written. Sign-off refuses --record and --release in one
+  records and documents only. `signoff run --release` passed for both grades
+  on that clone (signoff_12_release, 29 passed each, record compared). Sign-off refuses --record and --release in one
   run, so `make signoff RECORD=1 RELEASE=1` stops at once.
 - The Liberty models of the views are written at the 1.2 GHz grade's
   constraints; the 1.1 GHz grade has its own standalone constraints but no
