@@ -69,6 +69,8 @@ top_layer = "M7"                   # signals on M1 to M7
 top_supply_layer = "M9"            # power on M8 and M9
 
 [power]
+from_ns = "workload_start_ns"      # the workload's steady window, as the bench prints it
+to_ns = "workload_end_ns"
 macro_mw.fakeregfile_128x64 = 3.0  # each SRAM taken at 3 mW for the drop
 
 # THROUGHPUT
@@ -85,3 +87,11 @@ max = 19290                        # 170.100 x 113.400 um die, 1.5:1
 [[goal]]
 figure = "bench_max_accept_to_write_cycles"
 max = 11                           # record acceptance to bin write, no bank contention
+
+# POWER ON THE WORKLOAD, TT
+# Sign-off's power figure less the drop adder that [power] puts on each of the
+# eight SRAMs, which is the block's own power at 1.1 GHz
+[[goal]]
+figure = "block_power_mw"
+value = "power_mw - 8 * 3.0"
+max = 40.5
