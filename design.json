@@ -12,6 +12,7 @@
     "rtl/rsu_ring_core.sv",
     "rtl/rsu_ring.sv",
     "rtl/rsu_fifo.sv",
+    "rtl/rsu_macro_clock_gate.sv",
     "rtl/rsu_sram.sv",
     "rtl/rsu_bank.sv",
     "rtl/rsu_drain.sv",

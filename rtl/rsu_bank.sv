@@ -392,8 +392,9 @@ module rsu_bank #(
   logic [63:0] sram_data;
 
   rsu_sram u_sram (
-    .clk   (clk),
-    .rst_n (rst_n),
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .ren   (read_enable),
     .raddr (read_address),
     .rdata (sram_data),
