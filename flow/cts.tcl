@@ -5,22 +5,30 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/reports.tcl
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS
-# The tree builder would put the register files on a tree of their own and
-# clock them far ahead of the flops. Their pins come off the clock before the
-# tree and are hung on the register tree afterwards.
+# MACRO CLOCK GATES
+# Each macro port is clocked through a gate of its own. The tree builder would
+# put the gates on a tree of their own and clock the macros far ahead of the
+# flops, so each gate's clock pin comes off the clock before the tree and is
+# hung on the register tree afterwards. The gate keeps its macro pin.
 set block [ord::get_db_block]
-set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
-    lappend macro_pins $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    lappend macro_gates [list $gate $iterm]
+    [$gate findITerm CLK] disconnect
   }
 }
+set macro_gate_names [lmap entry $macro_gates {[lindex $entry 0] getName}]
+puts "macro clock gates: [llength $macro_gates] taken off the clock"
 
 # TREES
 proc build_trees {} {
@@ -67,7 +75,7 @@ proc leaf_nets {net} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
     lappend gates $inst
   }
 }
@@ -111,17 +119,17 @@ foreach gate $gates {
 puts "clock gates: $moved moved to the leaves as $copies copies"
 build_trees
 
-# MACROS ON THE REGISTER TREE
-# Each macro gets a buffer of its own by its clock pins. The buffer's input
-# goes to the ungated tree net whose arrival comes closest to the flops' mean
-# less the advance and the buffer's delay, among the 25 nearest.
+# MACRO GATES ON THE REGISTER TREE
+# Each gate stands beside its macro's clock pin. Its clock pin goes to the
+# ungated tree net whose arrival comes closest to the flops' mean less the
+# advance and the gate's delay, among the 25 nearest.
 estimate_parasitics -placement
 set flop_arrivals {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   lappend flop_arrivals [get_property $pin arrival_max_rise]
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-set target [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE) - $::env(MACRO_BUFFER_DELAY)}]
+set target [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE) - $::env(MACRO_GATE_DELAY)}]
 
 # A net is ungated when only buffers lie between its driver and the port.
 proc ungated {inst} {
@@ -148,11 +156,11 @@ foreach inst [$block getInsts] {
     lappend tree_nets [list [$output getNet] $output [get_property $driver arrival_max_rise]]
   }
 }
-puts [format "core_clk: %d ungated tree nets, flop mean %.1f, macro buffer input aimed at %.1f" \
+puts [format "core_clk: %d ungated tree nets, flop mean %.1f, macro gate clock aimed at %.1f" \
   [llength $tree_nets] $flop_mean $target]
 
-# The buffer and its wires take more or less than the estimate, so each
-# buffer's input is moved up to four times by the error at the macro's pins.
+# The gate and its wires take more or less than the estimate, so each gate's
+# clock pin is moved up to four times by the error at the macro's pin.
 proc nearest_nets {tree_nets x y count} {
   set ranked {}
   foreach candidate $tree_nets {
@@ -174,41 +182,41 @@ proc closest_arrival {candidates aim} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set macro_buffers {}
-set index 0
-foreach {rclk_pin wclk_pin} $macro_pins {
-  set macro [$rclk_pin getInst]
-  lassign [$rclk_pin getAvgXY] found x y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set hung {}
+foreach entry $macro_gates {
+  lassign $entry gate macro_pin
+  lassign [$macro_pin getAvgXY] found x y
+  if {[[$macro_pin getMTerm] getName] eq "wclk"} {
+    set y [expr {$y - $row_height}]
+  }
   set candidates [nearest_nets $tree_nets $x $y 25]
   lassign [closest_arrival $candidates $target] distance net arrival
-  $rclk_pin connect $net
-  $wclk_pin connect $net
-  set name [$macro getName]
-  set location [list [expr {double($x) / $dbu - 2 * $macro_halo}] [expr {double($y) / $dbu}]]
-  set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [list $name/rclk $name/wclk] \
-    -location $location -buffer_name macro_clkbuf_$index -net_name macro_clknet_$index]
-  lappend macro_buffers [list [$block findInst [get_full_name $buffer]] $name $candidates $arrival]
-  incr index
+  [$gate findITerm CLK] connect $net
+  $gate setLocation [expr {int($x - 2 * $macro_halo * $dbu - [[$gate getMaster] getWidth])}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  set pin_name [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+  lappend hung [list $gate $pin_name $candidates $arrival]
 }
 
 set macro_aim [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE)}]
 foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   set moved {}
-  foreach entry $macro_buffers {
-    lassign $entry buffer name candidates arrival
-    set error [expr {[get_property [get_pins $name/rclk] arrival_max_rise] - $macro_aim}]
+  foreach entry $hung {
+    lassign $entry gate pin_name candidates arrival
+    set error [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $macro_aim}]
     lassign [closest_arrival $candidates [expr {$arrival - $error}]] distance net new_arrival
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne $net} {
-      $input disconnect
-      $input connect $net
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $net} {
+      $clock_pin disconnect
+      $clock_pin connect $net
     }
-    puts [format "pass %d: %s %+.1f ps off, buffer input now %s at %.1f, %.1f um off" \
-      $pass $name $error [$net getName] $new_arrival [expr {$distance / double($dbu)}]]
-    lappend moved [list $buffer $name $candidates $new_arrival]
+    puts [format "pass %d: %s %+.1f ps off, gate clock now %s at %.1f, %.1f um off" \
+      $pass $pin_name $error [$net getName] $new_arrival [expr {$distance / double($dbu)}]]
+    lappend moved [list $gate $pin_name $candidates $new_arrival]
   }
-  set macro_buffers $moved
+  set hung $moved
 }
 estimate_parasitics -placement
 report_clock_sinks core_clk

@@ -412,7 +412,7 @@ ECO_OUT         ?= $(BUILD)/eco/$(ECO)/sim
 ECO_RUNS        ?= reset_core:8 reset_both:10 flush:6
 ECO_CASE_RUNS   ?= reset_both:10
 ECO_PROBE_CASES ?= $(sort $(wildcard $(ROOT)/tests/cases/eco/$(ECO)_*.patch))
-ECO_ICG         := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv
+ECO_ICG         := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx8DC_ASAP7_75t_L.sv
 ECO_TB          := $(ROOT)/tb/rsu_tb_pkg.sv $(ROOT)/tb/rsu_tb.sv
 ECO_TOP         ?= rsu_$(ECO)_tb
 ECO_CHECK       := $(sort $(wildcard $(ECO_SRC)/bench/*.sv))
@@ -488,7 +488,7 @@ BENCH_JOBS    ?= 4
 BENCH_THREADS ?= 1
 BENCH_OUT     ?= $(OWN_DIR)/bench_seeds
 BENCH_TB      ?= $(ROOT)/tb/rsu_tb.sv
-BENCH_FILES   := $(SYNTH_RTL) $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODEL) \
+BENCH_FILES   := $(SYNTH_RTL) $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx8DC_ASAP7_75t_L.sv $(MACRO_MODEL) \
                  $(ROOT)/tb/rsu_tb_pkg.sv $(abspath $(BENCH_TB))
 BENCH_LOGS    := $(foreach period,$(BENCH_PERIODS),$(foreach seed,$(BENCH_SEEDS),$(BENCH_OUT)/runs/$(period)_$(seed).log))
 BENCH_CASES   := $(sort $(wildcard $(ROOT)/tests/cases/bench_seeds/*/))
