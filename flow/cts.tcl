@@ -120,16 +120,18 @@ puts "clock gates: $moved moved to the leaves as $copies copies"
 build_trees
 
 # MACRO GATES ON THE REGISTER TREE
-# Each gate stands beside its macro's clock pin. Its clock pin goes to the
-# ungated tree net whose arrival comes closest to the flops' mean less the
-# advance and the gate's delay, among the 25 nearest.
+# The two gates of a macro stand beside its clock pins and hang on a buffer of
+# their own there. Hung straight on the nearest ungated tree net, 40 um away,
+# a gate saw 65 ps of transition and took twice its delay. The buffer's input
+# goes to the ungated tree net whose arrival comes closest to the flops' mean
+# less the advance, the gate's delay and the buffer's, among the 25 nearest.
 estimate_parasitics -placement
 set flop_arrivals {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   lappend flop_arrivals [get_property $pin arrival_max_rise]
 }
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-set target [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE) - $::env(MACRO_GATE_DELAY)}]
+set target [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE) - $::env(MACRO_GATE_DELAY) - $::env(MACRO_BUFFER_DELAY)}]
 
 # A net is ungated when only buffers lie between its driver and the port.
 proc ungated {inst} {
@@ -156,11 +158,11 @@ foreach inst [$block getInsts] {
     lappend tree_nets [list [$output getNet] $output [get_property $driver arrival_max_rise]]
   }
 }
-puts [format "core_clk: %d ungated tree nets, flop mean %.1f, macro gate clock aimed at %.1f" \
+puts [format "core_clk: %d ungated tree nets, flop mean %.1f, macro buffer input aimed at %.1f" \
   [llength $tree_nets] $flop_mean $target]
 
-# The gate and its wires take more or less than the estimate, so each gate's
-# clock pin is moved up to four times by the error at the macro's pin.
+# The buffer, the gates and their wires take more or less than the estimate,
+# so each buffer's input is moved up to four times by the error at the macro's pins.
 proc nearest_nets {tree_nets x y count} {
   set ranked {}
   foreach candidate $tree_nets {
@@ -183,40 +185,87 @@ proc closest_arrival {candidates aim} {
 
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set hung {}
 foreach entry $macro_gates {
   lassign $entry gate macro_pin
-  lassign [$macro_pin getAvgXY] found x y
-  if {[[$macro_pin getMTerm] getName] eq "wclk"} {
-    set y [expr {$y - $row_height}]
+  set macro [$macro_pin getInst]
+  dict lappend macro_ports $macro $gate [[$macro_pin getMTerm] getName]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_buffers {}
+set index 0
+dict for {macro ports} $macro_ports {
+  lassign [[$macro findITerm rclk] getAvgXY] found x y
+  set gate_x [expr {int($x - 2 * $macro_halo * $dbu)}]
+  set row 0
+  set load_pins {}
+  foreach {gate pin_name} $ports {
+    $gate setLocation [expr {$gate_x - [[$gate getMaster] getWidth]}] [expr {int($y - $row * $row_height)}]
+    $gate setPlacementStatus PLACED
+    lappend load_pins [$gate getName]/CLK
+    incr row
   }
   set candidates [nearest_nets $tree_nets $x $y 25]
   lassign [closest_arrival $candidates $target] distance net arrival
-  [$gate findITerm CLK] connect $net
-  $gate setLocation [expr {int($x - 2 * $macro_halo * $dbu - [[$gate getMaster] getWidth])}] [expr {int($y)}]
-  $gate setPlacementStatus PLACED
-  set pin_name [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
-  lappend hung [list $gate $pin_name $candidates $arrival]
+  foreach {gate pin_name} $ports {
+    [$gate findITerm CLK] connect $net
+  }
+  set location [list [expr {double($gate_x - [[[lindex $ports 0] getMaster] getWidth] - [$buffer_master getWidth]) / $dbu}] \
+    [expr {double($y) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $load_pins \
+    -location $location -buffer_name macro_clkbuf_$index -net_name macro_clknet_$index]
+  lappend macro_buffers [list [$block findInst [get_full_name $buffer]] [$macro getName] $candidates $arrival]
+  incr index
 }
 
+# Each pass measures the error of the net in use and tries the net that
+# should cancel it. The candidates' wires differ, so the estimate can swing,
+# and the net with the smallest measured error is kept in the end.
 set macro_aim [expr {$flop_mean - $::env(MACRO_CLOCK_ADVANCE)}]
+proc macro_error {name aim} {
+  set rclk [get_property [get_pins $name/rclk] arrival_max_rise]
+  set wclk [get_property [get_pins $name/wclk] arrival_max_rise]
+  return [expr {($rclk + $wclk) / 2 - $aim}]
+}
+
+proc hang_buffer {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne $net} {
+    $input disconnect
+    $input connect $net
+  }
+}
+
+set measured {}
 foreach pass {1 2 3 4} {
   estimate_parasitics -placement
   set moved {}
-  foreach entry $hung {
-    lassign $entry gate pin_name candidates arrival
-    set error [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $macro_aim}]
+  foreach entry $macro_buffers {
+    lassign $entry buffer name candidates arrival
+    set error [macro_error $name $macro_aim]
+    dict set measured $name [[[$buffer findITerm A] getNet] getName] $error
     lassign [closest_arrival $candidates [expr {$arrival - $error}]] distance net new_arrival
-    set clock_pin [$gate findITerm CLK]
-    if {[$clock_pin getNet] ne $net} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-    }
-    puts [format "pass %d: %s %+.1f ps off, gate clock now %s at %.1f, %.1f um off" \
-      $pass $pin_name $error [$net getName] $new_arrival [expr {$distance / double($dbu)}]]
-    lappend moved [list $gate $pin_name $candidates $new_arrival]
+    hang_buffer $buffer $net
+    puts [format "pass %d: %s %+.1f ps off, buffer input now %s at %.1f, %.1f um off" \
+      $pass $name $error [$net getName] $new_arrival [expr {$distance / double($dbu)}]]
+    lappend moved [list $buffer $name $candidates $new_arrival]
   }
-  set hung $moved
+  set macro_buffers $moved
+}
+
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry buffer name
+  dict set measured $name [[[$buffer findITerm A] getNet] getName] [macro_error $name $macro_aim]
+  set best_net ""
+  dict for {net error} [dict get $measured $name] {
+    if {$best_net eq "" || abs($error) < abs($best_error)} {
+      set best_net $net
+      set best_error $error
+    }
+  }
+  hang_buffer $buffer [$block findNet $best_net]
+  puts [format "kept: %s on %s, %+.1f ps off" $name $best_net $best_error]
 }
 estimate_parasitics -placement
 report_clock_sinks core_clk
