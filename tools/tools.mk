@@ -521,3 +521,37 @@ bench-seeds-cases:
 	@echo "bench-seeds-cases: every bad input was refused"
 
 .PHONY: bench-seeds bench-seeds-cases
+
+# SRAM PORT ACTIVITY
+# The power check's run of the release bench (design.json's first bench run, whose window [power]
+# names) under a top that counts each bank's SRAM port edges in that window, at each grade's period
+# from its design file. SRAM_REPORT_DIR/SRAM_REPORT_PREFIXGRADE, where it holds a power run of the
+# ungated layout, adds the block's power with gated ports.
+SRAM_TEST          ?= workload
+SRAM_SEED          ?= 1
+SRAM_OUT           ?= $(BUILD)/power/sram_activity
+SRAM_REPORT_DIR    ?= $(BUILD)/signoff
+SRAM_REPORT_PREFIX ?=
+SRAM_FILES         := $(BENCH_FILES) $(ROOT)/tests/power/rsu_sram_activity_tb.sv
+
+sram_report = $(wildcard $(SRAM_REPORT_DIR)/$(SRAM_REPORT_PREFIX)$(1)/report.json)
+
+define sram_run
+	@echo "sram activity: $(SRAM_TEST) seed $(SRAM_SEED), grade $(1)"
+	@period=$$(python3 $(ROOT)/scripts/sram_activity.py period $(call grade_design,$(1))) || exit 1; \
+	  cd $(ROOT) && $(SIM_RUN) --build-threads $(THREADS) $(SRAM_FILES) --top rsu_sram_activity_tb \
+	    --timescale 1ns/1ps +test=$(SRAM_TEST) +seed=$(SRAM_SEED) +period_ns=$$period >$(SRAM_OUT)/$(1).log 2>&1; \
+	  echo $$? >$(SRAM_OUT)/$(1).exit
+
+endef
+
+sram-activity: $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
+	@rm -rf $(SRAM_OUT)
+	@mkdir -p $(SRAM_OUT)
+	$(foreach grade,$(GRADES),$(call sram_run,$(grade)))
+	python3 $(ROOT)/scripts/sram_activity.py report --lib $(MACRO_LIB) --macro $(MACRO) \
+	  --test $(SRAM_TEST) --seed $(SRAM_SEED) --csv $(SRAM_OUT)/activity.csv \
+	  $(foreach grade,$(GRADES),--grade $(grade) $(SRAM_OUT)/$(grade).log $(call grade_design,$(grade)) \
+	    $(if $(call sram_report,$(grade)),--power $(grade) $(call sram_report,$(grade)) $(ROOT)/signoff/$(grade).limits.toml))
+
+.PHONY: sram-activity
