@@ -40,7 +40,7 @@ early: $(PNR_DIR)/placed.def grade-designs
 # Every check of a landing, in the order of their cost
 ci: model-test grade-cases bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
     test-check-floorplan own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof \
-    bench-seeds bench-seeds-cases
+    bench-seeds bench-seeds-cases power-cases
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
@@ -63,4 +63,71 @@ handoff: layout views top-trial
 eco-signoff: eco
 	$(SIGNOFF) run signoff/rsu_eco.toml -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) --out $(SIGNOFF_OUT)/eco_$(ECO)
 
-.PHONY: model-test bench mutants coverage early ci layout signoff handoff eco-signoff
+# POWER PLAN
+# Each power run's instance table split by unit and kind, checked against its
+# report.json, and the registers behind clock gates in the layout's netlist.
+# POWER_TABLES lists the tables of the grades in POWER_GRADES, in that order.
+POWER_GRADES  ?= $(GRADES)
+POWER_TABLES  ?= $(foreach grade,$(POWER_GRADES),build/signoff/$(grade)/power/instances.tsv)
+POWER_NETLIST ?= $(PNR_DIR)/final.v
+POWER_CLOCKS  ?= core_clk ring_clk
+POWER_LIBS     = $(LIBS_TT) $(MACRO_LIB)
+POWER_OUT     ?= build/power
+
+define power_units
+	python3 scripts/power_by_unit.py $(2) --report $(dir $(2))../report.json --limits signoff/$(1).limits.toml \
+	  --netlist $(POWER_NETLIST) --lib $(POWER_LIBS) $(addprefix --clock ,$(POWER_CLOCKS)) \
+	  --title "$(2), grade $(1)" --csv $(POWER_OUT)/units_$(1).csv > $(POWER_OUT)/units_$(1).txt; \
+	  status=$$?; cat $(POWER_OUT)/units_$(1).txt; exit $$status
+
+endef
+
+power-plan:
+	@test $(words $(POWER_GRADES)) -eq $(words $(POWER_TABLES)) \
+	  || { echo "power-plan: $(words $(POWER_TABLES)) tables for $(words $(POWER_GRADES)) grades"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	$(foreach pair,$(join $(POWER_GRADES),$(addprefix :,$(POWER_TABLES))),\
+	  $(call power_units,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))
+	python3 scripts/gated_registers.py $(POWER_NETLIST) --lib $(POWER_LIBS) --title "$(POWER_NETLIST)" \
+	  > $(POWER_OUT)/gated_registers.txt; status=$$?; cat $(POWER_OUT)/gated_registers.txt; exit $$status
+
+# Each bad input must make its script fail, and for its own fault
+POWER_CASES     := tests/cases/power
+POWER_CASES_OUT := build/cases/power
+
+define power_case
+	@if $(1) > $(POWER_CASES_OUT)/$(2).log 2>&1; then echo "$(2): passed"; exit 1; fi
+	@grep -q '$(3)' $(POWER_CASES_OUT)/$(2).log || { echo "$(2): refused without '$(3)'"; \
+	  tail -5 $(POWER_CASES_OUT)/$(2).log; exit 1; }
+	@echo "$(2): refused, $(3)"
+
+endef
+
+power_case_units = python3 scripts/power_by_unit.py $(POWER_CASES)/$(1) --report $(POWER_CASES)/report.json \
+  --limits signoff/rsu.limits.toml --netlist $(POWER_CASES)/block.v --lib $(POWER_CASES)/cells.lib --clock clk
+power_case_gated = python3 scripts/gated_registers.py $(POWER_CASES)/$(1).v --lib $(POWER_CASES)/cells.lib
+power_case_activity = python3 scripts/sram_activity.py report --lib $(MACRO_LIB) \
+  --grade rsu $(POWER_CASES)/activity/$(1).log $(POWER_CASES)/activity/design.json
+
+power-cases:
+	@rm -rf $(POWER_CASES_OUT)
+	@mkdir -p $(POWER_CASES_OUT)
+	$(call power_case_units,instances.tsv) > $(POWER_CASES_OUT)/good_table.log \
+	  || { echo "power_by_unit failed on the good table"; tail -5 $(POWER_CASES_OUT)/good_table.log; exit 1; }
+	$(call power_case_gated,block) > $(POWER_CASES_OUT)/good_netlist.log \
+	  || { echo "gated_registers failed on the good netlist"; tail -5 $(POWER_CASES_OUT)/good_netlist.log; exit 1; }
+	$(call power_case_activity,good) > $(POWER_CASES_OUT)/good_activity.log \
+	  || { echo "sram_activity failed on the good log"; tail -5 $(POWER_CASES_OUT)/good_activity.log; exit 1; }
+	$(call power_case,$(call power_case_units,short_table.tsv),short_table,sequential_power_mw .* MISS)
+	$(call power_case,$(call power_case_units,bad_row.tsv),bad_row,cannot read)
+	$(call power_case,$(call power_case_units,missing_instance.tsv),missing_instance,are not in)
+	$(call power_case,$(call power_case_gated,open_clock),open_clock,has no driver)
+	$(call power_case,$(call power_case_gated,unknown_cell),unknown_cell,is in no Liberty)
+	$(call power_case,$(call power_case_activity,no_window),no_window,no core edge counted)
+	$(call power_case,$(call power_case_activity,wrong_period),wrong_period,design file gives)
+	$(call power_case,$(call power_case_activity,ungated),ungated,wclk rose)
+	$(call power_case,$(call power_case_activity,failed_run),failed_run,exited 1)
+	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
+	@echo "power-cases: every bad input was refused"
+
+.PHONY: model-test bench mutants coverage early ci layout signoff handoff eco-signoff power-plan power-cases

@@ -279,3 +279,27 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,285
+   * - base12_rsu_1200
+     - sign-off's power and IR-drop checks of the release 1.2 layout (d531055 rebuilt at 3433a12, release DEF) at 1.2 GHz on the workload window: power_mw 102.30, block 75.90 mW against 44.0 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - base12_rsu
+     - the same at 1.1 GHz: power_mw 93.76, block 69.76 mW against 40.5 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - power_plan_13
+     - power of both base12 runs by unit and kind, registers behind clock gates (78.7%), SRAM port edges in the bench's window, block with gated SRAM ports 41.64 and 38.51 mW (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

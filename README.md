@@ -136,8 +136,8 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 - `signoff run --early` on the placed DEF, the floorplan check and its bad
   layout, the bad inputs of the views check and of the ECO patch check, the
   trial ECO's bench and its bad inputs, the changed ECO base, the two mutant
-  checks, and the workload figure over eight seeds at both periods with its
-  bad inputs.
+  checks, the workload figure over eight seeds at both periods with its
+  bad inputs, and the bad inputs of the power plan's scripts.
 
 In a clean clone with an empty HOME, `.ci/run` passed in 8.7 minutes at
 commit c3f71a5.
@@ -155,6 +155,12 @@ all-X, and the scan shift through every chain. `make worst-paths` writes the
 five worst endpoints of each mode, `make plan-classes` sorts the setup
 endpoints into the closure classes, `make port-slack` gives each port group's
 slack at both grades and `make leakage` the leakage by threshold flavour.
+`make power-plan` splits each grade's power run by unit and kind, checks the
+split against the run's totals and counts the registers behind clock gates in
+the layout's netlist (`POWER_TABLES`, `POWER_NETLIST`). `make sram-activity`
+counts each bank's SRAM port edges over the bench's workload window at both
+periods and estimates the SRAM view's power with gated port clocks (run
+record "Power plan for release 1.3").
 `GRADE=rsu` or `GRADE=rsu_1200` picks the grade of the own checks. The core
 period is stated once per grade: design.json holds the 1.1 GHz grade's, and
 scripts/grade_design.py writes the 1.2 GHz grade's design file from it with the
