@@ -221,3 +221,63 @@ both grades, was read against its budgets before the closing runs.
        power is reported in three parts: logic, the view's own SRAM power,
        the adder, which is not the block's power.
      - sign-off's ir check at both grades; README power table
+
+Findings for the power recovery
+-------------------------------
+
+The plan for release 1.3, which gates each SRAM port's clock, was read
+against the released RTL, tree stage and constraints and against both grades'
+limits before the RTL was changed. Power is judged on the workload window
+(from the bench's workload_start_ns to workload_end_ns) at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The released tree stage took rclk and wclk off the clock before the
+       tree. With gates in front of the pins, each gate's output would then
+       have no load, the leaf-copying step would find no leaf net and delete
+       the gate, and the macros would hang ungated on one buffer again. The
+       bench would still pass.
+     - The stage takes the macro gates' clock pins off instead, leaves the
+       gates out of leaf copying and hangs them beside their macro, aimed at
+       the flops' mean less the advance and the gate's delay.
+     - ``make macro-clock-check`` on the routed netlist (own checks of
+       ``make signoff``) and on the placed netlist (CI), seen to fail on the
+       1.2 layout; block_power_mw in sign-off
+   * - P2
+     - high
+     - The clock-gate wrapper's ICGx1 gives about 400 ps of transition into
+       the macro's 25 fF clock pin at SS, against 70 ps, and lands the pin
+       over the 350 ps insertion cap.
+     - The macro gates are ICGx8DC (LVT) in a wrapper of their own,
+       rsu_macro_clock_gate. The gate's delay is counted in the skew over
+       every sink.
+     - ``make clock-report`` (insertion, skew with gate pins, clock-path
+       transition at every corner); hold at the macro data pins at FF in
+       sign-off's slack check
+   * - P3
+     - medium
+     - Power over the whole bench run counts a long tail of flush, directed
+       records and ring traffic with few SRAM accesses, so with gated ports
+       the figure reads low and overstates the saving.
+     - Both grades' limits give [power] the workload window.
+     - sign-off's power check, whose note names the window counted
+   * - P4
+     - low
+     - A gate held open changes no port, so the bench cannot see it, and a
+       power goal with several milliwatts of room would pass a bank whose
+       two gates are held open.
+     - The goals are set from the window's estimate (44.0 mW at 1.2 GHz,
+       40.5 mW at 1.1 GHz). Assertions in rsu_sram require each port's clock
+       to be high in a cycle exactly when its enable was high at the cycle's
+       rising edge, outside shift.
+     - block_power_mw in both grades; ``make gating-cases`` (CI): the locked
+       bench fails on a gate held open and on one held closed

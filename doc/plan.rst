@@ -342,6 +342,111 @@ core inputs. Eight chains are stitched by placement: chains 0 to 6 hold the
 clock domain. The reset synchronisers and the synchronisers' first stages stay
 out of the chains.
 
+Power recovery (release 1.3)
+----------------------------
+
+The chip carries 128 instances of the block, so release 1.3 cuts the block's
+power at both grades on the same outline, pins, pin order, macro places and
+spare plan, with one layout as before. Power is judged on the bench's
+workload window (workload_start_ns to workload_end_ns) at TT, as sign-off's
+figure less the drop adder of the eight SRAMs: at most 44.0 mW at 1.2 GHz and
+40.5 mW at 1.1 GHz.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.2 layout the block draws 75.9 mW at 1.2 GHz and 69.8 mW at
+1.1 GHz on the window (run record "Power plan for release 1.3", runs
+base12_rsu_1200 and base12_rsu). The SRAM views take 52.8 and 48.5 mW of it
+(estimates, typical-only view). The view charges 1.345 pJ on every rise and
+fall of rclk and wclk, whatever ren_in and wen_in are, and both port clocks ran
+on every core cycle.
+
+.. list-table:: Release 1.2 layout at 1.2 GHz, workload window, TT (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Registers
+     - Combinational
+     - Total
+   * - input
+     - 0.24
+     - 0.94
+     - 0.17
+     - 1.35
+   * - key lanes (4)
+     - 0.82
+     - 3.25
+     - 1.38
+     - 5.45
+   * - banks (8)
+     - 0.82
+     - 5.02
+     - 2.40
+     - 8.25
+   * - drain
+     - 0.34
+     - 1.13
+     - 0.71
+     - 2.18
+   * - ring
+     - 0.01
+     - 0.47
+     - 0.03
+     - 0.50
+   * - clock network
+     - 5.21
+     -
+     -
+     - 5.21
+   * - logic, spares included
+     - 7.45
+     - 10.95
+     - 4.69
+     - 23.09
+
+Of the 14,753 registers, 78.7% already sit behind a clock gate (input 96.5%,
+key lanes 92.0%, drain 92.6%, banks 73.8%, ring 61.4%). All registers
+together draw 10.9 mW, and the 3,142 ungated ones have no enable of their own
+to gate on. Without an activity count per register the report gives no gain
+that can be estimated before the run, so the logic stays as frozen and only
+the SRAM ports change.
+
+SRAM port clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM port is clocked through a gate of its own (rsu_macro_clock_gate,
+ICGx8DC LVT), enabled by the rsu_bank register that already drives the port's
+enable: write_enable for wclk and read_enable for rclk. The test enable is
+``scan_en``, as for every other gate, so shift opens both. ren_in and wen_in
+stay connected, and at a removed edge the macro does what it does with the
+enable low (no write, read data held). The read data register is clocked a
+cycle after the read and sees the held output. ICGx1 would give about 400 ps
+of transition into the 25 fF clock pin at SS, so the wrapper uses the strong
+gate (about 40 ps of delay and 50 ps of transition).
+
+In the bench's window each bank writes on about 450 and reads on about 225 of
+every 1,000 cycles, so a port is clocked on a third of the edges. That puts
+the SRAM views at about 18.4 mW at 1.2 GHz and 17.1 mW at 1.1 GHz, and the
+block at about 41.6 and 38.5 mW (estimates, before the gates and the tree
+change).
+
+A gate held open changes nothing at the ports. Two assertions in rsu_sram
+(read_clock_follows_enable, write_clock_follows_enable) require each port's
+clock to be high in a cycle exactly when its enable was high at the cycle's
+rising edge, outside shift, so the locked bench fails on a gate held open or
+held closed. The flow check ``make macro-clock-check`` carries the rule to
+the placed and routed netlists: each of the 16 macro clock pins must be
+driven by a gate whose enable is its own bank's read_enable or write_enable.
+
+The tree stage takes the gates' clock pins off the tree, leaves them out of
+leaf copying and hangs each SRAM's two gates on a buffer beside its clock
+pins, aimed at the flops' mean less the advance and the gate's delay. The
+gate's delay is counted in the 80 ps of skew over every sink, gate pins
+included, and in the 350 ps of insertion (Ray sorting unit: clock tree,
+routing and finish, section Clock tree).
+
 Sizes and margins
 -----------------
 
