@@ -408,10 +408,9 @@ on every core cycle.
 
 Of the 14,753 registers, 78.7% already sit behind a clock gate (input 96.5%,
 key lanes 92.0%, drain 92.6%, banks 73.8%, ring 61.4%). All registers
-together draw 10.9 mW, and the 3,142 ungated ones have no enable of their own
-to gate on. Without an activity count per register the report gives no gain
-that can be estimated before the run, so the logic stays as frozen and only
-the SRAM ports change.
+together draw 10.9 mW. For the 3,142 ungated ones the run record has no
+activity per register, so no gain from gating them can be estimated before a
+run. The logic therefore stays as frozen and only the SRAM ports change.
 
 SRAM port clock gates
 ~~~~~~~~~~~~~~~~~~~~~
