@@ -39,21 +39,24 @@ early: $(PNR_DIR)/placed.def grade-designs
 
 # Every check of a landing, in the order of their cost
 ci: model-test grade-cases bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
-    test-check-floorplan own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof \
-    bench-seeds bench-seeds-cases power-cases
+    test-check-floorplan macro-clock-check-placed macro-clock-cases own-cases views-cases eco-cases eco-bench \
+    eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases power-cases
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
 
 # Full sign-off of the one layout at each grade, then the checks the sign-off
-# command does not make, at that grade's period. Run from an empty build folder
-# it rebuilds every result from the committed files.
+# command does not make, at that grade's period, and once the macro clock
+# gates of the routed netlist. Run from an empty build folder it rebuilds every
+# result from the committed files.
 signoff: layout grade-designs
 	@status=0; for grade in $(GRADES); do \
 	  echo "$(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade"; \
 	  $(SIGNOFF) run signoff/$$grade.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade || status=1; \
 	  $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory macro-clock-check || { echo "macro-clock-check FAIL"; status=1; }; \
+	exit $$status
 
 handoff: layout views top-trial
 

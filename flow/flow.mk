@@ -247,6 +247,55 @@ $(PNR_DIR)/final.png: $(FLOW_DIR)/final_image.tcl $(PNR_DIR)/final.def
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl \
 	  > $(PNR_LOGS)/final_image.log 2>&1 || { tail -25 $(PNR_LOGS)/final_image.log; exit 1; }
 
+# MACRO CLOCK GATES
+# The targets have no prerequisites, so that a check never starts a layout
+# run. A missing netlist fails them.
+MACRO_CLOCK_CHECK := python3 scripts/check_macro_clocks.py --macro $(MACRO)
+
+.PHONY: macro-clock-check macro-clock-check-placed macro-clock-cases
+
+macro-clock-check:
+	$(MACRO_CLOCK_CHECK) $(PNR_DIR)/final.v
+
+macro-clock-check-placed:
+	$(MACRO_CLOCK_CHECK) $(PNR_DIR)/placed.v
+
+# Each bad netlist must fail for its own fault, and the good one must pass
+MACRO_CLOCK_CASES     := tests/cases/macro_clocks
+MACRO_CLOCK_CASES_OUT := build/cases/macro_clocks
+
+define macro_clock_case
+	@if $(MACRO_CLOCK_CHECK) $(2) > $(MACRO_CLOCK_CASES_OUT)/$(1).log 2>&1; then \
+	  echo "macro clock check passed on $(1)"; exit 1; fi
+	@grep -qF '$(strip $(3))' $(MACRO_CLOCK_CASES_OUT)/$(1).log \
+	  || { echo "macro clock check refused $(1) without '$(strip $(3))'"; cat $(MACRO_CLOCK_CASES_OUT)/$(1).log; exit 1; }
+	@echo "$(1): refused, $(strip $(3))"
+
+endef
+
+macro-clock-cases:
+	@rm -rf $(MACRO_CLOCK_CASES_OUT)
+	@mkdir -p $(MACRO_CLOCK_CASES_OUT)
+	@$(MACRO_CLOCK_CHECK) $(MACRO_CLOCK_CASES)/good.v --macros 1 > $(MACRO_CLOCK_CASES_OUT)/good.log 2>&1 \
+	  && grep -q '^MACRO CLOCKS PASS$$' $(MACRO_CLOCK_CASES_OUT)/good.log \
+	  || { echo "macro clock check refused the good netlist"; cat $(MACRO_CLOCK_CASES_OUT)/good.log; exit 1; }
+	@echo "good: passed, $$(grep -c ' pass$$' $(MACRO_CLOCK_CASES_OUT)/good.log) pins"
+	$(call macro_clock_case,buffer_clock,$(MACRO_CLOCK_CASES)/buffer_clock.v --macros 1,MISS no clock gate: on macro_clkbuf_0)
+	$(call macro_clock_case,other_bank,$(MACRO_CLOCK_CASES)/other_bank.v --macros 2,\
+	  MISS ENA from g_bank[1].u_bank.read_enable)
+	$(call macro_clock_case,read_on_write,$(MACRO_CLOCK_CASES)/read_on_write.v --macros 1,\
+	  MISS ENA from g_bank[0].u_bank.write_enable)
+	$(call macro_clock_case,ena_tied,$(MACRO_CLOCK_CASES)/ena_tied.v --macros 1,MISS ENA tied by tie_read_enable)
+	$(call macro_clock_case,se_not_scan_en,$(MACRO_CLOCK_CASES)/se_not_scan_en.v --macros 1,MISS SE from port test_mode)
+	$(call macro_clock_case,se_inverted,$(MACRO_CLOCK_CASES)/se_inverted.v --macros 1,MISS SE is the complement of scan_en)
+	$(call macro_clock_case,inverted_enable,$(MACRO_CLOCK_CASES)/inverted_enable.v --macros 1,\
+	  MISS ENA is the complement of g_bank[0].u_bank.write_enable)
+	$(call macro_clock_case,shared_gate,$(MACRO_CLOCK_CASES)/shared_gate.v --macros 1,MISS gate shared with)
+	$(call macro_clock_case,truncated,$(MACRO_CLOCK_CASES)/truncated.v --macros 1,the netlist was not read)
+	$(call macro_clock_case,macro_count,$(MACRO_CLOCK_CASES)/good.v,MISS 1 macro of $(MACRO))
+	$(call macro_clock_case,missing_file,$(MACRO_CLOCK_CASES)/missing.v,cannot read)
+	@echo "macro-clock-cases: every bad netlist was refused"
+
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, from a copy
 # of the constraints without set_driving_cell. With several corners loaded the

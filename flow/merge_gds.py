@@ -56,7 +56,11 @@ def main():
         print(f"merge_gds: {len(layout.top_cells())} top cells", file=sys.stderr)
         return 1
 
-    layout.write(arguments.out)
+    # Time stamps are left out, so that a GDS rebuilt from the released DEF
+    # has the released checksum.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.out, save)
     instances = sum(1 for _ in top.each_inst())
     print(f"merge_gds: {arguments.out}, top {top.name}, {instances} instances, "
           f"{len(masters)} masters, black boxes: {' '.join(arguments.black_box) or 'none'}")
