@@ -324,6 +324,41 @@ mutant-proof:
 	@read result rest <$(PROOF_DIR)/wait_term/run/status && [ "$$result" = FAIL ] \
 	  || { echo "mutant-proof: no counterexample with $(notdir $(PROOF_BAD))"; exit 1; }
 	@echo "mutant-proof: $(notdir $(PROOF_PATCH)) proved equivalent, $(notdir $(PROOF_BAD)) refused"
+	$(call sram_proof,read_gate_open,$(SRAM_PROOF_PATCH))
+	@read result rest <$(PROOF_DIR)/read_gate_open/run/status && [ "$$result" = PASS ] \
+	  && grep -q 'successful proof by k-induction' $(PROOF_DIR)/read_gate_open/proof.log \
+	  || { echo "mutant-proof: no full proof with $(notdir $(SRAM_PROOF_PATCH))"; exit 1; }
+	$(call sram_proof,read_gate_closed,$(SRAM_PROOF_BAD))
+	@read result rest <$(PROOF_DIR)/read_gate_closed/run/status && [ "$$result" = FAIL ] \
+	  || { echo "mutant-proof: no counterexample with $(notdir $(SRAM_PROOF_BAD))"; exit 1; }
+	@echo "mutant-proof: $(notdir $(SRAM_PROOF_PATCH)) proved equivalent, $(notdir $(SRAM_PROOF_BAD)) refused"
+
+# Proof that the SRAM wrapper with its read gate held open has the wrapper's outputs
+# The macro's read port acts only while ren_in is high, so the extra read clocks change nothing.
+# The macro model is read without its port events, which only post to the testbench, and the
+# copy must still hold its read port. A copy with the read gate held closed must end with a
+# counterexample.
+SRAM_PROOF_SBY   ?= $(ROOT)/tests/formal/sram_gate_mutant.sby
+SRAM_PROOF_PATCH ?= $(ROOT)/tests/cases/gating/read_gate_open.patch
+SRAM_PROOF_BAD   ?= $(MUTANTS)/sram_read_gate_closed.patch
+
+define sram_proof
+	@rm -rf $(PROOF_DIR)/$(1)
+	@mkdir -p $(PROOF_DIR)/$(1)/in
+	@cp $(SRAM_PROOF_SBY) $(ROOT)/tests/models/ICGx8DC_ASAP7_75t_L.sv $(ROOT)/rtl/rsu_macro_clock_gate.sv \
+	  $(ROOT)/rtl/rsu_sram.sv $(PROOF_DIR)/$(1)/in/
+	@sed -e '/^package /,/^endpackage/d' -e '/^  \/\/ EVENTS/,/^  \/\/ READ PORT/{/READ PORT/!d}' $(MACRO_MODEL) \
+	  >$(PROOF_DIR)/$(1)/in/$(MACRO).sv
+	@! grep -qE '_events|post\(' $(PROOF_DIR)/$(1)/in/$(MACRO).sv && grep -q 'posedge rclk' $(PROOF_DIR)/$(1)/in/$(MACRO).sv \
+	  || { echo "mutant-proof: port events not taken cleanly out of $(MACRO_MODEL)"; exit 1; }
+	@patch -s -o $(PROOF_DIR)/$(1)/patched.sv $(ROOT)/rtl/rsu_sram.sv $(2)
+	@sed 's/^module rsu_sram (/module rsu_sram_mutant (/' $(PROOF_DIR)/$(1)/patched.sv >$(PROOF_DIR)/$(1)/in/rsu_sram_mutant.sv
+	@echo "proof with $(notdir $(2))"
+	@cd $(PROOF_DIR)/$(1)/in && $(PROOF_RUN) -f -d ../run $(notdir $(SRAM_PROOF_SBY)) >../proof.log 2>&1; \
+	  grep -E 'summary: (engine|successful|counterexample|Elapsed clock)|DONE' $(PROOF_DIR)/$(1)/proof.log \
+	  || tail -3 $(PROOF_DIR)/$(1)/proof.log
+
+endef
 
 .PHONY: reset-x-mutant mutant-proof
 
@@ -385,6 +420,17 @@ own-cases: $(APPROVED) $(SIM_MODELS)/cells.f $(SCAN_OUT)/chains.txt
 	@if $(GATE_SIM) $(SCAN_NETLIST) $(SCAN_TB) --top rsu_scan_tb +chains=$(OWN_CASES)/scan/wrong_chains.txt \
 	     >$(OWN_DIR)/cases_scan.log 2>&1; then \
 	  echo "scan shift passed with wrong chain lengths and polarity"; exit 1; fi
+	@mkdir -p $(OWN_DIR)/cases
+	@for rule in $(OWN_CASES)/scan/*.sed; do \
+	  name=$$(basename $$rule .sed); netlist=$(OWN_DIR)/cases/scan_$$name.v; log=$(OWN_DIR)/cases/scan_$$name.log; \
+	  sed -f $$rule $(SCAN_NETLIST) >$$netlist || exit 1; \
+	  if cmp -s $(SCAN_NETLIST) $$netlist; then echo "$$name changes nothing in $(SCAN_NETLIST)"; exit 1; fi; \
+	  if $(GATE_SIM) $$netlist $(SCAN_TB) --top rsu_scan_tb +chains=$(SCAN_OUT)/chains.txt >$$log 2>&1; then \
+	    echo "scan shift passed with $$name"; exit 1; fi; \
+	  grep -q '^scan: macro clocks, ' $$log && grep -q '^ERROR: .*macro clock: ' $$log \
+	    && ! grep -q 'scan: chain [0-9]* FAIL' $$log \
+	    || { echo "scan shift refused $$name, but not for its macro clocks: $$log"; exit 1; }; \
+	done
 	@if $(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk scan-enable-report SE_CORNERS=SS \
 	     SE_SDC=$(OWN_CASES)/scan_enable/held.sdc SE_OUT=$(OWN_DIR)/cases/scan_enable >/dev/null 2>&1; then \
 	  echo "scan-enable report passed with scan_en held by case analysis"; exit 1; fi
@@ -555,3 +601,45 @@ sram-activity: $(foreach grade,$(GRADES),$(call grade_design,$(grade)))
 	    $(if $(call sram_report,$(grade)),--power $(grade) $(call sram_report,$(grade)) $(ROOT)/signoff/$(grade).limits.toml))
 
 .PHONY: sram-activity
+# GATED SRAM PORT CLOCKS
+# The locked bench runs its workload on copies of the RTL. The release copy must pass clean. Each
+# case in GATING_CASES (patch name and assertion) patches its copy, and every concurrent assertion
+# that fails there must be the named one. A case passes only on exit 1 with the bench's verdict
+# printed, so a compile error, a crash or a run that stopped early fails like a clean run.
+GATING_CASES ?= read_gate_open:read_clock_follows_enable write_gate_closed:write_clock_follows_enable
+GATING_DIR   ?= $(ROOT)/tests/cases/gating
+GATING_RUN   ?= +test=workload +seed=1
+GATING_OUT   ?= $(BUILD)/cases/gating
+GATING_FILES := $(ROOT)/tests/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tests/models/ICGx8DC_ASAP7_75t_L.sv $(MACRO_MODEL) \
+                $(ROOT)/tb/rsu_tb_pkg.sv $(ROOT)/tb/rsu_tb.sv
+
+# Arguments: case name, patch, assertion. The release run has neither patch nor assertion.
+define gating_run
+	@rm -rf $(GATING_OUT)/$(1)
+	@mkdir -p $(GATING_OUT)/$(1)
+	@cp -r $(ROOT)/rtl $(GATING_OUT)/$(1)/rtl
+	$(if $(2),@patch -s -p1 -d $(GATING_OUT)/$(1) <$(2) || { echo "$@: $(notdir $(2)) does not apply"; exit 1; }
+	@if diff -rq $(ROOT)/rtl $(GATING_OUT)/$(1)/rtl >/dev/null; then echo "$@: $(notdir $(2)) changes nothing"; exit 1; fi)
+	@log=$(GATING_OUT)/$(1)/sim.log; \
+	  cd $(ROOT) && $(SIM_RUN) --build-threads $(THREADS) $(GATING_OUT)/$(1)/rtl/*.sv $(GATING_FILES) \
+	    --top rsu_tb --timescale 1ns/1ps $(GATING_RUN) >$$log 2>&1; code=$$?; \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  failed=$$(grep -c '\[ProcAssertFail\]' $$log); \
+	  named=$$(grep -A1 '\[ProcAssertFail\]' $$log | grep -cE 'Scope: [^ ]*\.u_sram\.$(or $(3),-)$$'); \
+	  banks=$$(grep -A1 '\[ProcAssertFail\]' $$log | grep -oE 'g_bank\[[0-9]+\][^ ]*\.u_sram\.$(or $(3),-)$$' | sort -u | wc -l); \
+	  echo "$(1): exit $$code, $${bench:-no verdict}, $$failed assertion failures, $(if $(3),$$named of them $(3) in $$banks banks,$$(grep -c '^ERROR' $$log) errors)"; \
+	  grep -A1 '\[ProcAssertFail\]' $$log | grep -oE 'Scope: .*' | sed -E 's/g_bank\[[0-9]+\]/g_bank[N]/' | sort | uniq -c; \
+	  $(if $(3),[ $$code -eq 1 ] && [ -n "$$bench" ] && [ $$named -gt 0 ] && [ $$named -eq $$failed ],\
+	    [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log) \
+	  || { echo "$@: $(1) $(if $(3),did not fail on $(3) alone,did not pass clean), see $$log"; exit 1; }
+
+endef
+
+gating-cases:
+	@test -n "$(GATING_CASES)" || { echo "gating-cases: no case"; exit 1; }
+	$(call gating_run,release,,)
+	$(foreach case,$(GATING_CASES),$(call gating_run,$(firstword $(subst :, ,$(case))),\
+	  $(GATING_DIR)/$(firstword $(subst :, ,$(case))).patch,$(lastword $(subst :, ,$(case)))))
+	@echo "gating-cases: the release RTL ran clean, and each case failed on its own assertion"
+
+.PHONY: gating-cases
