@@ -38,9 +38,9 @@ early: $(PNR_DIR)/placed.def grade-designs
 	$(SIGNOFF) run signoff/$(LAYOUT_GRADE).toml --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
 
 # Every check of a landing, in the order of their cost
-ci: model-test grade-cases bench mutants coverage synth check-cases place equiv equiv-placed early check-floorplan \
-    test-check-floorplan macro-clock-check-placed macro-clock-cases own-cases views-cases eco-cases eco-bench \
-    eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases power-cases
+ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases place equiv equiv-placed early \
+    check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases own-cases views-cases eco-cases \
+    eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases power-cases
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan

@@ -125,6 +125,9 @@ The test command is `make ci`, which CI runs through `.ci/run`:
 - the model's tests, the check that design.json is the 1.1 GHz grade's, then
   `signoff run` on lock, design and the testbench at each grade, the mutants
   and coverage;
+- the testbench's workload on copies of the RTL with an SRAM port gate held
+  open or closed, where the wrapper's assertion on that port must fail, and
+  on the unchanged RTL, where the run must be clean;
 - synthesis, with a failure on any constraint that can't run or matches
   nothing, an unclocked register or a port without a delay, and the own
   checks' bad inputs;
@@ -151,7 +154,8 @@ grade's period: the cell audit (off-list count, SLVT
 share and spare count), the clock report (insertion, skew and clock-path
 transition at every corner and mode),
 the scan-enable report (shift mode at SS and FF), the reset simulation from
-all-X, and the scan shift through every chain. `make worst-paths` writes the
+all-X, and the scan shift through every chain, with the sixteen SRAM port
+clocks checked during and after shift. `make worst-paths` writes the
 five worst endpoints of each mode, `make plan-classes` sorts the setup
 endpoints into the closure classes, `make port-slack` gives each port group's
 slack at both grades and `make leakage` the leakage by threshold flavour.
@@ -286,6 +290,10 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 - Sign-off's mutant run still lists two control survivors. One is caught by
   the four-state reset check and the other is proved equivalent
   (runs/mutant_survivors.rst); sign-off counts only its two-state runs.
+  Since the SRAM port gates came in, a third survivor is the read gate's
+  enable stuck at 1 in one bank. It is caught by the wrapper's assertion in
+  the simulator, which sign-off's mutant runs leave out, and proved to leave
+  the wrapper's outputs unchanged (Surviving control mutants, section 14).
 - The three SPEF files of the views are one extraction, since ASAP7 has one
   set of RC rules, and the Liberty models are of the functional mode only.
   A trial top reached all 751 signal pins of the abstract with straight nets
