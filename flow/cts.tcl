@@ -117,6 +117,35 @@ foreach gate $gates {
   incr copies $index
 }
 puts "clock gates: $moved moved to the leaves as $copies copies"
+
+# The first tree's leaf buffer under each gate now feeds only its copy. Left in,
+# the second tree drives it as a sink, and 900 such buffers drew about 2 mW at
+# 1.2 GHz, so the copy takes the buffer's input net and the buffer goes.
+set removed 0
+foreach copy [$block getInsts] {
+  if {![regexp {_leaf[0-9]+$} [$copy getName]] || ![string match ICG* [[$copy getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$copy findITerm CLK]
+  while {1} {
+    set feed [$clock_pin getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [llength [input_loads $feed]] != 1} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp {^BUF|^HB} [[$buffer getMaster] getName]]} {
+      break
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+    $clock_pin connect $upstream
+    incr removed
+  }
+}
+puts "clock gates: $removed single-load buffers taken out in front of the copies"
 build_trees
 
 # MACRO GATES ON THE REGISTER TREE
