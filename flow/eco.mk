@@ -35,7 +35,7 @@ eco-synth: $(ECO_RTL)
 # that the release recorded in runs/, or a rebuilt base, from a changed tool or
 # kit, would take the patch without a word. `make release-checksum` writes the
 # record from the layout in $(PNR_DIR).
-ECO_BASE_RECORD ?= runs/release_12.sha256
+ECO_BASE_RECORD ?= runs/release_13.sha256
 
 $(ECO_DIR)/base_check.txt: scripts/base_checksum.py $(ECO_BASE_RECORD) $(ECO_BASE).def
 	@mkdir -p $(ECO_DIR)

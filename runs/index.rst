@@ -303,3 +303,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - eco_trial_13
+     - make eco of the trial on the 1.3 layout (0d186c5), the stage's own extraction; an OR2 on bank_pointer[2]'s D gave -28.5, the AO22 patch kept; sign-off pending
+     - +44.1
+     - 0
+     - +10.6
+     - 
+     - 0
+     - 

@@ -173,7 +173,7 @@ the design file that `RSU_DESIGN` names. `build/` is meant to be a link to a
 folder outside the checkout.
 
 `make eco ECO=NAME` checks that the base layout's DEF is the released one
-(runs/release_12.sha256), puts the change in `eco/NAME` onto spare cells of
+(runs/release_13.sha256), puts the change in `eco/NAME` onto spare cells of
 it, rewiring only M1 to M7, and writes the patched RTL, its
 synthesis, the new layout, its GDS and a report of what changed into
 `build/eco/NAME/`. `make eco-signoff ECO=NAME` signs that layout off against
