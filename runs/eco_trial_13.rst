@@ -1,0 +1,178 @@
+Trial ECO on the release 1.3 layout
+===================================
+
+The trial change of ``eco/trial`` (the record input opens one edge after the
+other outputs after every core reset, through a new register
+``ready_armed``, and the drain's bank pointer resets to 4) was ported to the
+1.3 layout, the one with gated SRAM port clocks (commit 0d186c5). The RTL
+patch and the trial's bench are unchanged. The spares and nets were chosen
+again on the 1.3 DEF and netlist, and each net was identified by tracing its
+cone, not by its name. It was made with ``make eco ECO=trial`` and is never
+released.
+
+The base is the layout that ``make layout`` builds at 0d186c5. A rebuild
+that reran every stage gave the same DEF byte for byte. Its checksum is
+recorded in runs/release_13.sha256, and ``make eco`` checks its base against
+that record.
+
+Netlist changes since 1.2
+-------------------------
+
+The 1.2 patch cannot be reused by name. Two of its nets still exist on 1.3
+with the same function (``_014435_``, the synchroniser's QN, and
+``_014015_``, drain_rst_n's QN). Three of its names now denote unrelated logic
+(``net8828`` is a hold buffer's output into a scan input at the west edge,
+``_029416_`` an AND2 output at (119.1, 7.0), ``_049316_`` an INVx2 at
+(50.0, 48.6)), and ``scan_link_1_52735`` is gone. The patch check would have
+accepted the old patch onto those names.
+
+Synthesis also built the two patched cones differently:
+
+- rec_ready is an AND4x2 (``_048831_``, at 30.4, 55.4) of close_q's QN,
+  open_q (rebuffer1393 inverts its QN), the output enable and hold_q's QN. Its
+  output drives the port buffer and the NAND2 with rec_valid that gives the
+  input unit's accept, so the input unit sees the change through the same
+  gate. The output enable flop sits on the east edge (164.7, 52.9), and
+  the wire that runs west to the AND4 carries the output enable itself
+  (INVx3 rebuffer3523 at 122.9, 55.6), where 1.2 had its inverse into an
+  OR3. An inverted copy (``net1390``, INVx1 rebuffer1390 at 93.6, 55.4)
+  branches off that wire into a scan input.
+- bank_pointer[2]'s D is made by the OAI22 ``_062916_`` beside the flop. Its
+  A inputs are the pointer's own QN (``_001651_``) and ``_029619_``, a NAND2
+  of ``net4002`` and the drain's reset. Its B inputs are the OAI211 at the
+  end of the pointer's critical path and another NAND2 with the reset. The D
+  has 69.5 ps of setup slack on the 1.3 layout at the flow's extraction,
+  where the 1.2 layout had 177.0 ps at sign-off's.
+
+Patch
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cluster, place (um)
+     - Function
+   * - spare_c17_dff_0 (SDFHx1)
+     - 17, 32.454 56.160
+     - ``ready_armed``, on its core_clk leaf and scan chain as in the base,
+       beside rec_ready's AND4 (30.4, 55.4)
+   * - spare_c20_nor2_0 (NOR2x1)
+     - 20, 94.986 56.700
+     - D of ``ready_armed``: core_reset_sync_n and output_enable, as the NOR
+       of the synchroniser's QN ``_014435_`` (its flop at 102.5, 50.2) and
+       ``net1390``, whose inverter is 2.7 um away
+   * - spare_c17_nor2_0 (NOR2x1)
+     - 17, 33.210 56.700
+     - open_q and ready_armed into the AND4's B input in place of open_q,
+       as the NOR of open_q's QN ``_014014_`` and ready_armed's QN
+       ``scan_link_1_52251``. rec_ready and the accept then carry
+       ``output_enable & ready_armed``, and rebuffer1393 keeps no load
+   * - spare_c30_ao22_0 (AO22x1)
+     - 30, 137.862 78.030
+     - both A inputs of the OAI22 ``_062916_``: ``(A1 | A2) & drain_rst_n``
+       from ``_001651_``, ``_029619_`` and the reset ``net1396``, so the
+       OAI22 gives 1 (reset value 1) while the drain is in reset
+
+The trial takes four spares in three clusters, one of them a flop. Both
+NOR2s make the AND of two signals from their inverses, because near each
+gate only the inverses are at hand (flop QNs and ``net1390``). The AO22 keeps
+the change off the pointer's critical input (B1 of the OAI22), and the A
+inputs have 127.7 ps (A2) and 588.3 ps (A1) of setup slack in the base.
+
+A first patch followed the 1.2 port for the pointer, with spare_c21_or2_0 of
+the old D and drain_rst_n's QN in front of the flop. The OAI22xp5 then
+drove 23 um to cluster 21 and the OR2 back, and the stage reported:
+
+.. code-block:: text
+
+   metal_eco setup, slow corner:
+   worst slack max -28.5
+   ...
+     1    4.2  154.2   78.8  976.2 ^ _062916_/Y (OAI22xp5_ASAP7_75t_R)
+     1    3.8   32.3   56.5 1032.8 ^ spare_c21_or2_0/Y (OR2x2_ASAP7_75t_L)
+                            -28.5   slack (VIOLATED)
+
+That patch was replaced by the AO22 before any further step.
+
+Results
+-------
+
+``make eco ECO=trial``: the base DEF matched runs/release_13.sha256, 4 spares
+were claimed, 14 nets got new pins (the three tie nets and ``net1393``, which
+loses its only load, included) and 14 nets were rerouted. The change added
++151.9 um of wire, detailed routing left no violation and the antenna check
+found none. Shapes changed on M1 to M7 and V1 to V6 (M1 14, V1 14, M2 14,
+V2 12, M3 12, V3 8, M4 8, V4 6, M5 6, V5 6, M6 6, V6 5, M7 5 nets). No
+special net changed, and no cell was added, removed, resized or moved. A
+second run gave the same DEF.
+
+.. code-block:: text
+
+   eco_patch: 4 spares claimed in clusters 17 20 30, 14 nets change
+   note: net net1393 keeps its driver rebuffer1393/Y and has no load left
+   metal_eco: 14 nets changed, 14 rerouted
+   wire length: base 363164.7 um, eco 363316.6 um, added +151.9 um
+
+The figures below are on the flow's own extraction, the finish stage's for
+the base and the ECO stage's for the trial, with propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 layout
+     - Trial ECO
+   * - Setup, worst, SS
+     - +44.1 ps
+     - +44.1 ps
+   * - Hold, worst, FF
+     - +10.6 ps
+     - +10.6 ps
+   * - Setup at rec_ready, SS
+     - +93.1 ps
+     - +92.1 ps
+   * - Hold at rec_ready, FF
+     - +51.0 ps
+     - +46.4 ps
+   * - Setup at bank_pointer[2]'s D, SS
+     - +69.5 ps
+     - +56.1 ps
+   * - Hold at bank_pointer[2]'s D, FF
+     - +53.4 ps
+     - +55.8 ps
+   * - Setup and hold at ready_armed's D
+     - none
+     - +470.0 ps, +73.5 ps
+
+rec_ready loses 1.0 ps, since the output enable's path into the AND4 is
+untouched and only the open_q input passes the new NOR2. The pointer's D
+loses 13.4 ps through the AO22. Both keep more than the 15 ps ECO reserve of
+the closure plan (Ray sorting unit: clock tree, routing and finish, section
+Release 1.2: closing at 833 ps, Plan).
+
+Checks
+------
+
+- ``make eco-bench eco-bench-cases eco-cases``: the patched RTL passes the
+  three runs with its checker and probes, the checkers refuse the release
+  RTL, the probes refuse both bad patches, and every bad ECO patch and the
+  changed base are refused.
+- The ECO's layout netlist (final.v) ran in the simulator, without timing,
+  under the trial's bench top with the release bench and the checker
+  (reset_core seed 8, reset_both seed 10, flush seed 6): BENCH PASS and no
+  error, with 13, 43 and 1 resets checked. The base's final.v passes the
+  release bench in the same runs and fails the checker on every reset.
+- In the reset_both run a scratch top, which reads the pointer flops' QN by
+  hierarchy, found bank_pointer at 4 after all 43 drain reset releases on the
+  ECO netlist and at 0 on the base.
+- The equivalence job for the placed netlist, pointed at the ECO's final.v
+  and the patched RTL, gave no answer after 14 minutes, having paired almost
+  no registers. The same job on the base's final.v and the release RTL ended
+  the same way, so the job does not reach a routed netlist, and the
+  layout's equivalence is left to sign-off.
+
+Sign-off
+--------
+
+The sign-off run of the trial ECO on the 1.3 layout is pending.
