@@ -6,19 +6,20 @@ rsu,bench_flush_128_bins_cycles,225
 rsu,bench_records_per_kcycle,3625
 rsu,bench_workload_end_ns,19238
 rsu,bench_workload_start_ns,1058
-rsu,cell_area_um2,9037.78
+rsu,block_power_mw,38.9142
+rsu,cell_area_um2,9070.33
 rsu,core_area_um2,17787.6
 rsu,die_area_um2,19289.3
-rsu,excepted_endpoints,32762
+rsu,excepted_endpoints,32848
 rsu,exceptions,12
-rsu,hold_slack_ns,0.006854
+rsu,hold_slack_ns,0.011303
 rsu,max_delays_ns,5.909
 rsu,period_ns,0.909
-rsu,power_mw,92.3019
-rsu,setup_slack_ns,0.140637
-rsu,synth_cells,48811
-rsu,timed_endpoints,79069
-rsu,wire_length_um,352567
+rsu,power_mw,62.9142
+rsu,setup_slack_ns,0.137213
+rsu,synth_cells,48327
+rsu,timed_endpoints,79204
+rsu,wire_length_um,363215
 rsu-eco-trial,bench_accept_to_write_cycles,9
 rsu-eco-trial,bench_burst_cycles_per_16,19
 rsu-eco-trial,bench_fill_to_first_beat_cycles,22
@@ -46,16 +47,17 @@ rsu_1200,bench_flush_128_bins_cycles,225
 rsu_1200,bench_records_per_kcycle,3593
 rsu_1200,bench_workload_end_ns,17635
 rsu_1200,bench_workload_start_ns,975
-rsu_1200,cell_area_um2,9037.78
+rsu_1200,block_power_mw,42.0779
+rsu_1200,cell_area_um2,9070.33
 rsu_1200,core_area_um2,17787.6
 rsu_1200,die_area_um2,19289.3
-rsu_1200,excepted_endpoints,32762
+rsu_1200,excepted_endpoints,32848
 rsu_1200,exceptions,12
-rsu_1200,hold_slack_ns,0.006854
+rsu_1200,hold_slack_ns,0.011303
 rsu_1200,max_delays_ns,5.833
 rsu_1200,period_ns,0.833
-rsu_1200,power_mw,100.719
-rsu_1200,setup_slack_ns,0.064637
-rsu_1200,synth_cells,48811
-rsu_1200,timed_endpoints,79069
-rsu_1200,wire_length_um,352567
+rsu_1200,power_mw,68.4779
+rsu_1200,setup_slack_ns,0.061213
+rsu_1200,synth_cells,48327
+rsu_1200,timed_endpoints,79204
+rsu_1200,wire_length_um,363215
