@@ -23,13 +23,17 @@ and keeps the RTL, outline, pins and port delays of release 1.0.
 Speed grades
 ------------
 
-Release 1.2 is one layout for two speed bins. The layout is closed at the
-1.2 GHz grade and signed off at both; every copy on the die is the same
-layout, binned by speed. The figures in the sections after this one are those
-of the release 1.1 layout (``signoff_11``) unless they name another run; this
-section gives the release 1.2 layout's, from ``signoff_12`` (the whole sign-off
-of the 1.2 GHz grade, commit 8028957's layout) and the port and clock reports
-on its parasitics.
+Releases 1.2 and 1.3 are each one layout for two speed bins. The layout is
+closed at the 1.2 GHz grade and signed off at both; every copy on the die is
+the same layout, binned by speed. The figures in the sections after this one
+are those of the release 1.1 layout (``signoff_11``) unless they name another
+run; this section gives the release 1.3 layout's, from ``signoff_13_record``
+(``make signoff RECORD=1`` from an empty build folder, the layout of commit
+9426563) and the port and clock reports on its parasitics. Release 1.3 keeps
+the pins, pin order, outline and supply of 1.2, and its SRAM ports are
+clocked only when the bank reads or writes them, so the block's power on the
+workload is 42.1 mW at 1.2 GHz and 38.9 mW at 1.1 GHz (estimates, without the
+SRAMs' drop adder).
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +62,8 @@ from the mean clock arrival, so at 833 ps an output has 833 - 455 - 25 =
 it. The Liberty models are written with the 1.2 GHz grade's constraints; their
 arcs do not depend on the period.
 
-Port slack in func mode on the 1.2 layout, in ps (``make port-slack`` on the
-parasitics of ``signoff_12``). Hold does not depend on the grade.
+Port slack in func mode on the 1.3 layout, in ps (``make port-slack`` on the
+parasitics of ``signoff_13_record``). Hold does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -69,42 +73,42 @@ parasitics of ``signoff_12``). Hold does not depend on the grade.
      - Setup at SS, 1.1 GHz
      - Hold at FF
    * - rec_data, rec_valid
-     - 63.3
-     - 139.3
-     - 21.1
+     - 82.0
+     - 158.0
+     - 16.8
    * - rec_ready
-     - 115.9
-     - 191.9
-     - 46.3
+     - 86.6
+     - 162.6
+     - 56.3
    * - pkt_ready
-     - 93.5
-     - 169.5
-     - 25.6
+     - 91.6
+     - 167.6
+     - 19.9
    * - pkt_data, pkt_header, pkt_last, pkt_valid
-     - 110.6
-     - 186.6
-     - 51.2
+     - 72.4
+     - 148.4
+     - 46.3
    * - ring_in_*
-     - 2,449.9
-     - 2,449.9
-     - 9.0
+     - 2,419.1
+     - 2,419.1
+     - 12.5
    * - ring_out_*
-     - 2,305.1
-     - 2,305.1
-     - 75.3
+     - 2,269.4
+     - 2,269.4
+     - 76.1
    * - core_rst_n, ring_rst_n (bound)
-     - 501.2, 4,792.2
-     - 577.2, 4,792.2
-     - 
+     - 473.8, 4,767.2
+     - 549.8, 4,767.2
+     -
 
-``core_clk`` on the 1.2 layout (``signoff_12``, own clock report, late rising
-arrival): insertion 203.4 to 256.3 ps at SS, 150.6 to 188.1 ps at TT and 119.8
-to 152.0 ps at FF; skew 52.9, 37.5 and 32.2 ps over flops, clock gates and SRAM
-pins, 36.9, 24.9 and 22.8 ps without the gates' own pins. The worst clock-path
-transition is 66.1 ps at SS, 45.7 ps at TT and 39.4 ps at FF, under the 70 ps
-limit. Block slack at SS: setup +64.6 ps at 1.2 GHz; hold +21.7 ps at SS,
-+15.1 ps at TT and +6.9 ps at FF, the last into an SRAM data pin (estimate),
-+8.6 ps between registers.
+``core_clk`` on the 1.3 layout (``signoff_13_record``, own clock report, late
+rising arrival): insertion 207.9 to 256.8 ps at SS, 156.7 to 196.5 ps at TT
+and 127.6 to 163.2 ps at FF; skew 49.0, 39.8 and 35.6 ps over flops, clock
+gates (the SRAM port gates included) and SRAM pins, 15.5, 15.4 and 16.0 ps
+without the gates' own pins. The worst clock-path transition is 48.8 ps at
+SS, 43.0 ps at TT and 41.1 ps at FF, under the 70 ps limit. Block slack at
+SS: setup +61.2 ps at 1.2 GHz; hold +33.3 ps at SS, +19.3 ps at TT and
++11.3 ps at FF.
 
 Outline and orientation
 -----------------------

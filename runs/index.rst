@@ -311,3 +311,59 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - closure_13_trial1
+     - make layout on the gated RTL (15dae06), gates hung straight on the tree: skew 105.0 ps at SS over 80, own clock report fails; power check 69.79 mW, block 43.39 (runs pwr_try1; closure_13)
+     - +48.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 
+     - 
+   * - closure_13_trial2
+     - one buffer beside each SRAM's gates, hold margin 14 ps: skew 79.2 ps, flow setup +17.7 ps, 614 more buffers (closure_13)
+     - +17.7 (flow)
+     - 0
+     - +14.0 (flow)
+     - 0
+     - 
+     - 
+   * - closure_13_trial3
+     - advance 5 ps, hold margin 13 ps, best measured net kept (0d186c5): skew 70.5 ps; sign-off slack check (slack_try3) and power checks (pwr_try3, pwr_try3_rsu): block 43.23 and 39.98 mW
+     - +59.6
+     - 0
+     - +10.2
+     - 0
+     - 
+     - 
+   * - closure_13_trial4
+     - single-load buffers in front of the gate copies taken out (9426563): skew 48.9 ps, 6,888 buffers; slack_try4, pwr_try4, pwr_try4_rsu: block 42.08 and 38.91 mW
+     - +61.2
+     - 0
+     - +11.3
+     - 0
+     - 
+     - 
+   * - macro_clock_12
+     - make macro-clock-check on the release 1.2 layout's routed netlist: MACRO CLOCKS FAIL, 16 of 16 pins missed (closure_13)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff_13_record
+     - fresh clone of 6287f63, empty build folder: layout rebuilt (DEF of trial 4), make signoff RECORD=1, SIGNOFF PASS at both grades (28 each), block power 42.078 and 38.914 mW, own checks and macro clock check pass (signoff_13)
+     - +61.2 (+137.2 at 1.1 GHz)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,317
+   * - handoff_13
+     - make handoff on that clone: views read back at SS, TT and FF (2,932 arcs, worst -4.43 ps), top trial 751 of 751 pins, 0 router violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -10,7 +10,8 @@ programmed age, leave as packets of up to 16 entries on a 128-bit output. A
 32-bit register ring on its own clock carries the configuration and counters.
 The block is built flat on ASAP7 with the yield-approved cell list, with
 `ring_clk` at 200 MHz and `core_clk` at 1.2 GHz (833 ps); the same layout is
-signed off at 1.1 GHz (909 ps) for the lower speed bin.
+signed off at 1.1 GHz (909 ps) for the lower speed bin. From release 1.3 each
+SRAM port is clocked only on the cycles where the bank reads or writes it.
 
 ![Routed layout](doc/images/rsu_layout.png)
 
@@ -22,85 +23,107 @@ the trial ECO uses in orange.
 
 ## Targets and results
 
-Release 1.2 is one layout signed off at two speed grades: `rsu_1200`, with
+Release 1.3 is one layout signed off at two speed grades: `rsu_1200`, with
 `core_clk` at 833 ps (1.2 GHz), at which the layout is closed, and `rsu`, at
-909 ps (1.1 GHz). Both grades share the outline, pins, pin order, macro places
-and spare plan of release 1.1, and the RTL of release 1.1. Figures that rest on
-the SRAM's typical-only view are estimates.
+909 ps (1.1 GHz). It keeps the outline, pins, pin order, macro places and
+spare plan of releases 1.1 and 1.2, and gates the SRAM port clocks to meet
+the block power goals. Figures that rest on the SRAM's typical-only view are
+estimates.
 
 Runs, all on the one layout that the committed files build since commit
-8028957 (its DEF's checksum is in runs/release_12.sha256, and a rebuild from an
-empty build folder reproduced it): `signoff_12` is the whole sign-off of the
-1.2 GHz grade in the working build folder, with the own checks, port slack,
-leakage and hand-off views; `signoff_12_record` is `make signoff RECORD=1` in a
-fresh clone of commit e1fc254 with an empty build folder, which signed off
-both grades, renewed runs/signoff.csv and ran the own checks at each period
-(a first call with RELEASE=1 as well had built the layout there from the empty
-folder and stopped, since sign-off refuses --record with --release);
-`signoff_12_release` is the release run of both grades on that clone, and
-`eco_trial_12` the trial ECO (runs/signoff_12.rst, runs/eco_trial_12.rst).
-Later commits change documents and records only.
+9426563 (its DEF's and GDS's checksums are in runs/release_13.sha256):
+`signoff_13_record` is `make signoff RECORD=1` in a fresh clone of commit
+6287f63 with an empty build folder, which signed off both grades, renewed
+runs/signoff.csv, ran the own checks at each period and the macro clock
+check; `signoff_13_release` is the release run of both grades on that clone,
+`handoff_13` the hand-off views and top trial there, and `eco_trial_13` the
+trial ECO (runs/signoff_13.rst, runs/eco_trial_13.rst). The closing trials are
+in runs/closure_13.rst. Later commits change records, documents and the
+ECO's files only.
 
 ### 1.2 GHz grade (`rsu_1200`, 833 ps)
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Period of the grade | at most 0.8335 ns | 0.833 ns | signoff_12 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | met | +64.6 ps func, +560.9 ps shift | signoff_12 |
-| Hold at FF and SS | met | +6.9 ps at FF into an SRAM data pin (estimate), +8.6 ps between registers; +21.7 ps at SS | signoff_12 |
-| Port paths at SS | budgets of 365 ps in, 455 ps out | worst +63.3 ps (rec_data), rec_ready +115.9 ps, packet outputs +110.6 ps | signoff_12 (port slack) |
-| core_clk insertion at SS | at most 350 ps | 203 to 256 ps | signoff_12 (own clock report) |
-| core_clk skew at SS | at most 80 ps | 52.9 ps with the clock gates' pins, 36.9 ps over flops and SRAM pins | signoff_12 (own clock report) |
-| Clock-path transition, every corner | at most 70 ps (constraints) | 66.1 ps at SS, 45.7 ps at TT, 39.4 ps at FF | signoff_12 (own clock report) |
-| SLVT share of logic instances | at most 32% | 11.79% (6,924 of 58,752) | signoff_12 (own cell audit) |
-| Spare cells | at least 1% | 680 (1.16%), 40 clusters | signoff_12 (own cell audit) |
-| Scan enable in shift mode | met at SS and FF | 15,787 pins, depth 11, 1,022 buffers; hold +79.8 ps SS, +28.9 ps FF | signoff_12 (own scan-enable report) |
-| Static IR drop, SRAMs at 3.3 mW added | at most 2% | 1.78% on VDD, 1.55% on VSS (estimate) | signoff_12 |
-| Throughput, bench | at least 3,500 per 1,000 cycles | 3,593; 3,575 to 3,626 over seeds 1 to 8 | signoff_12, bench_periods |
-| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_12 |
-| Reset from all-X, scan shift | pass | pass, eight chains | signoff_12 (own checks) |
-| Metal-only ECO | trial signs off against the 1.2 release at 1.2 GHz | SIGNOFF PASS with frozen judged: 4 spares in 3 clusters (one flop), 11 nets on M1 to M7, no cell moved; setup +65.1 ps, rec_ready +83.1 ps | eco_trial_12 |
+| Period of the grade | at most 0.8335 ns | 0.833 ns | signoff_13_record |
+| Block power on the workload window, TT | at most 44.0 mW (sign-off's figure less 8 x 3.3 mW) | 42.08 mW (estimate) | signoff_13_record |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | met | +61.2 ps func, +535.1 ps shift | signoff_13_record |
+| Hold at FF and SS | met, and at least the 1.1 figure of +9.3 ps at FF | +11.3 ps at FF between registers, +14.7 ps into an SRAM data pin (estimate); +33.3 ps at SS | signoff_13_record, worst_paths_13 |
+| Port paths at SS | budgets of 365 ps in, 455 ps out | worst +72.4 ps (packet outputs), rec_data +82.0 ps, rec_ready +86.6 ps, pkt_ready +91.6 ps | port_slack_13 |
+| core_clk insertion at SS | at most 350 ps | 207.9 to 256.8 ps | signoff_13_record (own clock report) |
+| core_clk skew at SS | at most 80 ps | 49.0 ps with every gate pin, 15.5 ps over flops and SRAM pins | signoff_13_record (own clock report) |
+| Clock-path transition, every corner | at most 70 ps (constraints) | 48.8 ps at SS, 43.0 ps at TT, 41.1 ps at FF | signoff_13_record (own clock report) |
+| SRAM clock pins | each driven by a gate enabled by its own bank's enable | 16 of 16 | signoff_13_record (macro clock check) |
+| SLVT share of logic instances | at most 32% | 5.92% (3,462 of 58,498) | signoff_13_record (own cell audit) |
+| Spare cells | at least 1% | 680 (1.16%), 40 clusters | signoff_13_record (own cell audit) |
+| Scan enable in shift mode | met at SS and FF | 15,832 pins, depth 16, 1,035 buffers; hold +58.4 ps SS, +18.1 ps FF | signoff_13_record (own scan-enable report) |
+| Static IR drop, SRAMs at 3.3 mW added | at most 2% | 1.02% on VDD, 0.88% on VSS (estimate) | signoff_13_record |
+| Throughput, bench | at least 3,500 per 1,000 cycles | 3,593 | signoff_13_record |
+| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_13_record |
+| Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks open in shift and following their enables after it | signoff_13_record (own checks) |
+| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | ECO_RESULT | eco_trial_13 |
 
 ### 1.1 GHz grade (`rsu`, 909 ps), same layout
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Period of the grade | 0.909 ns | 0.909 ns | signoff_12_record |
-| Setup at SS | met | +140.6 ps func, +636.9 ps shift | signoff_12_record |
-| Hold at FF and SS | met | +6.9 ps at FF (SRAM data pin, estimate), +21.7 ps at SS; as at 1.2 GHz | signoff_12_record |
-| Port paths at SS | budgets of 365 ps in, 455 ps out | worst +139.3 ps (rec_data), rec_ready +191.9 ps | signoff_12 (port slack) |
-| Clock tree, transition, SLVT, spares, scan enable | as at 1.2 GHz | the same layout and the same figures: 203 to 256 ps, 52.9 ps, 66.1 ps, 11.79%, 680 | signoff_12_record (own checks at 909 ps) |
-| Static IR drop, SRAMs at 3 mW added | at most 2% | 1.63% on VDD, 1.42% on VSS (estimate) | signoff_12_record |
-| Throughput, bench | at least 3,500 per 1,000 cycles | 3,625; 3,546 to 3,630 over seeds 1 to 8 | signoff_12_record, bench_periods |
-| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_12_record |
+| Period of the grade | 0.909 ns | 0.909 ns | signoff_13_record |
+| Block power on the workload window, TT | at most 40.5 mW (sign-off's figure less 8 x 3.0 mW) | 38.91 mW (estimate) | signoff_13_record |
+| Setup at SS | met | +137.2 ps func, +611.1 ps shift | signoff_13_record |
+| Hold at FF and SS | met | +11.3 ps at FF, +33.3 ps at SS; as at 1.2 GHz | signoff_13_record |
+| Port paths at SS | budgets of 365 ps in, 455 ps out | worst +148.4 ps (packet outputs), rec_data +158.0 ps, rec_ready +162.6 ps | port_slack_13 |
+| Clock tree, transition, SRAM clock pins, SLVT, spares, scan enable | as at 1.2 GHz | the same layout and the same figures: 207.9 to 256.8 ps, 49.0 ps, 48.8 ps, 16 of 16, 5.92%, 680 | signoff_13_record (own checks at 909 ps) |
+| Static IR drop, SRAMs at 3 mW added | at most 2% | 0.93% on VDD, 0.81% on VSS (estimate) | signoff_13_record |
+| Throughput, bench | at least 3,500 per 1,000 cycles | 3,625 | signoff_13_record |
+| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_13_record |
 
 ### Worst paths at 1.2 GHz
 
-Setup at SS is +64.6 ps (run signoff_12). The classes nearest to it, on the
-layout's own extraction (`make plan-classes`, flow/closure.rst): the bank age
-(local_cycle into age_difference, +59.0 ps, 22 cells), the offer search (bank
-counts into candidate_onehot and search_pointer, +61.6 ps, 23 cells), the
-record inputs into the input unit's counters (+63.3 ps at sign-off, 10 cells)
-and the ring's 32-bit snapshot counters (+83.8 ps, 24 cells). They are logic
-depth in the banks and the ring core at the 40 ps repair margin, not wire; the
-next step would be SLVT on those paths, at 11.79% of the 32% allowance. Hold at
-FF limits more than setup: +6.9 ps into an SRAM data pin rests on the view's
-50 ps hold, and +8.6 ps between FIFO registers, both below the 1.1 figure of
-+9.3 ps. The flow repairs hold to a 10 ps margin on its own extraction and
-ended at +8.3 ps there; a larger margin would have meant another closing run,
-which was not made for this release (open items).
+Setup at SS is +61.2 ps (run signoff_13_record), at the offer search of bank
+0: the bin counts into search_pointer and candidate_onehot, the class that
+also led in release 1.2 (+61.6 ps there). On the same parasitics
+(`make worst-paths`, run worst_paths_13) the next endpoints are the same
+search in bank 0 (+62.0 to +63.4 ps) and the scan outputs (+60.1 ps by the
+project's timer, +90.0 ps at sign-off). They are logic depth in the banks at
+the 40 ps repair margin, with SLVT at 5.92% of the 32% allowance left for a
+faster grade. Hold at FF is +11.3 ps on a scan link in the input stage, and the
+SRAM input pins keep +14.7 ps (bank 3's wdata_in[61], estimate, on the view's
+50 ps hold). Both are above the +9.3 ps of release 1.1, which the 13 ps hold
+margin restored (runs/closure_13.rst).
 
 ### Power on the workload, TT
 
-| Period | Logic | SRAM view's own power | Block | Drop adder (not the block's) | Leakage |
-|---|---|---|---|---|---|
-| 833 ps | 21.5 mW | 52.8 mW (6.6 mW a macro) | 74.3 mW | 26.4 mW (8 x 3.3) | 1.13 mW, 0.094 mW of it logic, 0.082 mW in the SLVT cells |
-| 909 ps | 19.8 mW | 48.5 mW (6.1 mW a macro) | 68.3 mW | 24.0 mW (8 x 3.0) | 1.13 mW, the same split |
+Sign-off's power check on the bench's workload window (975 to 17,635 ns at
+833 ps, 1,058 to 19,238 ns at 909 ps, 20,000 core cycles), split by
+`make power-plan`. Release 1.2 is its layout of commit d531055 (runs
+base12_rsu_1200 and base12_rsu), release 1.3 the layout of commit 9426563
+(signoff_13_record). The block's power is sign-off's figure less the drop
+adder, which sign-off puts on each SRAM for the IR drop and which is not the
+block's. Every figure is an estimate, as it rests on the SRAM's typical-only
+view.
 
-Sign-off's power figure adds the drop adder to each macro's view; the table
-takes it apart. The SLVT cells are 11.79% of the logic instances and 87% of the
-logic leakage (`make leakage`, TT). Every power figure is an estimate, as it
-rests on the SRAM's typical-only view.
+| Period, release | Clock network | Registers | Combinational | Logic | SRAM view | Block | Drop adder | Sign-off's figure |
+|---|---|---|---|---|---|---|---|---|
+| 833 ps, 1.2 | 7.45 mW | 10.95 mW | 4.69 mW | 23.09 mW | 52.81 mW | 75.90 mW | 26.4 mW | 102.30 mW |
+| 833 ps, 1.3 | 7.92 mW | 10.90 mW | 4.71 mW | 23.52 mW | 18.56 mW | **42.08 mW** (goal 44.0) | 26.4 mW | 68.48 mW |
+| 909 ps, 1.2 | 6.84 mW | 10.09 mW | 4.34 mW | 21.27 mW | 48.49 mW | 69.76 mW | 24.0 mW | 93.76 mW |
+| 909 ps, 1.3 | 7.27 mW | 10.05 mW | 4.35 mW | 21.67 mW | 17.24 mW | **38.91 mW** (goal 40.5) | 24.0 mW | 62.91 mW |
+
+SRAM clock edges per port per 1,000 core cycles, in the same window (run
+power_plan_13; the RTL's enables are the same in both releases):
+
+| Period | Write port, 1.2 | Read port, 1.2 | Write port, 1.3 | Read port, 1.3 |
+|---|---|---|---|---|
+| 833 ps | 1,000 | 1,000 | 444.7 to 456.1 | 222.2 to 228.8 |
+| 909 ps | 1,000 | 1,000 | 448.2 to 459.0 | 225.2 to 229.6 |
+
+The SRAM views fall by 34.3 and 31.2 mW, as the plan estimated (18.4 and
+17.1 mW, runs/power_plan_13.rst). The logic grows by 0.4 mW at 833 ps. The 16 port
+gates and the 8 buffers that feed them take 0.24 mW, where 1.2's 8 SRAM clock
+buffers took 0.29 mW. The clock network is 0.47 mW above 1.2's: the tree lost
+958 single-load buffers in closing but drives the 1,071 gate copies with 161
+BUFx16f where 1.2 had 35 (runs/closure_13.rst).
+Leakage is 1.11 mW, 1.03 mW of it in the SRAMs.
 
 ## RTL freeze
 
@@ -114,9 +137,12 @@ the testbench). The outline is the die at 1.5:1 nearest 52% utilisation:
 | Core | 2.700 2.700 167.400 110.700 um (400 rows) |
 
 Later RTL changes need a reason from a report, a review or a failing test.
-Release 1.2 keeps this RTL: closing at 833 ps needed no change to it
-(flow/closure.rst, section Release 1.2), so equivalence, the mutants and
-coverage ran again in both grades' sign-off on the same RTL.
+Release 1.2 kept this RTL. Release 1.3 changes it once, at commit 15dae06, for
+a reason from the power report: the SRAM views took 70% of the block's power
+on clock edges where the macros did nothing (doc/plan.rst, section Power
+recovery). Each SRAM port is now clocked through a gate of its own
+(rtl/rsu_macro_clock_gate.sv, in rtl/rsu_sram.sv), and the rest of the RTL is
+unchanged. Equivalence, the mutants and coverage ran again at both grades.
 
 ## Building and testing
 
@@ -179,6 +205,49 @@ synthesis, the new layout, its GDS and a report of what changed into
 `build/eco/NAME/`. `make eco-signoff ECO=NAME` signs that layout off against
 the release as its frozen start, at the 1.2 GHz grade (notes "Ray sorting unit: metal-only
 ECO").
+
+## Release 1.3
+
+Release 1.3 holds the RTL, testbench, constraints, layout scripts and sign-off
+configurations of the commit that carries this section, and the hand-off
+views that `make handoff` builds from them into `build/views/`. Changed since
+release 1.2 (commit d531055):
+
+- Each SRAM port is clocked through a gate of its own (ICGx8DC, LVT), enabled
+  by the bank's `write_enable` or `read_enable` register that already drives
+  the port's enable, with `scan_en` as the test enable. Assertions in
+  rsu_sram require each port's clock to follow its enable outside shift, and
+  `make gating-cases` shows the testbench failing on a gate held open and on
+  one held closed.
+- Both grades' limits count power on the bench's workload window and hold
+  the block's power (sign-off's figure less the drop adder) to 44.0 mW at
+  1.2 GHz and 40.5 mW at 1.1 GHz. The block draws 42.08 and 38.91 mW, from
+  75.90 and 69.76 mW (estimates).
+- The tree stage takes the SRAM gates' clock pins off the tree, keeps them out
+  of leaf copying and hangs each SRAM's two gates on a buffer beside its clock
+  pins, and takes out the single-load buffers in front of the gate copies
+  before the second tree (flow/closure.rst, runs/closure_13.rst). Hold margin
+  13 ps and SRAM clock advance 5 ps; FF hold is back to +11.3 ps.
+- `make macro-clock-check` checks the 16 SRAM clock pins on the routed
+  netlist in `make signoff`, and on the placed netlist in CI.
+- The GDS is written without time stamps, so a rebuild reproduces the GDS's
+  checksum as well as the DEF's (runs/release_13.sha256).
+- The trial ECO is ported to the 1.3 layout on spares chosen there, and
+  `make eco` refuses any base but the 1.3 release.
+- The power plan's scripts (`make power-plan`, `make sram-activity`) split a
+  power run by unit and kind and count the SRAM port edges in the window.
+
+To rebuild release 1.3, run `make signoff RECORD=1 handoff` from an empty
+build folder, then `signoff run signoff/rsu.toml --release` and the same for
+`signoff/rsu_1200.toml` (sign-off refuses --record and --release in one run),
+and for the trial ECO `make eco-signoff ECO=trial`. A rebuild must match both
+checksums of runs/release_13.sha256. Release 1.2 is commit d531055: check it
+out and run `make signoff RELEASE=1 handoff` there from an empty build folder;
+its layout's DEF checksum is in runs/release_12.sha256 (its GDS carried dates,
+so only the DEF compares) and its figures are in runs/signoff_12.rst. The
+limits locked since then add the power window and goals, which that commit's
+copy lacks, so sign-off's lock check fails there, and the 1.2 layout misses
+both power goals.
 
 ## Release 1.2
 
@@ -272,17 +341,19 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items and weak points
 
-- Hold at FF on the 1.2 layout is +6.9 ps into an SRAM data pin (estimate,
-  on the view's 50 ps hold) and +8.6 ps between registers, below the 1.1
-  layout's +9.3 ps. The flow's hold repair ends at +8.3 ps on its own
-  extraction against its 10 ps margin; a larger margin was not tried for this
-  release. On the 1.0 layout a 20 ps margin cost 5,128 cells and 21 ps of setup
-  (runs/hold_margin_trial.rst).
+- Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz
+  (estimates). The clock network is 0.47 mW above release 1.2's: after the
+  gate copies the tree builder drives 1,071 gate pins with 161 BUFx16f, where
+  1.2 had 35 (runs/closure_13.rst). It was not pursued further, since both
+  goals pass.
+- The SRAMs are clocked 4 ps after the flops' mean at SS instead of the 5 ps
+  ahead that the tree stage aims at, since the tree nets near them are 9 to
+  13 ps off the aim. Their data pins' hold is repaired with the rest; hold at
+  FF is +11.3 ps overall.
 - Both grades passed `make signoff RECORD=1` from an empty build folder at
-  commit e1fc254 (signoff_12_record); the landing commit differs from it in
-  records and documents only. `signoff run --release` passed for both grades
-  on that clone (signoff_12_release, 29 passed each, record compared). Sign-off refuses --record and --release in one
-  run, so `make signoff RECORD=1 RELEASE=1` stops at once.
+  commit 6287f63 (signoff_13_record); the landing commit differs from it in
+  records, documents and the ECO's files only. Sign-off refuses --record and
+  --release in one run, so the release runs are separate calls.
 - The Liberty models of the views are written at the 1.2 GHz grade's
   constraints; the 1.1 GHz grade has its own standalone constraints but no
   models of its own (the arcs do not depend on the period).
