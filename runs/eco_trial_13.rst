@@ -4,16 +4,17 @@ Trial ECO on the release 1.3 layout
 The trial change of ``eco/trial`` (the record input opens one edge after the
 other outputs after every core reset, through a new register
 ``ready_armed``, and the drain's bank pointer resets to 4) was ported to the
-1.3 layout, the one with gated SRAM port clocks (commit 0d186c5). The RTL
-patch and the trial's bench are unchanged. The spares and nets were chosen
-again on the 1.3 DEF and netlist, and each net was identified by tracing its
-cone, not by its name. It was made with ``make eco ECO=trial`` and is never
-released.
+1.3 layout, the one with gated SRAM port clocks. The RTL patch and the
+trial's bench are unchanged. The spares and nets were chosen on the layout of
+commit 0d186c5 (closing trial 3) and each net was identified by tracing its
+cone, not by its name. The release layout (commit 9426563, trial 4) differs
+from it only from the tree stage on, so the placement, the spares and the
+synthesized nets are the same, and the patch was applied to it unchanged
+(section Release layout below). It is made with ``make eco ECO=trial`` and
+is never released.
 
-The base is the layout that ``make layout`` builds at 0d186c5. A rebuild
-that reran every stage gave the same DEF byte for byte. Its checksum is
-recorded in runs/release_13.sha256, and ``make eco`` checks its base against
-that record.
+``make eco`` checks its base against runs/release_13.sha256, the release
+layout's DEF and GDS.
 
 Netlist changes since 1.2
 -------------------------
@@ -172,7 +173,32 @@ Checks
   the same way, so the job does not reach a routed netlist, and the
   layout's equivalence is left to sign-off.
 
+Release layout
+--------------
+
+On the release layout (a worktree at commit 180fb66, where the layout was
+built again) ``make eco ECO=trial`` found the base to be the released
+one, claimed the same four spares and changed 15 nets:
+
+.. code-block:: text
+
+   base_checksum: DEF build/pnr/final.def is the released final.def (sha256 53ee32daae6deac1...)
+   eco_patch: 4 spares claimed in clusters 17 20 30, 15 nets change
+   note: net net1393 keeps its driver rebuffer1393/Y and has no load left
+   metal_eco: 15 nets changed, 15 rerouted
+   worst slack max 44.3
+   worst slack min 11.6
+   wire length: base 363215.0 um, eco 363443.6 um, added +228.6 um
+
+The one net more is ``net3636``. On this layout the OAI22's A1 input comes
+from the pointer's QN through two inverters (rebuffer3635 and
+rebuffer3636), where trial 3 had ``_001651_`` itself, so the patch's
+disconnect of A1 takes a load off ``net3636``. The AO22 takes ``_001651_``
+directly, which is the same signal. Shapes changed on M1 to M7 and V1 to V6
+only, no special net changed and no cell moved. ``make eco-bench
+eco-bench-cases eco-cases`` passed on it.
+
 Sign-off
 --------
 
-The sign-off run of the trial ECO on the 1.3 layout is pending.
+SIGNOFF_ECO

@@ -304,7 +304,7 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
    * - eco_trial_13
-     - make eco of the trial on the 1.3 layout (0d186c5), the stage's own extraction; an OR2 on bank_pointer[2]'s D gave -28.5, the AO22 patch kept; sign-off pending
+     - make eco of the trial on the trial-3 layout (0d186c5), then on the release layout (9426563), the stage's own extraction; an OR2 on bank_pointer[2]'s D gave -28.5, the AO22 patch kept; sign-off in eco_trial_13
      - +44.1
      - 0
      - +10.6
@@ -366,4 +366,20 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 0
+     - 
+   * - port_slack_13
+     - make port-slack on the parasitics of signoff_13_record: worst port setup at SS +72.4 ps at 1.2 GHz (packet outputs), +148.4 ps at 1.1 GHz; port hold at FF +12.5 ps (ring_in)
+     - +72.4
+     - 0
+     - +12.5
+     - 
+     - 
+     - 
+   * - worst_paths_13
+     - make worst-paths on the same parasitics: five worst endpoints a mode and corner, and the SRAM input pins (hold at FF +14.7 ps into bank 3's wdata_in[61], estimate)
+     - +60.1
+     - 0
+     - +11.3
+     - 
+     - 
      - 
