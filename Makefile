@@ -62,9 +62,10 @@ handoff: layout views top-trial
 
 # METAL-ONLY ECO
 # The ECO's frozen start is its base layout, the release's unless ECO_BASE
-# names another.
+# names another. RECORD=1 renews the ECO's row of runs/signoff.csv.
 eco-signoff: eco
-	$(SIGNOFF) run signoff/rsu_eco.toml -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) --out $(SIGNOFF_OUT)/eco_$(ECO)
+	$(SIGNOFF) run signoff/rsu_eco.toml -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/eco_$(ECO)
 
 # POWER PLAN
 # Each power run's instance table split by unit and kind, checked against its
