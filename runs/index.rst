@@ -383,3 +383,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - signoff_13_release
+     - signoff run --release on the signoff_13_record clone after pulling its record: SIGNOFF PASS rsu_1200 and rsu, 29 passed each, record 23 of 23 equal
+     - +61.2 (+137.2 at 1.1 GHz)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,317

@@ -92,3 +92,39 @@ two input-stage registers (origin_q into signs_q's SI).
    * - Block power, workload window
      - 75.90 mW (base12_rsu_1200)
      - 42.08 mW
+
+signoff_13_release: both grades at the release bars
+---------------------------------------------------
+
+``signoff run signoff/GRADE.toml --release`` on the same clone after pulling
+commit 0e2b9ca, which holds the record of signoff_13_record (records and
+documents only since 6287f63), each into its own folder, one at a time.
+Nothing may be open at the release bars, and record compares the run's
+figures with runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... power_mw=68.478 period_ns=0.833 setup_slack_ns=0.061213 hold_slack_ns=0.011303 ... block_power_mw=42.078
+   SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... power_mw=62.914 period_ns=0.909 setup_slack_ns=0.13721 hold_slack_ns=0.011303 ... block_power_mw=38.914
+   SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.2 GHz run took 57 minutes beside the CI run, the 1.1 GHz run 45
+minutes alone at -j 14.
+
+handoff_13: hand-off views
+--------------------------
+
+``make handoff`` on the same clone, on the parasitics of signoff_13_record:
+
+.. code-block:: text
+
+   arcs SS: 2932 compared, worst scan_out[4]/core_clk/late/rise model 452.79 ps, layout 457.22 ps (-4.43)
+   arcs TT: 2932 compared, worst scan_out[4]/core_clk/early/rise model 280.11 ps, layout 282.78 ps (-2.67)
+   arcs FF: 2932 compared, worst scan_out[4]/core_clk/early/rise model 222.31 ps, layout 224.22 ps (-1.91)
+   block pins reached 751 of 751, router violations 0
+
+Each corner's timing model is written in a session of its own, so the fast
+view does not carry the slow corner's delays.

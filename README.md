@@ -168,8 +168,9 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   checks, the workload figure over eight seeds at both periods with its
   bad inputs, and the bad inputs of the power plan's scripts.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 8.7 minutes at
-commit c3f71a5.
+In a clean clone with an empty HOME, `.ci/run` passed in 20.0 minutes at
+commit f5359a2, beside a sign-off run on the same machine (8.7 minutes alone
+at commit c3f71a5 of release 1.2).
 
 `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from an empty build folder)
 and `make signoff` adds, for each grade, the whole sign-off run
