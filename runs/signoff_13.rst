@@ -13,7 +13,9 @@ linked to an empty folder: synthesis, layout, then for each grade
 ``make own-checks GRADE=GRADE``, and last the macro clock check on the
 routed netlist. It took 99.7 minutes with other runs beside it. The rebuilt
 DEF is the one of trial 4 (sha256 53ee32da...c880), and its GDS, written
-without time stamps, is the one in runs/release_13.sha256.
+without time stamps, is the one in runs/release_13.sha256. A second build of
+the layout in another build folder, for the trial ECO, gave the same DEF and
+GDS checksums (sha256 5c6b2388...a3df for the GDS).
 
 .. code-block:: text
 
