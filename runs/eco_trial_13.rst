@@ -201,4 +201,32 @@ eco-bench-cases eco-cases`` passed on it.
 Sign-off
 --------
 
-SIGNOFF_ECO
+``make eco-signoff ECO=trial RECORD=1`` on that worktree (run eco_trial_13,
+44 minutes) failed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 370 s
+   PASS  frozen       11 of 11 items passed, 405 s
+   FAIL  gatesim      12 of 24 items passed, 545 s
+         fail final/test=workload,seed=1: ... trial: rec_ready 1 after edge 4 of the core reset release, expected low until edge 5
+   FAIL  equiv        4 of 6 items passed, 698 s
+         fail outputs: 1 of 181 outputs differ from the synthesised netlist: rec_ready
+   FAIL  rtl          4 of 6 items passed, 1069 s
+   ERROR power, ir    (no power figure, since the workload failed on the final netlist)
+   SIGNOFF FAIL rsu-eco-trial (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir, goals
+
+Cause: the patch names ``net1390`` as the inverse of the output enable. On
+the trial-3 layout it was; on the release layout the repair after the tree
+built the chain differently (output_enable's QN ``_014012_``, then rebuffer1391,
+rebuffer1383 and rebuffer1390), so ``net1390`` carries the output enable
+itself and ``ready_armed``'s D became core_reset_sync_n and not
+output_enable. ``net1383`` is the inverse on this layout. The RTL-level ECO
+benches cannot see this, since they run the patched RTL, and the netlist
+simulation that caught nothing on trial 3 was not repeated on the release
+layout before the sign-off run. The AO22 part was checked on this layout
+(``net3636`` is the pointer's QN through two inverters, ``net1396`` is
+drain_rst_n) and the rec_ready NOR2's inputs are the same nets.
+
+The trial ECO is therefore not signed off against the 1.3 base. The fix is
+the one net in the patch; it has not been run.

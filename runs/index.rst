@@ -391,3 +391,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,317
+   * - eco_trial_13_signoff
+     - make eco-signoff ECO=trial RECORD=1 on the release layout: SIGNOFF FAIL (gatesim, equiv, rtl, power, ir, goals), frozen 11 of 11 and slack pass; the patch's net1390 is the output enable itself on this layout (eco_trial_13)
+     - +58.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 

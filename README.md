@@ -61,7 +61,7 @@ ECO's files only.
 | Throughput, bench | at least 3,500 per 1,000 cycles | 3,593 | signoff_13_record |
 | Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_13_record |
 | Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks open in shift and following their enables after it | signoff_13_record (own checks) |
-| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | ECO_RESULT | eco_trial_13 |
+| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | **open**: SIGNOFF FAIL. Spares, frozen (11 of 11) and slack (+58.7 ps) pass, but the patch took the output enable itself for its inverse on the release layout (net1390), so rec_ready rises one edge early; the one-net fix is not yet run | eco_trial_13 |
 
 ### 1.1 GHz grade (`rsu`, 909 ps), same layout
 
@@ -341,6 +341,14 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | tests/ | unit benches, own check benches, formal proof, bad inputs and vectors |
 
 ## Open items and weak points
+
+- The trial ECO does not sign off against the 1.3 base (run eco_trial_13,
+  SIGNOFF FAIL on gatesim, equiv, rtl and, through them, power). Its patch was
+  chosen on the closing trial-3 layout, where ``net1390`` was the inverse of
+  the output enable; on the release layout it is the output enable itself,
+  and ``net1383`` is the inverse (runs/eco_trial_13.rst). Frozen (11 of 11)
+  and slack pass. The fix of that one net has not been run, and the ECO
+  flow has no netlist-level check of a patch's function before sign-off.
 
 - Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz
   (estimates). The clock network is 0.47 mW above release 1.2's: after the
