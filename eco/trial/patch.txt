@@ -1,17 +1,19 @@
-# Trial ECO on the release 1.3 layout (commit 0d186c5). Names are those of its
-# DEF, escapes included, and the spares were chosen on this layout.
+# Trial ECO on the release 1.3 layout (commit 9426563). Names are those of its
+# DEF, escapes included. The spares were chosen on the layout of commit 0d186c5,
+# which has the same placement, and each net was traced again on the release
+# layout.
 
 # READY_ARMED
 # A spare flop beside rec_ready's AND4 on the west side holds the output enable
 # one edge late. Its D is core_reset_sync_n & output_enable, made by a NOR2 in
 # the cluster beside the reset synchroniser from the synchroniser's QN and
-# net1390, the inverse of the output enable that branches off its westward
-# wire there.
+# net1383, the inverse of the output enable on its westward wire (output
+# enable's QN, then three inverters: net1391, net1383, net1390).
 use spare_c20_nor2_0
 use spare_c17_dff_0
 net eco_ready_armed_d
 connect spare_c20_nor2_0/A _014435_
-connect spare_c20_nor2_0/B net1390
+connect spare_c20_nor2_0/B net1383
 connect spare_c20_nor2_0/Y eco_ready_armed_d
 connect spare_c17_dff_0/D eco_ready_armed_d
 
