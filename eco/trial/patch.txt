@@ -5,16 +5,17 @@
 
 # READY_ARMED
 # A spare flop beside rec_ready's AND4 on the west side holds the output enable
-# one edge late. Its D is core_reset_sync_n & output_enable, made by a NOR2 in
-# the cluster beside the reset synchroniser from the synchroniser's QN and
-# net1383, the inverse of the output enable on its westward wire (output
-# enable's QN, then three inverters: net1391, net1383, net1390).
-use spare_c20_nor2_0
+# one edge late. Its D is core_reset_sync_n & output_enable, made by an AND2 in
+# the cluster beside the reset synchroniser from the synchroniser's output
+# after its INVx4 (_029626_) and net1391, the output enable after its INVx6 on
+# the westward wire. Both drivers are strong, where a tap on net1383 (INVx1)
+# slowed the output enable's other loads by 10 ps over the margin.
+use spare_c20_and2_0
 use spare_c17_dff_0
 net eco_ready_armed_d
-connect spare_c20_nor2_0/A _014435_
-connect spare_c20_nor2_0/B net1383
-connect spare_c20_nor2_0/Y eco_ready_armed_d
+connect spare_c20_and2_0/A _029626_
+connect spare_c20_and2_0/B net1391
+connect spare_c20_and2_0/Y eco_ready_armed_d
 connect spare_c17_dff_0/D eco_ready_armed_d
 
 # INPUT OPEN
