@@ -58,11 +58,12 @@ Patch
      - 17, 32.454 56.160
      - ``ready_armed``, on its core_clk leaf and scan chain as in the base,
        beside rec_ready's AND4 (30.4, 55.4)
-   * - spare_c20_nor2_0 (NOR2x1)
-     - 20, 94.986 56.700
-     - D of ``ready_armed``: core_reset_sync_n and output_enable, as the NOR
-       of the synchroniser's QN ``_014435_`` (its flop at 102.5, 50.2) and
-       ``net1390``, whose inverter is 2.7 um away
+   * - spare_c20_and2_0 (AND2x2)
+     - 20, 95.742 56.700
+     - D of ``ready_armed``: core_reset_sync_n and output_enable, as the AND
+       of the synchroniser's output after its INVx4 (``_029626_``) and
+       ``net1391``, the output enable after its INVx6 on the westward wire
+       (release layout; the first port used a NOR2, see Release layout)
    * - spare_c17_nor2_0 (NOR2x1)
      - 17, 33.210 56.700
      - open_q and ready_armed into the AND4's B input in place of open_q,
@@ -228,5 +229,35 @@ layout before the sign-off run. The AO22 part was checked on this layout
 (``net3636`` is the pointer's QN through two inverters, ``net1396`` is
 drain_rst_n) and the rec_ready NOR2's inputs are the same nets.
 
-The trial ECO is therefore not signed off against the 1.3 base. The fix is
-the one net in the patch; it has not been run.
+Two fixes followed, each through ``make eco ECO=trial`` on the same base:
+
+- the NOR2 on ``net1383`` (the inverse on this layout): functionally right,
+  but the INVx1 that drives ``net1383`` then carried the long wire to
+  cluster 20 with a 204 ps transition, and the stage's setup fell to
+  -10.4 ps on the output enable's other paths; stopped before sign-off;
+- an AND2 (spare_c20_and2_0) of ``_029626_``, the synchroniser's output
+  after its INVx4, and ``net1391``, the output enable after its INVx6: both
+  drivers are strong, 15 nets changed, +190.8 um of wire, and the stage ends
+  at setup +44.4 ps and hold +11.6 ps, as the base.
+
+``make eco-signoff ECO=trial RECORD=1`` on the AND2 patch (run
+eco_trial_13_signoff2, 42 minutes at -j 14):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 379 s
+   PASS  slack        36 of 36 items passed, 389 s
+   PASS  frozen       11 of 11 items passed, 454 s
+   PASS  rtl          6 of 6 items passed, 644 s
+   PASS  gatesim      24 of 24 items passed, 742 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=68.479 period_ns=0.833 setup_slack_ns=0.058787 hold_slack_ns=0.011303 ... block_power_mw=42.079
+   SIGNOFF PASS rsu-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen was judged against the release base at 1.2 GHz (11 of 11: ports,
+clock tree, placement, base layers, pins, pin order, outline, V7 to M9
+unchanged), and the ECO's row of runs/signoff.csv was renewed. Setup falls
+from +61.2 to +58.8 ps, hold stays +11.3 ps, block power 42.08 mW. The
+lesson is recorded in the open items: a patch's nets must be traced again on
+the layout it is applied to, and the ECO flow has no netlist-level check of
+the patch's function before sign-off.

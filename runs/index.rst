@@ -399,3 +399,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 
+   * - eco_trial_13_signoff2
+     - make eco-signoff ECO=trial RECORD=1 on the release layout with the AND2 patch: SIGNOFF PASS, 29 passed, frozen 11 of 11 at 1.2 GHz, block power 42.08 mW (eco_trial_13)
+     - +58.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,317

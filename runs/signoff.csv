@@ -27,19 +27,20 @@ rsu-eco-trial,bench_flush_128_bins_cycles,225
 rsu-eco-trial,bench_records_per_kcycle,3593
 rsu-eco-trial,bench_workload_end_ns,17635
 rsu-eco-trial,bench_workload_start_ns,975
-rsu-eco-trial,cell_area_um2,9037.78
+rsu-eco-trial,block_power_mw,42.0788
+rsu-eco-trial,cell_area_um2,9070.33
 rsu-eco-trial,core_area_um2,17787.6
 rsu-eco-trial,die_area_um2,19289.3
-rsu-eco-trial,excepted_endpoints,32762
+rsu-eco-trial,excepted_endpoints,32848
 rsu-eco-trial,exceptions,12
-rsu-eco-trial,hold_slack_ns,0.006854
+rsu-eco-trial,hold_slack_ns,0.011303
 rsu-eco-trial,max_delays_ns,5.833
 rsu-eco-trial,period_ns,0.833
-rsu-eco-trial,power_mw,100.72
-rsu-eco-trial,setup_slack_ns,0.065145
-rsu-eco-trial,synth_cells,48288
-rsu-eco-trial,timed_endpoints,79071
-rsu-eco-trial,wire_length_um,352696
+rsu-eco-trial,power_mw,68.4788
+rsu-eco-trial,setup_slack_ns,0.058787
+rsu-eco-trial,synth_cells,48220
+rsu-eco-trial,timed_endpoints,79206
+rsu-eco-trial,wire_length_um,363406
 rsu_1200,bench_accept_to_write_cycles,9
 rsu_1200,bench_burst_cycles_per_16,19
 rsu_1200,bench_fill_to_first_beat_cycles,22

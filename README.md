@@ -61,7 +61,7 @@ ECO's files only.
 | Throughput, bench | at least 3,500 per 1,000 cycles | 3,593 | signoff_13_record |
 | Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_13_record |
 | Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks open in shift and following their enables after it | signoff_13_record (own checks) |
-| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | **open**: SIGNOFF FAIL. Spares, frozen (11 of 11) and slack (+58.7 ps) pass, but the patch took the output enable itself for its inverse on the release layout (net1390), so rec_ready rises one edge early; the one-net fix is not yet run | eco_trial_13 |
+| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | SIGNOFF PASS with frozen judged: 4 spares in 3 clusters (one flop), 15 nets on M1 to M7, no cell moved; setup +58.8 ps (the first sign-off of the port failed on a wrong net, runs/eco_trial_13.rst) | eco_trial_13 |
 
 ### 1.1 GHz grade (`rsu`, 909 ps), same layout
 
@@ -342,14 +342,13 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items and weak points
 
-- The trial ECO does not sign off against the 1.3 base (run eco_trial_13,
-  SIGNOFF FAIL on gatesim, equiv, rtl and, through them, power). Its patch was
-  chosen on the closing trial-3 layout, where ``net1390`` was the inverse of
-  the output enable; on the release layout it is the output enable itself,
-  and ``net1383`` is the inverse (runs/eco_trial_13.rst). Frozen (11 of 11)
-  and slack pass. The fix of that one net has not been run, and the ECO
-  flow has no netlist-level check of a patch's function before sign-off.
-
+- The trial ECO's first sign-off on the 1.3 base failed (run
+  eco_trial_13_signoff): its patch was chosen on the closing trial-3 layout,
+  where ``net1390`` was the inverse of the output enable, and on the release
+  layout it is the output enable itself. The patch now takes an AND2 of two
+  strongly driven nets and signs off (eco_trial_13_signoff2). The ECO flow
+  has no netlist-level check of a patch's function before sign-off, so each
+  net must be traced again on the layout it is applied to.
 - Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz
   (estimates). The clock network is 0.47 mW above release 1.2's: after the
   gate copies the tree builder drives 1,071 gate pins with 161 BUFx16f, where
