@@ -38,8 +38,8 @@ runs/signoff.csv, ran the own checks at each period and the macro clock
 check; `signoff_13_release` is the release run of both grades on that clone,
 `handoff_13` the hand-off views and top trial there, and `eco_trial_13` the
 trial ECO (runs/signoff_13.rst, runs/eco_trial_13.rst). The closing trials are
-in runs/closure_13.rst. Later commits change records, documents and the
-ECO's files only.
+in runs/closure_13.rst. Later commits change records, documents, the worst-path
+report and the ECO's patch and make target only.
 
 ### 1.2 GHz grade (`rsu_1200`, 833 ps)
 
@@ -360,7 +360,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   FF is +11.3 ps overall.
 - Both grades passed `make signoff RECORD=1` from an empty build folder at
   commit 6287f63 (signoff_13_record); the landing commit differs from it in
-  records, documents and the ECO's files only. Sign-off refuses --record and
+  records, documents, the worst-path report and the ECO's files only. Sign-off refuses --record and
   --release in one run, so the release runs are separate calls.
 - The Liberty models of the views are written at the 1.2 GHz grade's
   constraints; the 1.1 GHz grade has its own standalone constraints but no
