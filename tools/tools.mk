@@ -5,6 +5,11 @@ BUILD     ?= $(ROOT)/build
 ifndef LIBS_SS
 include $(ROOT)/flow/config.mk
 endif
+ifeq ($(LAYOUT),compact)
+ifndef COMPACT_BUILD
+include $(ROOT)/flow/compact.mk
+endif
+endif
 ifndef GRADES
 include $(ROOT)/flow/grades.mk
 endif
