@@ -1,6 +1,15 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# LAYOUT=compact builds and signs off the compact derivative instead of the
+# release, with its settings and under its own build folder.
+LAYOUT ?= release
+ifeq ($(LAYOUT),compact)
+include flow/compact.mk
+else ifneq ($(LAYOUT),release)
+$(error LAYOUT $(LAYOUT) is neither release nor compact)
+endif
+
 include flow/grades.mk
 include tools/tools.mk
 include flow/flow.mk
@@ -13,7 +22,7 @@ CONFIG      := signoff/rsu.toml
 RECORD      ?=
 RELEASE     ?=
 SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT ?= build/signoff
 JOBS        ?= 8
 
 # FUNCTION
@@ -45,10 +54,11 @@ ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
 
-# Full sign-off of the one layout at each grade, then the checks the sign-off
+# Full sign-off of a layout at each of its grades, then the checks the sign-off
 # command does not make, at that grade's period, and once the macro clock
-# gates of the routed netlist. Run from an empty build folder it rebuilds every
-# result from the committed files.
+# gates of the routed netlist. The release's run also holds its DEF and GDS to
+# the released checksums and then signs off the compact derivative. Run from an
+# empty build folder it rebuilds every result from the committed files.
 signoff: layout grade-designs
 	@status=0; for grade in $(GRADES); do \
 	  echo "$(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$grade"; \
@@ -56,7 +66,14 @@ signoff: layout grade-designs
 	  $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory macro-clock-check || { echo "macro-clock-check FAIL"; status=1; }; \
+	$(if $(filter release,$(LAYOUT)),\
+	  $(MAKE) --no-print-directory release-checksums || { echo "release-checksums FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory signoff LAYOUT=compact || status=1;) \
 	exit $$status
+
+# The release layout must be the one released, to the byte
+release-checksums: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds
 
 handoff: layout views top-trial
 
@@ -134,4 +151,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci layout signoff handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci layout signoff release-checksums handoff eco-signoff power-plan power-cases

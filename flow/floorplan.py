@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--util", type=float, default=52.0)
+    parser.add_argument("--rows", type=int, help="core rows of a set outline, in place of the utilisation target")
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--margin", type=float, default=2.7)
     parser.add_argument("--halo", type=float, default=2.0)
@@ -134,7 +135,7 @@ def main():
     ratio = Fraction(str(args.aspect))
     used_area = cell_area + macro_area
     best = None
-    for rows in range(2, 4000, 2):
+    for rows in [args.rows] if args.rows else range(2, 4000, 2):
         die_h_nm = 2 * margin_nm + rows * row_nm
         die_w_nm = ratio * die_h_nm
         if die_w_nm.denominator != 1 or (die_w_nm - 2 * margin_nm) % site_nm:
@@ -145,7 +146,7 @@ def main():
         if best is None or abs(utilisation - args.util) < abs(best[0] - args.util):
             best = (utilisation, rows, core_w, core_h)
     if best is None:
-        sys.exit(f"no die at {args.aspect}:1 on the row and site grid")
+        sys.exit(f"no die at {args.aspect}:1 on the row and site grid" + (f" with {args.rows} rows" if args.rows else ""))
     _, rows, core_w, core_h = best
     core_lx = core_ly = args.margin
     core_ux, core_uy = core_lx + core_w, core_ly + core_h

@@ -105,13 +105,13 @@ $(PNR_DIR)/$(1).settings: FORCE
 	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
 endef
 
-$(eval $(call settings_file,floorplan,$(NETLIST) $(CORE_UTIL) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)))
+$(eval $(call settings_file,floorplan,$(NETLIST) $(CORE_UTIL) $(CORE_ASPECT) $(DIE_MARGIN) $(MACRO_HALO) $(MACRO_CHANNEL)$(if $(CORE_ROWS), $(CORE_ROWS) $(MACRO_EAST_BAND))))
 $(eval $(call settings_file,pdn,$(MESH_WIDTH) $(MESH_PITCH) $(MESH_OFFSET) $(RAIL_STRAP_PITCH)))
 $(eval $(call settings_file,scan,$(SCAN_KEEP)))
 $(eval $(call settings_file,spares,$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_RING_AREA)))
 $(eval $(call settings_file,place,$(SDC) $(SCAN_CORE_CHAINS) $(SCAN_RING_CHAIN) $(PLACE_DENSITY) $(PORT_BUFFER) $(SIGNAL_LAYERS)))
 
-.PHONY: floorplan pdn scan spares place congestion image check-floorplan test-check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan spares place congestion congestion-map image check-floorplan test-check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
@@ -126,6 +126,7 @@ $(PNR_DIR)/floorplan_geom.tcl: $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pin_order.cf
 	python3 $(FLOW_DIR)/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEF) \
 	  --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) --util $(CORE_UTIL) --aspect $(CORE_ASPECT) \
 	  --margin $(DIE_MARGIN) --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --tcl $@ \
+	  $(if $(CORE_ROWS),--rows $(CORE_ROWS)) $(if $(MACRO_EAST_BAND),--east-band $(MACRO_EAST_BAND)) \
 	  > $(PNR_LOGS)/floorplan_geom.log || { cat $(PNR_LOGS)/floorplan_geom.log; exit 1; }
 	@cat $(PNR_LOGS)/floorplan_geom.log
 
@@ -156,6 +157,16 @@ $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb
 
 $(PNR_DIR)/reports/congestion.rpt: $(FLOW_DIR)/congestion.tcl $(PNR_DIR)/placed.odb
 	$(call pnr_stage,congestion)
+	@grep -E 'GRT-9010|GRT-9011|^Total ' $(PNR_LOGS)/congestion.log
+
+# Map of the placed design's global route, from its guides
+congestion-map: $(PNR_DIR)/congestion.png
+
+$(PNR_DIR)/congestion.png: scripts/congestion_map.py $(PNR_DIR)/reports/congestion.rpt
+	python3 scripts/congestion_map.py $(PNR_DIR)/reports/congestion.guide --def $(PNR_DIR)/placed.def \
+	  --halo $(MACRO_HALO) --adjustment $(GRT_ADJUSTMENT) --png $@ --title "$(PNR_DIR), placed" \
+	  > $(PNR_DIR)/reports/congestion_map.txt || { cat $(PNR_DIR)/reports/congestion_map.txt; exit 1; }
+	@cat $(PNR_DIR)/reports/congestion_map.txt
 
 # The picture is drawn by OpenROAD itself, since the layout tool draws none.
 $(PNR_DIR)/placed.png: $(FLOW_DIR)/image.tcl $(PNR_DIR)/placed.def
@@ -167,7 +178,8 @@ check-floorplan: $(PNR_DIR)/placed.def
 	  --lef $(CELL_LEFS) $(MACRO_LEF) --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) \
 	  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --aspect $(CORE_ASPECT) --margin $(DIE_MARGIN) \
 	  --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
-	  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)')
+	  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)') \
+	  $(if $(CORE_ROWS),--rows $(CORE_ROWS))
 
 # The bad layout must be rejected, among others for its portrait die, or the
 # check itself is broken.

@@ -5,7 +5,7 @@
 # core clock's period from the grade's limits (scripts/grade_design.py). The
 # constraints read the period from the design file that RSU_DESIGN names, so
 # no other file states it. GRADE picks the grade of the own checks.
-GRADES        := rsu rsu_1200
+GRADES        ?= rsu rsu_1200
 LAYOUT_GRADE  ?= rsu_1200
 GRADE         ?= $(LAYOUT_GRADE)
 GRADE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)

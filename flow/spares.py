@@ -92,8 +92,9 @@ def main():
     parser.add_argument("--rows", type=int, required=True)
     parser.add_argument("--tie-low", required=True)
     parser.add_argument("--tie-high", required=True)
-    parser.add_argument("--ring-area", nargs=4, type=float, required=True,
-                        help="x0 y0 x1 y1 in um: clusters centred here clock one flop on ring_clk")
+    parser.add_argument("--ring-area", nargs="+", required=True,
+                        help="x0 y0 x1 y1 in um, or 'macros' for the core east of the last macro column's "
+                             "keep-out and north of the channel: clusters centred there clock one flop on ring_clk")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -117,6 +118,19 @@ def main():
         by_y.setdefault(row["y"], []).append(row)
     core = [min(r["x"] for r in rows), min(r["y"] for r in rows),
             max(r["end"] for r in rows), max(r["y"] for r in rows) + ROW_HEIGHT]
+
+    # RING AREA
+    # Taken from the keep-outs when the floorplan alone gives it, since the
+    # ring unit's cells are not placed yet.
+    if args.ring_area == ["macros"]:
+        north = [box for box in blocked if box[1] + box[3] > core[1] + core[3]]
+        if not north:
+            sys.exit("no macro keep-out in the north half for the ring area")
+        ring_area = [max(box[2] for box in blocked), min(box[1] for box in north), core[2], core[3]]
+    elif len(args.ring_area) == 4:
+        ring_area = [round(float(value) * 1000) for value in args.ring_area]
+    else:
+        sys.exit(f"--ring-area takes four numbers or 'macros', not {' '.join(args.ring_area)}")
 
     def free(row, x0, x1):
         if x0 < row["x"] or x1 > row["end"]:
@@ -172,8 +186,7 @@ def main():
             remaining = list(cells)
             names = {}
             centre = (x0 + per_row / 2, stack[0]["y"] + 2 * ROW_HEIGHT)
-            ring = (args.ring_area[0] * 1000 <= centre[0] <= args.ring_area[2] * 1000
-                    and args.ring_area[1] * 1000 <= centre[1] <= args.ring_area[3] * 1000)
+            ring = ring_area[0] <= centre[0] <= ring_area[2] and ring_area[1] <= centre[1] <= ring_area[3]
             for row in stack:
                 x = x0
                 for cell in list(remaining):
@@ -216,7 +229,8 @@ def main():
     print(f"spare clusters: {cluster} on a {args.columns} x {args.rows} grid, pitch "
           f"{pitch_x / 1000:.2f} x {pitch_y / 1000:.2f} um")
     print(f"spare cells: {logic} per cluster, {logic * cluster} in all, plus {2 * cluster} tie cells")
-    print(f"spare flops on ring_clk: {ring_flops}, in the clusters centred in the ring unit's area")
+    print(f"spare flops on ring_clk: {ring_flops}, in the clusters centred in the ring unit's area "
+          f"({' '.join(f'{value / 1000:.3f}' for value in ring_area)} um)")
     print(f"cluster footprint: 4 rows of {per_row / 1000:.3f} um")
     print(f"farthest free point from a cluster: {worst / 1000:.1f} um along the routing grid, "
           f"at ({worst_point[0] / 1000:.1f}, {worst_point[1] / 1000:.1f}) um")

@@ -181,6 +181,9 @@ def check_utilisation(design, cells, sites, args, misses):
     insets = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
     if any(abs(inset - args.margin) > 0.0005 for inset in insets):
         misses.append(f"core inset {' '.join(f'{inset:.3f}' for inset in insets)} um is not {args.margin} um on every side")
+    row_count = len({row[2] for row in design["rows"]})
+    if args.rows and row_count != args.rows:
+        misses.append(f"core has {row_count} rows, not the outline's {args.rows}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilisation = 100 * area / core_area
     print(f"floorplan utilisation {utilisation:.2f} % of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core")
@@ -391,6 +394,7 @@ def main():
     parser.add_argument("--macro", default="fakeregfile_128x64")
     parser.add_argument("--util", type=float, required=True)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--rows", type=int, help="core rows of a set outline")
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--margin", type=float, default=2.7)
     parser.add_argument("--halo", type=float, required=True)
