@@ -48,8 +48,34 @@ early: $(PNR_DIR)/placed.def grade-designs
 
 # Every check of a landing, in the order of their cost
 ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases place equiv equiv-placed early \
-    check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases own-cases views-cases eco-cases \
-    eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases power-cases
+    check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases compact-placed floorplan-cases \
+    own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases \
+    power-cases
+
+# COMPACT DERIVATIVE, PLACED
+# Its own synthesis and placement, floorplan check, early sign-off and macro
+# clock gates
+compact-placed:
+	$(MAKE) --no-print-directory LAYOUT=compact synth place check-floorplan early macro-clock-check-placed
+
+# Each layout's floorplan check must refuse the other's placement: the release
+# for its 400 rows and the derivative for its start.
+FLOORPLAN_CASES_OUT := build/cases/floorplan
+
+floorplan-cases:
+	@mkdir -p $(FLOORPLAN_CASES_OUT)
+	@if $(MAKE) --no-print-directory LAYOUT=compact check-floorplan-other CHECK_DIR=build/pnr \
+	     > $(FLOORPLAN_CASES_OUT)/release_as_compact.log 2>&1; then \
+	  echo "the derivative's floorplan check passed the release placement"; exit 1; fi
+	@grep -q '^MISS core has 400 rows, not the outline.s 378' $(FLOORPLAN_CASES_OUT)/release_as_compact.log \
+	  || { echo "the derivative's check refused the release without its rows"; cat $(FLOORPLAN_CASES_OUT)/release_as_compact.log; exit 1; }
+	@if $(MAKE) --no-print-directory check-floorplan-other CHECK_DIR=build/compact/pnr \
+	     > $(FLOORPLAN_CASES_OUT)/compact_as_release.log 2>&1; then \
+	  echo "the release's floorplan check passed the derivative's placement"; exit 1; fi
+	@grep -q '^MISS utilisation .* is off 52\.0 %' $(FLOORPLAN_CASES_OUT)/compact_as_release.log \
+	  || { echo "the release's check refused the derivative without its start"; cat $(FLOORPLAN_CASES_OUT)/compact_as_release.log; exit 1; }
+	@echo "floorplan-cases: $$(grep -c ^MISS $(FLOORPLAN_CASES_OUT)/release_as_compact.log) misses on the release as the derivative, \
+	  $$(grep -c ^MISS $(FLOORPLAN_CASES_OUT)/compact_as_release.log) on the derivative as the release"
 
 # LAYOUT TO GDS
 layout: synth gds final-image check-floorplan
@@ -151,4 +177,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci layout signoff release-checksums handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases layout signoff release-checksums handoff eco-signoff power-plan power-cases

@@ -20,13 +20,19 @@ DONT_USE_FILE := $(COMPACT_BUILD)/lib/dont_use.txt
 PNR_DIR         := $(COMPACT_BUILD)/pnr
 CORE_ROWS       := 378
 MACRO_EAST_BAND := 0.182
-CORE_UTIL       := 57.5
-UTIL_TOLERANCE  := 1.5
+CORE_UTIL       := 58.2
+UTIL_TOLERANCE  := 1.0
 
 # SPARE CELLS
 # The ring unit's clusters are chosen from the floorplan, east of the last
 # macro column and north of the channel.
 SPARE_RING_AREA := macros
+
+# CLOCK TREE AND REPAIR
+# The first closure ended at +9.5 ps of hold at FF in sign-off, on scan links
+# between registers, against a goal of +9.3 ps. The hold repair's margin goes
+# up by 3 ps to keep room above the goal.
+HOLD_MARGIN := 16
 
 # SIGN-OFF, OWN CHECKS AND VIEWS
 SIGNOFF_OUT := $(COMPACT_BUILD)/signoff

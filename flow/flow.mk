@@ -111,7 +111,7 @@ $(eval $(call settings_file,scan,$(SCAN_KEEP)))
 $(eval $(call settings_file,spares,$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_RING_AREA)))
 $(eval $(call settings_file,place,$(SDC) $(SCAN_CORE_CHAINS) $(SCAN_RING_CHAIN) $(PLACE_DENSITY) $(PORT_BUFFER) $(SIGNAL_LAYERS)))
 
-.PHONY: floorplan pdn scan spares place congestion congestion-map image check-floorplan test-check-floorplan clean-pnr FORCE
+.PHONY: floorplan pdn scan spares place congestion congestion-map image check-floorplan check-floorplan-other test-check-floorplan clean-pnr FORCE
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
@@ -173,13 +173,23 @@ $(PNR_DIR)/placed.png: $(FLOW_DIR)/image.tcl $(PNR_DIR)/placed.def
 	@$(PNR_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_DIR)/image.tcl \
 	  > $(PNR_LOGS)/image.log 2>&1 || { tail -25 $(PNR_LOGS)/image.log; exit 1; }
 
+# The check reads the layout in $(1) against this layout's outline and start.
+floorplan_check = python3 scripts/check_floorplan.py --def $(1)/placed.def --floorplan-def $(1)/floorplan.def \
+  --lef $(CELL_LEFS) $(MACRO_LEF) --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) \
+  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --aspect $(CORE_ASPECT) --margin $(DIE_MARGIN) \
+  --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
+  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)') \
+  $(if $(CORE_ROWS),--rows $(CORE_ROWS))
+
 check-floorplan: $(PNR_DIR)/placed.def
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/placed.def --floorplan-def $(PNR_DIR)/floorplan.def \
-	  --lef $(CELL_LEFS) $(MACRO_LEF) --pins $(FLOW_DIR)/pin_order.cfg --macro $(MACRO) \
-	  --util $(CORE_UTIL) --tolerance $(UTIL_TOLERANCE) --aspect $(CORE_ASPECT) --margin $(DIE_MARGIN) \
-	  --halo $(MACRO_HALO) --channel $(MACRO_CHANNEL) --top-signal-layer $(TOP_SIGNAL_LAYER) --supply-layers $(SUPPLY_LAYERS) \
-	  --core-chains $(SCAN_CORE_CHAINS) --ring-chain $(SCAN_RING_CHAIN) --keep $(foreach p,$(SCAN_KEEP),'$(p)') \
-	  $(if $(CORE_ROWS),--rows $(CORE_ROWS))
+	$(call floorplan_check,$(PNR_DIR))
+
+# Without prerequisites, so that it never starts a layout run: CHECK_DIR holds
+# another layout's placement, which this layout's settings must refuse.
+CHECK_DIR ?= $(PNR_DIR)
+
+check-floorplan-other:
+	$(call floorplan_check,$(CHECK_DIR))
 
 # The bad layout must be rejected, among others for its portrait die, or the
 # check itself is broken.
