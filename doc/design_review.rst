@@ -281,3 +281,71 @@ limits before the RTL was changed. Power is judged on the workload window
        rising edge, outside shift.
      - block_power_mw in both grades; ``make gating-cases`` (CI): the locked
        bench fails on a gate held open and on one held closed
+
+Findings for the compact derivative
+-----------------------------------
+
+The plan for release 1.4, the derivative ``rsu_compact`` on an outline 10%
+smaller and signed off at 1.1 GHz only, was read against the release 1.3
+layout, the floorplan script and check, the spare stage and the locked limits
+before any layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The release's netlist needs a 17,752 um2 core to start at 52%. The
+       largest core within 17,360 um2 of die is 15,900 um2, a 58% start, and
+       the floorplan check, run at 52% within 1 point, fails on it.
+     - The derivative's outline is its own target (378 rows) and replaces the
+       52% start for it alone. The floorplan check runs on each layout with
+       that layout's outline and start.
+     - ``check-floorplan`` on both layouts and ``make floorplan-cases`` (CI),
+       where each check refuses the other layout; die_area_um2 in
+       rsu_compact
+   * - D2
+     - high
+     - Free rows fall by 13.2% (14,266 to 12,378 um2). With bank 3's column at
+       80% of the width the west band loses 7.0 of the 8.9 um and fills to
+       about 94% with the release's routed cells. The abutted macro pairs
+       considered as a fallback add only about 570 um2, and an east-facing
+       macro cannot meet the M5 pin phase on the site grid.
+     - Synthesis and repair at 909 ps, not 833 ps. The columns are placed so
+       that both bands lose width in proportion to their release content. No
+       abutted pairs. A placement and global route on the 378-row outline
+       comes before any closure work.
+     - The feasibility run record: density by band, overflow, congestion
+       map and setup at SS
+   * - D3
+     - medium
+     - The channel is 34.82 um against 40.78 um, 14.6% fewer horizontal
+       tracks, and the release's global route already reaches 93% there,
+       which scales to about 110%.
+     - A layer plan for the lane broadcast over the macro rows on M5 to M7,
+       and the channel's overflow as a pass bar of the feasibility run.
+     - The feasibility run's congestion map and the router's tightest area;
+       routing in sign-off
+   * - D4
+     - medium
+     - Spares are fixed and clocked before placement, so a ring area taken
+       from the ring unit's placed cells does not exist yet. The same rule on
+       the release would move clusters 30 and 31 to core_clk and change its
+       DEF, so its checksums would fail.
+     - The derivative's ring area comes from the floorplan's keep-outs (east
+       of bank 3, north of the channel) before placement. The release keeps
+       its fixed area.
+     - The derivative's spare stage log (four ring_clk flops) and cell audit;
+       the release checksums in ``make signoff``
+   * - D5
+     - medium
+     - The plan keeps hold at FF at +9.3 ps or more, but the 1.1 GHz limits
+       ask only for zero slack, so a layout at +1 ps would sign off.
+     - rsu_compact has the goal hold_slack_ns at least 0.0093.
+     - goals in sign-off of rsu_compact

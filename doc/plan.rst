@@ -446,6 +446,167 @@ gate's delay is counted in the 80 ps of skew over every sink, gate pins
 included, and in the 350 ps of insertion (Ray sorting unit: clock tree,
 routing and finish, section Clock tree).
 
+Compact derivative (release 1.4)
+--------------------------------
+
+The chip carries 128 instances, so every square micron of the block counts
+128 times. ``rsu_compact`` is the release's RTL, pins, pin order, clocks,
+modes, constraints and cell list on a smaller outline. It is synthesized,
+placed, closed and signed off at the 1.1 GHz grade (909 ps) alone. The
+release layout (``rsu``, ``rsu_1200``) is not touched, and its DEF and GDS
+still match ``runs/release_13.sha256``.
+
+The derivative builds under ``build/compact`` with ``LAYOUT=compact``. Its
+settings are in ``flow/compact.mk``, by stage, beside the release's values in
+``flow/flow.mk``.
+
+Outline
+~~~~~~~
+
+The outline is the derivative's own target and replaces the release's 52%
+start for it alone. The derivation is the release's (die at 1.5:1, core inset
+2.7 um, an even row count, the die from the core), so the largest die within
+17,360 um2 has 378 rows (380 rows give 17,496 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release
+     - Derivative
+   * - Die
+     - 170.100 x 113.400 um, 19,289 um2
+     - 161.190 x 107.460 um, 17,322 um2
+   * - Core
+     - 164.700 x 108.000 um, 400 rows
+     - 155.790 x 102.060 um, 378 rows
+   * - Start (cells and macros over the core)
+     - 51.9% (target 52%)
+     - 58.2% (7,010 um2 of cells at 909 ps, 2,247 um2 of macros)
+   * - Macro column span
+     - 100.376 um
+     - 100.376 um
+   * - Channel between macro rows
+     - 40.78 um
+     - 34.82 um
+
+The floorplan check holds each layout to its own outline and start: the
+release to 52% within 1 point, the derivative to 378 rows and 58.2% within 1
+point. ``make floorplan-cases`` shows each check refusing the other layout's
+placement.
+
+Free rows and band density
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro columns are set by the tap rule and the macros' pin tracks, so the
+cut falls on the west band (input and key lanes), the east band (drain and
+ring) and the channel. The gaps between macros keep their size. The table
+gives the free rows (core less macros and halos) by band and the density that
+the release's own cells would give in them (``scripts/band_density.py``, cells
+by their centre, taps and fill left out).
+
+.. list-table:: Release cells in each band, placed and routed (um2 and density)
+   :header-rows: 1
+
+   * - Band
+     - Release rows
+     - Release, placed
+     - Derivative rows
+     - Release placed cells in them
+     - Release routed cells in them
+   * - West
+     - 3,161
+     - 1,910, 60.4%
+     - 2,546
+     - 74.4%
+     - 81.8%
+   * - East
+     - 3,354
+     - 1,993, 59.4%
+     - 2,701
+     - 73.5%
+     - 79.5%
+   * - Channel
+     - 3,839
+     - 2,275, 59.3%
+     - 3,217
+     - 70.7%
+     - 75.8%
+   * - Gaps, north and south
+     - 3,913
+     - 2,298, 58.7%
+     - 3,913
+     - 58.6%
+     - 61.4%
+   * - All
+     - 14,266
+     - 8,476, 59.4%
+     - 12,378
+     - 68.2%
+     - 73.3%
+
+Three things give the room back:
+
+- Synthesis and repair at 909 ps only. Synthesis itself gains little (7,010
+  against 7,036 um2 of cells, 48,411 against 48,811 cells), so the gain must
+  come from the tree and the repairs, which added 623 um2 to the release at
+  833 ps.
+- Bands sized by content. The release's bank 3 column at 80% of the core width
+  would take 7.0 of the 8.9 um from the west band. We place the columns so that
+  both bands lose width in proportion to what they hold in the release (1,910
+  and 1,993 um2 placed): bank 3's column moves to 81.8% of the width
+  (``MACRO_EAST_BAND`` 0.182), the nearest column on the M5 pin phase, and the
+  west band keeps 24.95 um and the east band 26.47 um (29.27 and 31.06 um in
+  the release).
+- The router takes horizontal wires over the macro rows on M6, where the
+  release used only about a third of the tracks.
+
+Channel and layer plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane broadcast runs east from the key lanes to the bank FIFOs across the
+channel. Between the halos the channel has 30.82 um of rows (36.78 um in the
+release). On the horizontal layers M2, M4 and M6 (36, 48 and 64 nm pitch) that
+is 1,979 tracks, 1,385 after the 30% that global routing holds back on every
+layer, against 2,361 and 1,653.
+
+The macros block M1 to M4, so the tracks over the macro rows are M5 to M7
+(M6 horizontal). Signals stay on M2 to M7 with one 30% adjustment everywhere,
+and the router may use M5 to M7 over the macros. No region adjustment or
+routing blockage steers the broadcast, because the feasibility run below met
+its bars with the router's own layer choice. The pass bars of the feasibility
+run are:
+
+- no gcell edge short of tracks after global routing (overflowed edges must
+  all have free tracks, GRT-9010);
+- the router's tightest area in the channel at 100% or less (GRT-9011);
+- setup at SS of 0 ps or better at placement, on the flow's estimate.
+
+Ring spare area
+~~~~~~~~~~~~~~~
+
+Spares are fixed and clocked before placement, so the ring unit's clusters
+cannot come from its placed cells. For the derivative they come from the
+floorplan: the clusters centred east of bank 3's keep-out and north of the
+north row's keep-out (x from 132.02 um, y from 69.14 um, to the core's
+north-east corner) each give one spare flop to ``ring_clk``
+(``SPARE_RING_AREA = macros``). That area holds four cluster centres, as the
+release's fixed area does (136.3 to 167.4 um by 75.1 to 110.7 um), which stays
+unchanged so that the release's DEF does not move. The mix and the 8 x 5 grid
+are the release's, over the new core (pitch 19.47 x 20.41 um, 680 spares,
+every free point within 20.9 um of a cluster).
+
+Clock tree, power grid and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage, the SRAM port clock gates and the macro clock check are
+release 1.3's. The supply mesh keeps its 10.8 um pitch, its widths and the M7
+straps at half pitch, and each macro keeps its own M5 grid, so the number of
+straps follows the smaller core. Placement density, the repair margins and the
+macro clock advance start at the release's values and are changed only from
+the derivative's own runs (run records "Compact derivative feasibility" and
+"Compact derivative closure").
+
 Sizes and margins
 -----------------
 
