@@ -10,7 +10,7 @@ ifndef COMPACT_BUILD
 include $(ROOT)/flow/compact.mk
 endif
 endif
-ifndef GRADES
+ifndef LAYOUT_DESIGN
 include $(ROOT)/flow/grades.mk
 endif
 
