@@ -101,7 +101,29 @@ signoff: layout grade-designs
 release-checksums: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds
 
+# The release's hand-off builds the derivative's views as well, and shows that
+# the ECO flow refuses the derivative as a base.
 handoff: layout views top-trial
+	$(if $(filter release,$(LAYOUT)),$(MAKE) --no-print-directory handoff LAYOUT=compact)
+	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory eco-base-refused)
+
+# CHECKSUMS OF THE DERIVATIVE
+COMPACT_RECORD ?= runs/compact_14.sha256
+
+compact-checksum:
+	$(MAKE) --no-print-directory LAYOUT=compact layout
+	python3 scripts/base_checksum.py record --record $(COMPACT_RECORD) --def build/compact/pnr/final.def \
+	  --gds build/compact/pnr/final.gds --commit $$(git rev-parse --short HEAD) --layout "compact derivative's layout" \
+	  --use "make eco refuses it as a base, which must be the release 1.3 layout."
+
+# The ECO's base check must refuse this layout's DEF, which is not the release
+eco-base-refused: $(PNR_DIR)/final.def
+	@if python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def \
+	     > $(PNR_DIR)/eco_base_check.log 2>&1; then \
+	  echo "the ECO base check took $(PNR_DIR)/final.def"; exit 1; fi
+	@grep -q '^base_checksum: REFUSED DEF' $(PNR_DIR)/eco_base_check.log \
+	  || { echo "the ECO base check refused $(PNR_DIR)/final.def for another reason"; cat $(PNR_DIR)/eco_base_check.log; exit 1; }
+	@cat $(PNR_DIR)/eco_base_check.log
 
 # METAL-ONLY ECO
 # The ECO's frozen start is its base layout, the release's unless ECO_BASE
@@ -177,4 +199,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases layout signoff release-checksums handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-refused layout signoff release-checksums handoff eco-signoff power-plan power-cases

@@ -1,7 +1,7 @@
 ifndef LIBS_SS
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 endif
-ifndef GRADES
+ifndef LAYOUT_DESIGN
 include $(dir $(lastword $(MAKEFILE_LIST)))grades.mk
 endif
 

@@ -43,6 +43,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--gds")
     parser.add_argument("--commit", default="", help="the commit the release was built from (record)")
+    parser.add_argument("--layout", default="released layout", help="what the record holds (record)")
+    parser.add_argument("--use", default="make eco refuses a base whose DEF differs.",
+                        help="the sentence that says what reads the record (record)")
     arguments = parser.parse_args()
 
     files = {"def": arguments.def_path, "gds": arguments.gds}
@@ -51,8 +54,8 @@ def main():
             sys.exit(f"base_checksum: REFUSED no {kind.upper()} {path}")
 
     if arguments.action == "record":
-        lines = ["# Checksums of the released layout, written by scripts/base_checksum.py record",
-                 f"# from the layout of commit {arguments.commit or 'unknown'}. make eco refuses a base whose DEF differs.",
+        lines = [f"# Checksums of the {arguments.layout}, written by scripts/base_checksum.py record",
+                 f"# from the layout of commit {arguments.commit or 'unknown'}. {arguments.use}",
                  "# kind sha256 bytes file"]
         for kind, path in files.items():
             if path:
