@@ -803,6 +803,56 @@ For the top, an ECO of the block changes the netlist, the SPEF and the GDS,
 and may change the timing models by a few picoseconds. The abstract, the pin
 positions and the constraints do not change.
 
+Compact derivative
+------------------
+
+``rsu_compact`` (release 1.4) is the same block on a smaller outline for a
+tighter core tile, signed off at the 1.1 GHz grade (909 ps) only. It has the
+release's RTL, ports, pin order, pin layers, clocks, modes and port budgets,
+so every section above holds for it except the geometry below and the
+figures, which come from its own runs (run record "Closing the compact
+derivative at 909 ps"). ``make handoff`` writes its views into
+``build/compact/views/`` with the same file names, ``rsu_compact_func.sdc``
+and ``rsu_compact_shift.sdc`` as its standalone constraints, and routes the
+trial top to its abstract (751 of 751 pins, no violation, run handoff_14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release (``rsu``, ``rsu_1200``)
+     - Derivative (``rsu_compact``)
+   * - Die
+     - 170.100 x 113.400 um, 19,289 um2
+     - 161.190 x 107.460 um, 17,322 um2
+   * - Core
+     - 2.700 2.700 167.400 110.700
+     - 2.700 2.700 158.490 104.760
+   * - West pins (514, records)
+     - 0.204 um apart (median), at least 0.148 um
+     - 0.188 um apart (median), at least 0.132 um where the M4 and M6
+       tracks meet; lane 0 from y = 103.740 to 80.272 um
+   * - East pins (147, packets)
+     - 0.692 um apart (median)
+     - 0.652 um apart (median)
+   * - VDD on M9
+     - 15 straps, x = 10.8 to 162.0 um
+     - 14 straps, x = 10.8 to 151.2 um
+   * - VSS on M9
+     - 16 straps, x = 5.4 to 167.4 um
+     - 15 straps, x = 5.4 to 156.6 um
+   * - Supply straps
+     - 1.6 um wide, 10.8 um pitch, full die height
+     - the same, y = 0 to 107.46 um
+   * - Clock latency, core_clk, SS late
+     - see ``rsu_clock_latency.csv``
+     - 218.5 ps at the reference pin (183.9 ps early)
+
+The die's width is not a multiple of the 10.8 um strap pitch either, so only
+R0 keeps the straps on a top grid at the block's phase. The derivative's
+figures that rest on the SRAM's typical-only view (power, IR drop, SRAM pin
+timing) are estimates, as for the release.
+
 Hand-off
 --------
 
@@ -832,7 +882,9 @@ Hand-off
        411 cells approved and 225 barred)
 
 ``make handoff`` rebuilds the layout and then the views, and ``make views``
-rebuilds the views alone whenever the finished layout changes.
+rebuilds the views alone whenever the finished layout changes. ``make
+handoff`` then builds the derivative's into ``build/compact/views/``, which
+``make handoff LAYOUT=compact`` builds alone.
 
 Open points
 -----------

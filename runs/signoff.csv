@@ -62,3 +62,24 @@ rsu_1200,setup_slack_ns,0.061213
 rsu_1200,synth_cells,48327
 rsu_1200,timed_endpoints,79204
 rsu_1200,wire_length_um,363215
+rsu_compact,bench_accept_to_write_cycles,9
+rsu_compact,bench_burst_cycles_per_16,19
+rsu_compact,bench_fill_to_first_beat_cycles,22
+rsu_compact,bench_flush_128_bins_cycles,225
+rsu_compact,bench_records_per_kcycle,3625
+rsu_compact,bench_workload_end_ns,19238
+rsu_compact,bench_workload_start_ns,1058
+rsu_compact,block_power_mw,38.9237
+rsu_compact,cell_area_um2,9143.74
+rsu_compact,core_area_um2,15899.9
+rsu_compact,die_area_um2,17321.5
+rsu_compact,excepted_endpoints,32808
+rsu_compact,exceptions,12
+rsu_compact,hold_slack_ns,0.012499
+rsu_compact,max_delays_ns,5.909
+rsu_compact,period_ns,0.909
+rsu_compact,power_mw,62.9237
+rsu_compact,setup_slack_ns,0.063103
+rsu_compact,synth_cells,48411
+rsu_compact,timed_endpoints,79132
+rsu_compact,wire_length_um,345178
