@@ -407,3 +407,43 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,317
+   * - compact_feasibility
+     - make place congestion congestion-map LAYOUT=compact at 5f88dfa: 378-row outline, start 58.22%, placed cells 68.1% of the free rows, 9 gcell edges over by 9 tracks with free tracks, channel's tightest area 97% (compact_feasibility_14)
+     - +3.3
+     - 0
+     - 
+     - 9 edges, none short
+     - 
+     - 10,774
+   * - compact_closure_1
+     - make layout LAYOUT=compact with the release's margins (5f88dfa), then sign-off's slack alone (compact_quick_1): hold +9.46 ps at FF on a scan link, 0.16 ps over the goal; hold margin raised to 16 ps (compact_closure_14)
+     - +73.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 11,408
+   * - signoff_14_compact
+     - make signoff LAYOUT=compact RECORD=1 on the layout of 7899412 (hold margin 16 ps): SIGNOFF PASS rsu_compact, 28 passed, 17,321 um2, block 38.92 mW, IR 0.90/0.81%; own checks failed to start, then passed at dd46b27 on the same layout (compact_closure_14)
+     - +63.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 11,391
+   * - worst_paths_14, port_slack_14
+     - make worst-paths port-slack LAYOUT=compact GRADE=rsu_compact on the parasitics of signoff_14_compact: ports worst +75.5 ps (rec_data), SRAM input pins' hold +17.3 ps at FF (estimate)
+     - +63.1
+     - 0
+     - +12.5
+     - 
+     - 
+     - 
+   * - handoff_14
+     - make handoff LAYOUT=compact on the same layout: views in build/compact/views, 2,932 arcs a corner (worst -5.14 ps), top trial 751 of 751 pins and no violation, ECO base check refuses the derivative
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
