@@ -313,8 +313,8 @@ before any layout work.
    * - D2
      - high
      - Free rows fall by 13.2% (14,266 to 12,378 um2). With bank 3's column at
-       80% of the width the west band loses 7.0 of the 8.9 um and fills to
-       about 94% with the release's routed cells. The abutted macro pairs
+       80% of the width the west band loses 7.3 of the 8.9 um and fills to
+       about 93% with the release's routed cells. The abutted macro pairs
        considered as a fallback add only about 570 um2, and an east-facing
        macro cannot meet the M5 pin phase on the site grid.
      - Synthesis and repair at 909 ps, not 833 ps. The columns are placed so

@@ -552,7 +552,7 @@ Three things give the room back:
   come from the tree and the repairs, which added 623 um2 to the release at
   833 ps.
 - Bands sized by content. The release's bank 3 column at 80% of the core width
-  would take 7.0 of the 8.9 um from the west band. We place the columns so that
+  would take 7.3 of the 8.9 um from the west band. We place the columns so that
   both bands lose width in proportion to what they hold in the release (1,910
   and 1,993 um2 placed): bank 3's column moves to 81.8% of the width
   (``MACRO_EAST_BAND`` 0.182), the nearest column on the M5 pin phase, and the
