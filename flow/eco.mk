@@ -10,8 +10,9 @@ ECO_BASE    ?= $(PNR_DIR)/final
 ECO_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 ECO_RTL     := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(wildcard rtl/*.sv)))
 ECO_BENCH   := $(sort $(wildcard $(ECO_CHANGE)/bench/*.sv))
+ECO_GATES   ?= $(ECO_CHANGE)/patch.txt
 
-.PHONY: eco eco-synth eco-cases
+.PHONY: eco eco-synth eco-cases eco-equiv-cases
 
 eco: eco-synth $(ECO_DIR)/design.json $(ECO_DIR)/final.gds $(ECO_DIR)/eco_report.txt
 
@@ -27,7 +28,9 @@ $(ECO_DIR)/design.json: scripts/eco_design.py $(LAYOUT_DESIGN) $(ECO_RTL) $(ECO_
 	  $(if $(ECO_BENCH),--bench-top $(ECO_TOP)) --out $@
 
 # Synthesis decides for itself whether the netlist is out of date.
-eco-synth: $(ECO_RTL)
+eco-synth: $(ECO_DIR)/synth/rsu.v
+
+$(ECO_DIR)/synth/rsu.v: $(ECO_RTL) FORCE
 	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk synth SYNTH_RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_DIR)/synth
 
 # BASE CHECK
@@ -50,22 +53,58 @@ release-checksum: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 .PHONY: release-checksum
 
 # PATCH CHECK
-$(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt &: scripts/eco_patch.py $(ECO_CHANGE)/patch.txt $(ECO_BASE).def \
+$(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt &: scripts/eco_patch.py $(ECO_GATES) $(ECO_BASE).def \
   $(ECO_DIR)/base_check.txt
 	@rm -f $(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt
 	@mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py --def $(ECO_BASE).def --lef $(ECO_LEFS) --patch $(ECO_CHANGE)/patch.txt \
+	python3 scripts/eco_patch.py --def $(ECO_BASE).def --lef $(ECO_LEFS) --patch $(ECO_GATES) \
 	  --tcl $(ECO_DIR)/patch.tcl --summary $(ECO_DIR)/summary.txt
+
+# REWIRED NETLIST
+# The patch is applied to the base database in a session of its own, and the
+# netlist it gives must be proved equal to the patched RTL before routing.
+ECO_REWIRE_LOG = $(ECO_DIR)/logs/eco_rewire.log
+eco_env = $(PNR_ENV) PNR_DIR=$(ECO_DIR) ECO_DB=$(ECO_BASE).odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+  ECO_SUMMARY=$(ECO_DIR)/summary.txt
+
+$(ECO_DIR)/rewired.v: $(FLOW_DIR)/eco_rewire.tcl $(FLOW_DIR)/eco_apply.tcl $(ECO_BASE).odb $(ECO_DIR)/patch.tcl \
+  $(ECO_DIR)/summary.txt
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "$(PNR_RUN) $(FLOW_DIR)/eco_rewire.tcl"
+	@$(eco_env) $(PNR_RUN) $(FLOW_DIR)/eco_rewire.tcl > $(ECO_REWIRE_LOG) 2>&1 \
+	  || { tail -25 $(ECO_REWIRE_LOG); rm -f $@; exit 1; }
+	@grep '^eco_rewire:' $(ECO_REWIRE_LOG)
+
+# The same change on the base's placed netlist, which the proof passes through.
+# Repair after placement rebuilds buffer and inverter chains under new names,
+# so each net of the patch is followed back to its source cell in the base
+# netlist and taken from there. A claimed spare flop takes the name of the
+# register that the ECO's synthesis adds.
+ECO_BASE_PLACED ?= $(PNR_DIR)/placed.v
+
+$(ECO_DIR)/rewired_placed.v: scripts/eco_placed_patch.py $(ECO_GATES) $(ECO_BASE).v $(ECO_BASE_PLACED) \
+  $(ECO_DIR)/synth/rsu.v $(ECO_DIR)/base_check.txt
+	python3 scripts/eco_placed_patch.py --final $(ECO_BASE).v --placed $(ECO_BASE_PLACED) --patch $(ECO_GATES) \
+	  --synthesis $(ECO_DIR)/synth/rsu.v -o $@ || { rm -f $@; exit 1; }
+
+# EQUIVALENCE
+# The equivalence tool's run is the tools include's eco-equiv. It prints the
+# verdict of each job and keeps them in equiv/verdict.txt, and only a proof is
+# copied to equiv.txt, on which routing waits.
+$(ECO_DIR)/equiv.txt: $(ECO_DIR)/rewired.v $(ECO_DIR)/rewired_placed.v $(ECO_RTL)
+	@rm -f $@
+	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk eco-equiv ECO_EQ_NETLIST=$(ECO_DIR)/rewired.v \
+	  ECO_EQ_PLACED=$(ECO_DIR)/rewired_placed.v ECO_EQ_RTL="$(ECO_RTL)" ECO_EQ_DIR=$(ECO_DIR)/equiv
+	@cp $(ECO_DIR)/equiv/verdict.txt $@
 
 # ROUTING
 # If the router finds a pin without access (DRT-1231), which happens on nets
 # the patch did not touch, those nets lose their wires too and the stage runs
 # once more. A result with routing violations is not kept.
 ECO_LOG = $(ECO_DIR)/logs/metal_eco.log
-eco_env = $(PNR_ENV) PNR_DIR=$(ECO_DIR) ECO_DB=$(ECO_BASE).odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-  ECO_SUMMARY=$(ECO_DIR)/summary.txt
 
-$(ECO_DIR)/final.odb: $(FLOW_DIR)/metal_eco.tcl $(STAGE_INPUTS) $(ECO_BASE).odb $(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt
+$(ECO_DIR)/final.odb: $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/eco_apply.tcl $(STAGE_INPUTS) $(ECO_BASE).odb \
+  $(ECO_DIR)/patch.tcl $(ECO_DIR)/summary.txt $(ECO_DIR)/equiv.txt
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "$(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl"
 	@$(eco_env) ECO_REROUTE= $(PNR_RUN) $(FLOW_DIR)/metal_eco.tcl > $(ECO_LOG) 2>&1 || { \
@@ -82,6 +121,8 @@ $(ECO_DIR)/final.odb: $(FLOW_DIR)/metal_eco.tcl $(STAGE_INPUTS) $(ECO_BASE).odb 
 	@if grep -q '^violation type' $(ECO_DIR)/reports/metal_eco_drc.rpt; then \
 	  echo "metal_eco: $$(grep -c '^violation type' $(ECO_DIR)/reports/metal_eco_drc.rpt) routing violations"; \
 	  rm -f $@; exit 1; fi
+	@cmp -s $(ECO_DIR)/rewired.v $(ECO_DIR)/final.v \
+	  || { echo "metal_eco: the routed netlist is not the proved one, $(ECO_DIR)/rewired.v"; rm -f $@; exit 1; }
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 	@test -f $@
@@ -145,3 +186,23 @@ eco-cases:
 	@grep -q '^base_checksum: REFUSED DEF .*stray_net.def is not the released block.def' $(ECO_CASES_OUT)/base_changed.log \
 	  || { echo "base_checksum refused the changed base for another reason"; cat $(ECO_CASES_OUT)/base_changed.log; exit 1; }
 	@echo "eco-cases: the good patch was accepted, every bad one refused, the stray net found and the changed base refused"
+
+# BAD PATCH FOR THE EQUIVALENCE STAGE
+# The first trial patch on the 1.3 layout took net1390, the output enable
+# itself there, for its inverse, and failed sign-off at rec_ready. Rewired
+# onto the release database, it must be refused as not equivalent to the
+# trial's RTL, with the difference at rec_ready, and the trial's patch must be
+# proved. Both need the release layout in $(PNR_DIR).
+ECO_EQ_CASES_OUT := build/cases/eco_equiv
+ECO_EQ_BAD       := $(ECO_EQ_CASES_OUT)/net1390
+
+eco-equiv-cases:
+	@rm -rf $(ECO_EQ_CASES_OUT)
+	@$(MAKE) --no-print-directory ECO=trial ECO_DIR=$(ECO_EQ_BAD) ECO_GATES=$(ECO_CASES)/trial_net1390.txt \
+	  $(ECO_EQ_BAD)/rewired.v $(ECO_EQ_BAD)/rewired_placed.v
+	@$(MAKE) --no-print-directory -f $(TOOLS_DIR)/tools.mk eco-equiv ECO_EQ_NETLIST=$(ECO_EQ_BAD)/rewired.v \
+	  ECO_EQ_PLACED=$(ECO_EQ_BAD)/rewired_placed.v ECO_EQ_DIR=$(ECO_EQ_BAD)/equiv \
+	  ECO_EQ_RTL="$(addprefix $(ECO_EQ_BAD)/rtl/,$(notdir $(wildcard rtl/*.sv)))" \
+	  ECO_EQ_EXPECT=differ ECO_EQ_DIFFER_AT=rec_ready
+	@$(MAKE) --no-print-directory ECO=trial ECO_DIR=$(ECO_EQ_CASES_OUT)/trial $(ECO_EQ_CASES_OUT)/trial/equiv.txt
+	@echo "eco-equiv-cases: the net1390 patch was refused at rec_ready and the trial's patch proved"

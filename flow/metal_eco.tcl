@@ -7,20 +7,6 @@ set reports $::env(PNR_DIR)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# PIN SETS
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-array set pins_before {}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
-
 # The nets of the pins in ECO_REROUTE lose their wires as well. The make rule
 # sets it to the pins that the router found without access point (DRT-1231)
 # in a first try.
@@ -40,33 +26,11 @@ foreach pin [split [string trim $::env(ECO_REROUTE)]] {
 }
 
 # PATCH
+# The patch is applied inside the incremental global route, so that the
+# router sees the new connections.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
 global_route -start_incremental
-source $::env(ECO_PATCH)
-
-# CHANGED NETS
-# The nets whose pins changed must be the ones the patch check listed, or the
-# patch and the database disagree.
-set listed {}
-set summary [open $::env(ECO_SUMMARY)]
-foreach line [split [read $summary] "\n"] {
-  set words [split $line]
-  if {[lindex $words 0] eq "net"} {
-    lappend listed [lindex $words 1]
-  }
-}
-close $summary
-
-set changed {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    lappend changed $name
-  }
-}
-if {[lsort $changed] ne [lsort $listed]} {
-  error "metal_eco: changed nets [lsort $changed] differ from the patch summary's [lsort $listed]"
-}
+source $::env(FLOW_DIR)/eco_apply.tcl
 
 set rerouted 0
 foreach name [lsort -unique [concat $changed $reroute]] {

@@ -91,11 +91,12 @@ EQ_PLACED_NETLIST ?= $(BUILD)/pnr/placed.v
 eq_list = [$(subst $() ,$(comma) ,$(strip $(1)))]
 comma := ,
 
+# Arguments: job name, netlist, and the job's folder if not $(EQ_DIR)/NAME
 define eq_job
 	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@NETLIST@|$(2)|g' \
 	    -e 's|@LIBS@|$(call eq_list,$(EQ_LIBS))|g' -e 's|@CLOCKS@|$(call eq_list,$(EQ_CLOCKS))|g' \
 	    -e 's|@THREADS@|$(THREADS)|g' -e 's|@WALL@|$(EQ_WALL)|g' \
-	    $(TOOLS_DIR)/eqcheck/$(1).yaml >$(EQ_DIR)/$(1)/job.yaml
+	    $(TOOLS_DIR)/eqcheck/$(1).yaml >$(or $(3),$(EQ_DIR)/$(1))/job.yaml
 endef
 
 equiv: $(SYNTH_NETLIST)
@@ -139,7 +140,64 @@ check-cases: $(DONT_USE)
 	    echo "synthesis passed with $$sdc"; exit 1; fi; done
 	@echo "check-cases: every bad input was refused"
 
-.PHONY: cell-list synth synth-units equiv equiv-placed check-cases
+# ECO EQUIVALENCE
+# eqcheck gives no answer on the rewired layout netlist against the RTL, nor on the release's own
+# final netlist, so the proof takes two jobs. The layout job proves the rewired netlist equal to
+# ECO_EQ_PLACED, the same change on the base's placed netlist, which shares its names. The RTL job
+# proves that netlist equal to the patched RTL as equiv-placed does. Each job's verdict line goes to
+# verdict.txt. A pass needs exit 0, EQUIVALENT in the report and in the verdict line of both jobs.
+# ECO_EQ_EXPECT=differ is for a bad patch: the layout job must still pass and the RTL job must end
+# with exit 1 and NOT-EQUIVALENT, its first difference at ECO_EQ_DIFFER_AT, so that a crash, a
+# time-out or an open proof fails in either case.
+ECO_EQ_NETLIST   ?= $(BUILD)/eco/$(ECO)/rewired.v
+ECO_EQ_PLACED    ?= $(BUILD)/eco/$(ECO)/rewired_placed.v
+ECO_EQ_RTL       ?= $(sort $(wildcard $(BUILD)/eco/$(ECO)/rtl/*.sv))
+ECO_EQ_DIR       ?= $(BUILD)/eco/$(ECO)/equiv
+ECO_EQ_EXPECT    ?= equal
+ECO_EQ_DIFFER_AT ?=
+
+eco_eq_want = $(if $(filter differ,$(ECO_EQ_EXPECT)),1 NOT-EQUIVALENT $(or $(ECO_EQ_DIFFER_AT),-),0 EQUIVALENT -)
+eco_eq_report = import json, sys; report = json.load(open(sys.argv[1])); \
+  first = report["comparison"]["differences"][:1]; \
+  print(report["exit_code"], report["verdict"], first[0]["golden"] if first else "-")
+
+# Arguments: job folder, then the exit, verdict and first differing output it must give
+define eco_eq_run
+	cd $$(realpath $(1)) && { start=$$(date +%s); $(EQCHECK) --config job.yaml >eqcheck.log 2>&1; \
+	  echo $$? >exit.txt; echo $$(( $$(date +%s) - start )) >seconds.txt; }
+	@cd $(1) && status=$$(cat exit.txt); \
+	  verdict=$$(grep -m1 -o 'Verdict: .*' eqcheck.log) || verdict="no verdict line"; \
+	  echo "$(notdir $(1)): $$verdict" | tee -a $(abspath $(ECO_EQ_DIR))/verdict.txt; \
+	  report=$$(python3 -c '$(eco_eq_report)' report.json 2>/dev/null) || report="none"; \
+	  echo "eco-equiv $(notdir $(1)): exit $$status after $$(cat seconds.txt) s, report $$report, expected $(2)"; \
+	  [ "$$status $$report" = "$(firstword $(2)) $(2)" ] \
+	    && case "$$verdict" in "Verdict: $(word 2,$(2)) (exit $(firstword $(2)))"*) true;; *) false;; esac \
+	    || { echo "eco-equiv: the $(notdir $(1)) job did not end as expected, see $(1)/eqcheck.log"; exit 1; }
+
+endef
+
+eco-equiv:
+	@for netlist in $(ECO_EQ_NETLIST) $(ECO_EQ_PLACED); do \
+	  test -f $$netlist || { echo "eco-equiv: no netlist $$netlist"; exit 1; }; done
+	@test -n "$(ECO_EQ_RTL)" || { echo "eco-equiv: no patched RTL"; exit 1; }
+	@test -n "$(filter equal differ,$(ECO_EQ_EXPECT))" || { echo "eco-equiv: ECO_EQ_EXPECT is equal or differ"; exit 1; }
+	@rm -rf $(ECO_EQ_DIR)
+	@mkdir -p $(ECO_EQ_DIR)/layout/in $(ECO_EQ_DIR)/rtl/in
+	python3 $(ROOT)/scripts/remove_port.py $(ECO_EQ_NETLIST) --top $(SYNTH_TOP) --port $(EQ_SCAN_OUTS) \
+	  -o $(ECO_EQ_DIR)/layout/in/netlist.v
+	python3 $(ROOT)/scripts/remove_port.py $(ECO_EQ_PLACED) --top $(SYNTH_TOP) --port $(EQ_SCAN_OUTS) \
+	  -o $(ECO_EQ_DIR)/layout/in/placed.v
+	cp $(ECO_EQ_DIR)/layout/in/placed.v $(ECO_EQ_DIR)/rtl/in/netlist.v
+	$(SYNTH) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) \
+	  --remove-port $(EQ_SCAN_OUTS) --findings $(ECO_EQ_DIR)/rtl/in/ref.found \
+	  -o $(ECO_EQ_DIR)/rtl/in/ref.v $(ECO_EQ_RTL) >$(ECO_EQ_DIR)/rtl/ref.log 2>&1 \
+	  || { tail -5 $(ECO_EQ_DIR)/rtl/ref.log; exit 1; }
+	$(call eq_job,eco,in/netlist.v,$(ECO_EQ_DIR)/layout)
+	$(call eq_job,placed,in/netlist.v,$(ECO_EQ_DIR)/rtl)
+	$(call eco_eq_run,$(ECO_EQ_DIR)/layout,0 EQUIVALENT -)
+	$(call eco_eq_run,$(ECO_EQ_DIR)/rtl,$(eco_eq_want))
+
+.PHONY: cell-list synth synth-units equiv equiv-placed eco-equiv check-cases
 
 # OWN CHECKS
 # Own checks run at GRADE, whose design file gives the constraints their period,
