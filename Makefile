@@ -50,7 +50,7 @@ early: $(PNR_DIR)/placed.def grade-designs
 ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases place equiv equiv-placed early \
     check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases compact-placed floorplan-cases \
     own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases \
-    power-cases
+    power-cases layout eco-equiv-cases
 
 # COMPACT DERIVATIVE, PLACED
 # Its own synthesis and placement, floorplan check, early sign-off and macro

@@ -191,8 +191,9 @@ eco-cases:
 # The first trial patch on the 1.3 layout took net1390, the output enable
 # itself there, for its inverse, and failed sign-off at rec_ready. Rewired
 # onto the release database, it must be refused as not equivalent to the
-# trial's RTL, with the difference at rec_ready, and the trial's patch must be
-# proved. Both need the release layout in $(PNR_DIR).
+# trial's RTL, with the difference at rec_ready. The trial's own patch is
+# proved by every make eco, which CI leaves out for its time. The case needs
+# the release layout in $(PNR_DIR).
 ECO_EQ_CASES_OUT := build/cases/eco_equiv
 ECO_EQ_BAD       := $(ECO_EQ_CASES_OUT)/net1390
 
@@ -204,5 +205,4 @@ eco-equiv-cases:
 	  ECO_EQ_PLACED=$(ECO_EQ_BAD)/rewired_placed.v ECO_EQ_DIR=$(ECO_EQ_BAD)/equiv \
 	  ECO_EQ_RTL="$(addprefix $(ECO_EQ_BAD)/rtl/,$(notdir $(wildcard rtl/*.sv)))" \
 	  ECO_EQ_EXPECT=differ ECO_EQ_DIFFER_AT=rec_ready
-	@$(MAKE) --no-print-directory ECO=trial ECO_DIR=$(ECO_EQ_CASES_OUT)/trial $(ECO_EQ_CASES_OUT)/trial/equiv.txt
-	@echo "eco-equiv-cases: the net1390 patch was refused at rec_ready and the trial's patch proved"
+	@echo "eco-equiv-cases: the net1390 patch was refused at rec_ready"
