@@ -262,7 +262,8 @@ folder outside the checkout.
 
 `make eco ECO=NAME` checks that the base layout's DEF is the released one
 (runs/release_13.sha256), puts the change in `eco/NAME` onto spare cells of
-it, rewiring only M1 to M7, and writes the patched RTL, its
+it, proves the rewired netlist equal to the patched RTL, then reroutes only
+M1 to M7, and writes the patched RTL, its
 synthesis, the new layout, its GDS and a report of what changed into
 `build/eco/NAME/`. `make eco-signoff ECO=NAME` signs that layout off against
 the release as its frozen start, at the 1.2 GHz grade (notes "Ray sorting unit: metal-only
@@ -302,6 +303,15 @@ layout, sign-off configuration and hand-off views. Changed since release 1.3
   runs/compact_14.sha256 (`make compact-checksum`).
 - The grade settings no longer override a layout's own grade list, and the
   tool make include reads the derivative's settings when `LAYOUT=compact`.
+- `make eco` proves the rewired netlist equal to the patched RTL with the
+  equivalence tool before it routes, and stops on anything but a proof. The
+  proof goes through the same change on the base's placed netlist, in two
+  jobs, as a direct job on the routed netlist gave no answer (flow/eco.rst,
+  section "Equivalence before routing"). `make eco-equiv-cases` (CI, after
+  the release layout) shows the first 1.3 trial patch, which took net1390
+  for the output enable's inverse, refused at rec_ready. The trial's routed
+  DEF is unchanged (sha256 4822fcce...), and `make eco` takes 2.9 minutes
+  where it took 1.5.
 
 To rebuild release 1.4, run `make signoff RECORD=1 handoff` from an empty
 build folder, then `signoff run signoff/rsu_compact.toml --release --out
@@ -445,13 +455,19 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Open items and weak points
 
-- The trial ECO's first sign-off on the 1.3 base failed (run
-  eco_trial_13_signoff): its patch was chosen on the closing trial-3 layout,
-  where ``net1390`` was the inverse of the output enable, and on the release
-  layout it is the output enable itself. The patch now takes an AND2 of two
-  strongly driven nets and signs off (eco_trial_13_signoff2). The ECO flow
-  has no netlist-level check of a patch's function before sign-off, so each
-  net must be traced again on the layout it is applied to.
+- The ECO's equivalence proof passes through the base's placed netlist,
+  since the equivalence tool gave no answer on a routed netlist against the
+  RTL in 15 minutes (the release's own final netlist included). A patch that
+  needs a net made after placement (by the tree or its repair) cannot be
+  copied onto the placed netlist, so `make eco` stops on it unproved. The
+  claimed spare flop takes its register's name only when the patch adds
+  exactly one register.
+- The compact derivative's SRAMs are clocked 6.5 ps after the flops' mean at
+  SS rather than 5 ps ahead, since the tree nets near them end 4 to 22 ps off
+  the aim. Their data pins' hold is +17.3 ps at FF (estimate). Its cells fill
+  73.9% of the free rows routed, against 63.4% in the release, which leaves
+  less room for repair in a later change. The trial ECO is not ported to it,
+  by plan.
 - Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz
   (estimates). The clock network is 0.47 mW above release 1.2's: after the
   gate copies the tree builder drives 1,071 gate pins with 161 BUFx16f, where
