@@ -447,3 +447,19 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - signoff_14_record
+     - make signoff RECORD=1 in a fresh clone of c284968, empty build folder, 130.2 min: SIGNOFF PASS rsu, rsu_1200 and rsu_compact (28 each), own checks and macro clock checks pass, release DEF and GDS match release_13.sha256, derivative's match compact_14.sha256, record unchanged (signoff_14)
+     - +61.2 (+137.2, +63.1 compact)
+     - 0
+     - +11.3 (+12.5 compact)
+     - 0
+     - 0
+     - 11,317 (11,391 compact)
+   * - eco_equiv_14
+     - make eco-equiv-cases and make eco ECO=trial on the release layout at ad04463: net1390 patch refused by the rtl job at rec_ready (layout job 13 s, rtl job 18 s); trial patch proved (12 s and 47 s), make eco 2.9 min, routed DEF unchanged (4822fcce...)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

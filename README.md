@@ -41,7 +41,16 @@ and gates the SRAM port clocks to meet the block power goals. The compact
 derivative `rsu_compact` is a layout of its own, closed and signed off at
 909 ps. Figures that rest on the SRAM's typical-only view are estimates.
 
-Runs, all on the one layout that the committed files build since commit
+For release 1.4, `signoff_14_record` is `make signoff RECORD=1` in a fresh
+clone of commit c284968 with an empty build folder: it rebuilt the release
+layout with both checksums of runs/release_13.sha256, signed off both grades
+and the derivative with every own check, and left runs/signoff.csv unchanged,
+since every figure equalled the recorded one (runs/signoff_14.rst). The
+release figures below are therefore those of release 1.3's runs, which they
+equal. Later commits change documents, records, the ECO flow and the CI list,
+none of which `make signoff` reads.
+
+Release 1.3's runs, all on the one layout that the committed files build since commit
 9426563 (its DEF's and GDS's checksums are in runs/release_13.sha256):
 `signoff_13_record` is `make signoff RECORD=1` in a fresh clone of commit
 6287f63 with an empty build folder, which signed off both grades, renewed
@@ -90,32 +99,33 @@ report and the ECO's patch and make target only.
 
 ### Compact derivative (`rsu_compact`, 909 ps), its own layout
 
-Run signoff_14_compact is `make signoff LAYOUT=compact RECORD=1` on the
-derivative's layout of commit 7899412, with the own checks rerun on the same
-layout and parasitics at commit dd46b27 (runs/compact_closure_14.rst). Its
-DEF's and GDS's checksums are in runs/compact_14.sha256.
+Run signoff_14_record is `make signoff RECORD=1` in a fresh clone of commit
+c284968 with an empty build folder (runs/signoff_14.rst), which rebuilt the
+derivative with the DEF and GDS of runs/compact_14.sha256 and signed it off
+with its own checks. Every figure below equals that of the closing run
+signoff_14_compact (runs/compact_closure_14.rst), on the same layout.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Die area, 1.5:1 | at most 17,360 um2 | 17,321 um2 (161.190 x 107.460 um, 378 rows), 10.2% below the release's 19,289 um2 | signoff_14_compact |
+| Die area, 1.5:1 | at most 17,360 um2 | 17,321 um2 (161.190 x 107.460 um, 378 rows), 10.2% below the release's 19,289 um2 | signoff_14_record |
 | Utilisation at the floorplan | the outline's own start, 58.2% within 1 point | 58.22% (7,010 um2 of cells and 2,247 um2 of macros on a 15,900 um2 core) | compact_feasibility (floorplan check) |
-| Utilisation, routed | none | 72.3% of the core by sign-off; the cells fill 73.9% of the free rows (release 63.4%) | signoff_14_compact, band density |
-| Block power on the workload window, TT | at most 40.5 mW (sign-off's figure less 8 x 3.0 mW) | 38.92 mW (estimate; release 38.91 mW at 909 ps) | signoff_14_compact |
-| Setup at SS | met | +63.1 ps func, +641.7 ps shift | signoff_14_compact |
-| Hold at FF | at least +9.3 ps | +12.5 ps between registers, +17.3 ps into an SRAM data pin (estimate); +39.6 ps at SS | signoff_14_compact, worst_paths_14 |
+| Utilisation, routed | none | 72.3% of the core by sign-off; the cells fill 73.9% of the free rows (release 63.4%) | signoff_14_record, band density |
+| Block power on the workload window, TT | at most 40.5 mW (sign-off's figure less 8 x 3.0 mW) | 38.92 mW (estimate; release 38.91 mW at 909 ps) | signoff_14_record |
+| Setup at SS | met | +63.1 ps func, +641.7 ps shift | signoff_14_record |
+| Hold at FF | at least +9.3 ps | +12.5 ps between registers, +17.3 ps into an SRAM data pin (estimate); +39.6 ps at SS | signoff_14_record, worst_paths_14 |
 | Port paths at SS | budgets of 365 ps in, 455 ps out | worst +75.5 ps (rec_data), rec_ready +78.3 ps, pkt_ready +79.1 ps, pkt_* +81.0 ps | port_slack_14 |
-| core_clk insertion at SS | at most 350 ps | 192.7 to 247.8 ps | signoff_14_compact (own clock report) |
-| core_clk skew at SS | at most 80 ps | 55.1 ps with every gate pin, 24.5 ps over flops and SRAM pins | signoff_14_compact (own clock report) |
-| Clock-path transition, every corner | at most 70 ps (constraints) | 60.0 ps at SS, 51.6 ps at TT, 49.0 ps at FF | signoff_14_compact (own clock report) |
-| SRAM clock pins | each driven by a gate enabled by its own bank's enable | 16 of 16 | signoff_14_compact (macro clock check) |
-| SLVT share of logic instances | at most 32% | 4.26% (2,546 of 59,824) | signoff_14_compact (own cell audit) |
-| Spare cells | at least 1%, 8 x 5 grid | 680 (1.14%), 40 clusters, four flops on ring_clk in the ring corner | signoff_14_compact (own cell audit), spare stage log |
-| Scan enable in shift mode | met at SS and FF | 15,808 pins, depth 14, 1,023 buffers; hold +66.3 ps SS, +25.2 ps FF | signoff_14_compact (own scan-enable report) |
-| Static IR drop, SRAMs at 3 mW added | at most 2% | 0.90% on VDD, 0.81% on VSS (estimate) | signoff_14_compact |
-| Throughput, bench | at least 3,500 per 1,000 cycles | 3,625 | signoff_14_compact |
-| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_14_compact |
-| Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks checked | signoff_14_compact (own checks) |
-| Routing | no violation | 0 router violations, drc 0 | signoff_14_compact |
+| core_clk insertion at SS | at most 350 ps | 192.7 to 247.8 ps | signoff_14_record (own clock report) |
+| core_clk skew at SS | at most 80 ps | 55.1 ps with every gate pin, 24.5 ps over flops and SRAM pins | signoff_14_record (own clock report) |
+| Clock-path transition, every corner | at most 70 ps (constraints) | 60.0 ps at SS, 51.6 ps at TT, 49.0 ps at FF | signoff_14_record (own clock report) |
+| SRAM clock pins | each driven by a gate enabled by its own bank's enable | 16 of 16 | signoff_14_record (macro clock check) |
+| SLVT share of logic instances | at most 32% | 4.26% (2,546 of 59,824) | signoff_14_record (own cell audit) |
+| Spare cells | at least 1%, 8 x 5 grid | 680 (1.14%), 40 clusters, four flops on ring_clk in the ring corner | signoff_14_record (own cell audit), spare stage log |
+| Scan enable in shift mode | met at SS and FF | 15,808 pins, depth 14, 1,023 buffers; hold +66.3 ps SS, +25.2 ps FF | signoff_14_record (own scan-enable report) |
+| Static IR drop, SRAMs at 3 mW added | at most 2% | 0.90% on VDD, 0.81% on VSS (estimate) | signoff_14_record |
+| Throughput, bench | at least 3,500 per 1,000 cycles | 3,625 | signoff_14_record |
+| Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_14_record |
+| Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks checked | signoff_14_record (own checks) |
+| Routing | no violation | 0 router violations, drc 0 | signoff_14_record |
 
 ### Worst paths of the compact derivative
 
