@@ -463,3 +463,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - signoff_14_release, handoff_14_record
+     - on the signoff_14_record clone: signoff run signoff/rsu_compact.toml --release, SIGNOFF PASS, 29 passed, record 23 of 23 (32.6 min); make handoff, both layouts' views read back, top trial 751 of 751 pins on each abstract (signoff_14)
+     - +63.1
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 11,391

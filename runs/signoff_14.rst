@@ -47,3 +47,22 @@ build.
 The commits after c284968 change documents and records, the ECO flow
 (equivalence before routing) and the CI target list. None of them is read by
 ``make signoff``.
+
+signoff_14_release and handoff_14_record
+----------------------------------------
+
+On the same clone, ``signoff run signoff/rsu_compact.toml --release -j 8
+--out build/compact/signoff/release`` took 32.6 minutes:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` then built both layouts' views in 5.3 minutes and read them
+back: 2,932 arcs a corner on each (worst -4.43 ps on the release, -5.14 ps on
+the derivative, both within the 3 ps or 2% rule), the trial top reached 751
+of 751 pins of each abstract with no router violation, and the ECO base check
+refused the derivative's DEF. The release grades were not run again at the
+release bars here. Their layout is the one of signoff_13_release, which
+passed them.

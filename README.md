@@ -45,7 +45,10 @@ For release 1.4, `signoff_14_record` is `make signoff RECORD=1` in a fresh
 clone of commit c284968 with an empty build folder: it rebuilt the release
 layout with both checksums of runs/release_13.sha256, signed off both grades
 and the derivative with every own check, and left runs/signoff.csv unchanged,
-since every figure equalled the recorded one (runs/signoff_14.rst). The
+since every figure equalled the recorded one (runs/signoff_14.rst). On that
+clone `signoff run signoff/rsu_compact.toml --release` passed (29 passed,
+record 23 of 23, run signoff_14_release), and `make handoff` built and read
+back both layouts' views. The
 release figures below are therefore those of release 1.3's runs, which they
 equal. Later commits change documents, records, the ECO flow and the CI list,
 none of which `make signoff` reads.
@@ -232,11 +235,13 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   layout, the bad inputs of the views check and of the ECO patch check, the
   trial ECO's bench and its bad inputs, the changed ECO base, the two mutant
   checks, the workload figure over eight seeds at both periods with its
-  bad inputs, and the bad inputs of the power plan's scripts.
+  bad inputs, and the bad inputs of the power plan's scripts;
+- the release layout to GDS and the ECO's bad patch (`make eco-equiv-cases`),
+  which the equivalence stage must refuse at rec_ready.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 20.0 minutes at
-commit f5359a2, beside a sign-off run on the same machine (8.7 minutes alone
-at commit c3f71a5 of release 1.2).
+In a clean clone with an empty HOME, `.ci/run` passed in 22.0 minutes at
+commit ad04463, beside a sign-off run on the same machine (19.2 minutes at
+commit c284968, before the release layout and the ECO case came in).
 
 `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from an empty build folder),
 and `make layout LAYOUT=compact` the compact derivative at 909 ps into
