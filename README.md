@@ -492,10 +492,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   ahead that the tree stage aims at, since the tree nets near them are 9 to
   13 ps off the aim. Their data pins' hold is repaired with the rest; hold at
   FF is +11.3 ps overall.
-- Both grades passed `make signoff RECORD=1` from an empty build folder at
-  commit 6287f63 (signoff_13_record); the landing commit differs from it in
-  records, documents, the worst-path report and the ECO's files only. Sign-off refuses --record and
-  --release in one run, so the release runs are separate calls.
+- All three configurations passed `make signoff RECORD=1` from an empty build
+  folder at commit c284968 (signoff_14_record); the landing commit differs
+  from it in documents, records, the ECO flow and the CI list only, which
+  `make signoff` does not read. Sign-off refuses --record and --release in
+  one run, so the release runs are separate calls, and at 1.4 only the
+  derivative's was run; the release grades' passed at 1.3 on the same layout.
 - The Liberty models of the views are written at the 1.2 GHz grade's
   constraints; the 1.1 GHz grade has its own standalone constraints but no
   models of its own (the arcs do not depend on the period).
