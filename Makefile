@@ -92,14 +92,15 @@ signoff: layout grade-designs
 	  $(MAKE) --no-print-directory own-checks GRADE=$$grade || status=1; \
 	done; \
 	$(MAKE) --no-print-directory macro-clock-check || { echo "macro-clock-check FAIL"; status=1; }; \
-	$(if $(filter release,$(LAYOUT)),\
-	  $(MAKE) --no-print-directory release-checksums || { echo "release-checksums FAIL"; status=1; }; \
-	  $(MAKE) --no-print-directory signoff LAYOUT=compact || status=1;) \
+	$(MAKE) --no-print-directory layout-checksums || { echo "layout-checksums FAIL"; status=1; }; \
+	$(if $(filter release,$(LAYOUT)),$(MAKE) --no-print-directory signoff LAYOUT=compact || status=1;) \
 	exit $$status
 
-# The release layout must be the one released, to the byte
-release-checksums: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds
+# Each layout must be the one released, to the byte
+LAYOUT_RECORD = $(if $(filter compact,$(LAYOUT)),$(COMPACT_RECORD),runs/release_13.sha256)
+
+layout-checksums: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	python3 scripts/base_checksum.py check --record $(LAYOUT_RECORD) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds
 
 # The release's hand-off builds the derivative's views as well, and shows that
 # the ECO flow refuses the derivative as a base.
@@ -199,4 +200,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-refused layout signoff release-checksums handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-refused layout signoff layout-checksums handoff eco-signoff power-plan power-cases
