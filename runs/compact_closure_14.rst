@@ -105,3 +105,56 @@ the same layout and parasitics and passed.
 
 Not run on this layout: the release run (``--release``), which comes from the
 record run of the landing commit.
+
+Clock-path transition
+---------------------
+
+The derivative's worst clock-path transition is 60.0 ps at SS, against
+48.8 ps in the release. We read it on the signed-off layout with ``make
+net-report LAYOUT=compact NET_SPEF=build/compact/signoff/rsu_compact/parasitics/SS.spef
+NET_DETACH="macro_clkbuf_24200 macro_clkbuf_34201"`` (run clock_net_15, commit
+of release 1.5, sign-off's SS extraction). The worst pin,
+``clkbuf_leaf_76_core_clk/A``, sits on a level-4 branch net of the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Net
+     - ``clknet_4_8__f_core_clk``
+   * - Driver
+     - ``clkbuf_4_8__f_core_clk`` (BUFx16f_ASAP7_75t_L) at (103.2, 78.3) um,
+       in the gap east of bank 2
+   * - Loads
+     - 13: eleven tree buffers from (80.3, 63.2) to (112.0, 104.5) um, and the
+       SRAM clock buffers of banks 2 and 3 (``macro_clkbuf_24200``,
+       ``macro_clkbuf_34201``, BUFx12) at (83.5, 102.3) and (114.3, 103.4) um
+   * - Wire
+     - 135.0 um routed
+   * - Load at SS, TT, FF
+     - 43.23, 45.23, 48.26 fF
+   * - Slew at the driver, worst load
+     - 47.1 and 60.0 ps at SS, 51.6 ps at TT, 49.0 ps at FF
+
+The release's level-4 nets drive 9 to 11 buffers and carry at most 33.8 fF.
+The cause is in the tree stage. After the tree is built, each SRAM's clock
+buffer is hung on the tree net, among the 25 nearest, whose arrival comes
+closest to the aim, with no bound on how many SRAM buffers one net takes or on
+the load it then carries. In the release each of the eight buffers chose a
+net of its own. In the derivative the buffers of banks 2 and 3 both chose
+``clknet_4_8__f_core_clk`` (37.7 and 42.1 um from its driver), and those of
+banks 6 and 7 both chose ``clknet_4_10__f_core_clk``. Nothing resizes the
+branch driver afterwards. With the placement estimate, the two SRAM buffers
+add 5.5 fF and about 8 ps to the worst load:
+
+.. code-block:: text
+
+   estimate as built: clkbuf_leaf_76_core_clk/A slew 58.0 ps, 44.85 fF
+   estimate without macro_clkbuf_24200, macro_clkbuf_34201: clkbuf_leaf_76_core_clk/A slew 49.9 ps, 39.31 fF
+
+The remaining 50 ps comes from the branch itself, whose eleven tree buffers
+lie on both sides of bank 2. The transition is within the 70 ps limit at every
+corner, and the layout is not changed in this release. For the next layout
+change the tree stage should take one SRAM buffer per tree net, or bound the
+load a net may carry before it takes one.
