@@ -510,9 +510,11 @@ plan-classes: $(GRADE_DESIGN)
 # ONE NET
 # The net on NET_PIN with its pins by slew, wire and load at NET_CORNER, and
 # the macros' outlines, on the finished layout. NET_DETACH names load cells
-# whose share of the slew is then estimated.
+# whose share of the slew is then estimated, and NET_LIST a pattern of nets
+# to list by load.
 NET_PIN    ?= clkbuf_leaf_76_core_clk/A
 NET_DETACH ?=
+NET_LIST   ?=
 NET_CORNER ?= SS
 NET_SPEF   ?= $(PNR_DIR)/final.spef
 NET_OUT    ?= $(dir $(PLAN_OUT))net_$(NET_CORNER).txt
@@ -521,9 +523,9 @@ net-report: $(PNR_DIR)/final.odb $(LAYOUT_DESIGN)
 	@mkdir -p $(dir $(NET_OUT))
 	@NET_LIBS="$(LIBS_$(NET_CORNER))" MACRO_LIB=$(MACRO_LIB) NET_LAYOUT=$(PNR_DIR)/final.odb SDC=$(SDC) \
 	  RSU_DESIGN=$(LAYOUT_DESIGN) NET_SPEF=$(NET_SPEF) NET_PIN=$(NET_PIN) NET_CORNER=$(NET_CORNER) \
-	  NET_DETACH="$(NET_DETACH)" RC_TCL=$(RC_TCL) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	  NET_DETACH="$(NET_DETACH)" NET_LIST="$(NET_LIST)" RC_TCL=$(RC_TCL) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	  $(PNR_RUN) scripts/net_report.tcl > $(NET_OUT).log 2>&1 || { tail -20 $(NET_OUT).log; exit 1; }
-	@grep -E '^(net|driver|load|macro|estimate) ' $(NET_OUT).log | tee $(NET_OUT)
+	@grep -E '^(net|driver|load|macro|estimate|list) ' $(NET_OUT).log | tee $(NET_OUT)
 
 .PHONY: net-report
 

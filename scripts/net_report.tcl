@@ -12,8 +12,27 @@ proc um {value} {
   format %.1f [expr {$value / 1000.0}]
 }
 
-# NET OF THE PIN
 set block [ord::get_db_block]
+
+# NETS BY LOAD
+# NET_LIST is a pattern of net names, listed heaviest first.
+if {[info exists ::env(NET_LIST)] && $::env(NET_LIST) ne ""} {
+  set listed {}
+  foreach candidate [$block getNets] {
+    if {![string match $::env(NET_LIST) [$candidate getName]]} {
+      continue
+    }
+    set candidate_wire [$candidate getWire]
+    lappend listed [list [$candidate getName] [expr {[llength [$candidate getITerms]] - 1}] \
+      [um [expr {$candidate_wire eq "NULL" ? 0 : [$candidate_wire getLength]}]] \
+      [get_property [get_nets [$candidate getName]] capacitance]]
+  }
+  foreach row [lsort -real -decreasing -index 3 $listed] {
+    puts [format "list %-28s %3d loads %7s um %6.2f fF" {*}$row]
+  }
+}
+
+# NET OF THE PIN
 lassign [split $::env(NET_PIN) /] instance_name terminal_name
 set instance [$block findInst $instance_name]
 if {$instance eq "NULL"} {
