@@ -60,7 +60,9 @@ the ring), since the neighbours' port paths do not shrink. Port delays count
 from the mean clock arrival, so at 833 ps an output has 833 - 455 - 25 =
 353 ps from that mean, which holds the launching register's own offset from
 it. The Liberty models are written with the 1.2 GHz grade's constraints; their
-arcs do not depend on the period.
+arcs do not depend on the period. The 1.1 GHz grade shares the shift models
+too, because no shift arc depends on the core period (see Models and
+abstract).
 
 Port slack in func mode on the 1.3 layout, in ps (``make port-slack`` on the
 parasitics of ``signoff_13_record``). Hold does not depend on the grade.
@@ -594,8 +596,9 @@ commands to their reset values. The core keeps running on its current
 configuration, and a transfer or snapshot in progress is abandoned.
 
 The reset pins feed only the first synchroniser stage. Their setup arcs in the
-models count the clock latency as any input does, so the top must keep the
-bounds of the constraints (909 ps and 5 ns, no hold) for them.
+func models count the clock latency as any input does, so the top must keep the
+bounds of the constraints (909 ps and 5 ns, no hold) for them. The shift models
+have no arc on them, since ``test_mode`` holds both synchronisers released.
 
 Scan
 ----
@@ -719,6 +722,8 @@ Included:
   (122:120 of each lane). Each corner's 2,932 arcs are within 3 ps or 2% of
   the layout, the worst being ``scan_out[4]`` at -4.22 ps at SS. No port arc
   passes through the SRAM.
+- Liberty models at SS, TT and FF in shift mode, described below with the
+  figures of ``views_15_release``.
 - The standalone constraints of both modes, each read by a plain timer on the
   final netlist without a warning or an error.
 - The final netlist (58,099 instances, no fill or tap cells), the GDS and the
@@ -743,11 +748,138 @@ needs, plus the setup uncertainty:
      - 441.29, 466.29
      - 554.72, 704.77
 
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+The shift models ``rsu_shift_SS.lib``, ``rsu_shift_TT.lib`` and
+``rsu_shift_FF.lib`` (libraries ``rsu_shift_SS`` and so on) stand beside the
+func models, each written in a session of its own from the layout grade's
+shift constraints: both clocks at 10 ns, ``test_mode`` at 1 by case analysis,
+and ``scan_en`` timed as an input against both clocks. The figures below are
+from ``views_15_release``, the view build of the release 1.3 layout with the
+1.2 GHz grade's constraints and the layout's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Arcs in the shift models
+   * - rec_valid, rec_data (500 bits), pkt_ready, scan_in[0:6]
+     - core_clk
+     - setup, hold
+   * - ring_in_valid, ring_in_sof, ring_in_data, scan_in[7]
+     - ring_clk
+     - setup, hold
+   * - rec_ready, pkt_valid, pkt_data, pkt_header, pkt_last, scan_out[0:6]
+     - core_clk
+     - clock to output
+   * - ring_out_valid, ring_out_sof, ring_out_data, scan_out[7]
+     - ring_clk
+     - clock to output
+   * - scan_en
+     - core_clk and ring_clk
+     - setup, hold against each
+
+Fifteen ports have no arc in shift mode:
+
+- ``test_mode``, which the constraints hold at 1.
+- ``core_rst_n`` and ``ring_rst_n``. With ``test_mode`` high the OR gate at
+  each synchroniser's input is held, so the pin reaches no register and its
+  bound ends on that gate. In func mode their setup arcs are path exceptions
+  and are not compared.
+- The twelve ignored ``rec_data`` bits (122:120 of each lane), as in func mode.
+
+Every port arc that the two modes share is the same in both models, and the
+clock pins' minimum period and pulse width differ by 0.01 ps at most. The
+shift models add the eight ``scan_en`` arcs and lose the four setup arcs of
+the resets. The read-back holds the shift models to the layout timed in shift
+mode by the rule of the func models (3 ps or 2%). It takes each ``scan_en``
+arc from the paths launched by its own clock, since the worst path to a clock
+is otherwise the other clock's crossing under its 5 ns bound. Every port
+group that the constraints time against a clock must have an arc compared
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Arcs compared
+     - Worst difference (ps)
+     - core_clk needs, model (ps)
+     - ring_clk needs, model (ps)
+   * - func
+     - SS
+     - 2,932
+     - -4.39, ``scan_out[4]``
+     - 762.20, 787.20
+     - 971.29, 1,121.60
+   * - func
+     - TT
+     - 2,932
+     - -2.83, ``scan_out[4]``
+     - 532.47, 557.47
+     - 637.63, 787.81
+   * - func
+     - FF
+     - 2,932
+     - -2.01, ``scan_out[4]``
+     - 412.71, 437.71
+     - 455.63, 605.81
+   * - shift
+     - SS
+     - 2,940
+     - -4.39, ``scan_out[4]``
+     - 1,268.68, 787.20
+     - 971.29, 1,121.60
+   * - shift
+     - TT
+     - 2,940
+     - -2.83, ``scan_out[4]``
+     - 814.81, 557.47
+     - 637.63, 787.82
+   * - shift
+     - FF
+     - 2,940
+     - -2.01, ``scan_out[4]``
+     - 561.04, 437.71
+     - 455.63, 605.81
+
+The period needed is that of the worst path of the layout to the clock, with
+the ports at zero delay. In shift mode the worst path to ``core_clk`` is
+``scan_en``'s own, through its buffer tree to a scan flop's SE pin, and its
+figure equals the larger ``scan_en`` setup arc to ``core_clk`` at the same
+corner. The models'
+minimum period counts only the paths between registers, plus the setup
+uncertainty, so it is the same in both modes. Both are far inside the 10 ns
+shift period.
+
+The 1.1 GHz grade shares these models. Its shift constraints differ from the
+1.2 GHz grade's only in the bounds of one core period (909 or 833 ps) on
+``core_rst_n`` and on the handshakes between the clocks, and neither reaches
+a port arc in shift mode. An SS shift model written by hand from the 1.1 GHz
+constraints, on the layout and parasitics of ``views_15_release``, was
+identical to its ``rsu_shift_SS.lib`` to the byte.
+
+The chip's shift timing loads the shift models for every copy of the block,
+with the chip's own shift constraints. Those must keep what the bin's shift
+constraints of the block state (``rsu_1200_shift.sdc`` at 1.2 GHz,
+``rsu_shift.sdc`` at 1.1 GHz), because the models carry no exception:
+
+- The paths of ``scan_en`` from one clock's launch to the other clock's pins
+  are bounded at 5 ns and have no hold check.
+- The port budgets are those the block was closed to, 365 ps in and 455 ps
+  out for ``scan_en`` and chains 0 to 6 and 2.25 ns for chain 7. They count
+  from the reference pins' shift latencies in ``rsu_clock_latency.csv``,
+  which equal the func latencies.
+
 Left out, or not checked:
 
-- The models are func mode only. Shift mode is given by its constraints alone.
 - The handshake exceptions between the clocks are not in the models, since
-  they bound only paths inside the block.
+  they bound only paths inside the block. Neither are the bounds on the
+  resets and on ``scan_en``'s crossings, which the chip's constraints must
+  keep.
 - The models' pulse-width, minimum-period and clock-tree arcs were not
   compared with the layout.
 - The three SPEF files are one extraction, because ASAP7 has one RC rule set
@@ -853,6 +985,62 @@ R0 keeps the straps on a top grid at the block's phase. The derivative's
 figures that rest on the SRAM's typical-only view (power, IR drop, SRAM pin
 timing) are estimates, as for the release.
 
+The derivative's shift models are written from its own shift constraints
+(``rsu_compact_shift.sdc``) and have the release's arcs by port group, with
+the same fifteen ports left without an arc. Its view build,
+``views_15_compact``, read sign-off's parasitics of the derivative. As on the
+release, every port arc that the two modes share is the same in both models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Arcs compared
+     - Worst difference (ps)
+     - core_clk needs, model (ps)
+     - ring_clk needs, model (ps)
+   * - func
+     - SS
+     - 2,932
+     - -5.14, ``scan_out[7]``
+     - 820.94, 845.94
+     - 858.33, 1,008.46
+   * - func
+     - TT
+     - 2,932
+     - -3.20, ``scan_out[7]``
+     - 576.86, 601.86
+     - 577.25, 727.36
+   * - func
+     - FF
+     - 2,932
+     - -2.16, ``scan_out[7]``
+     - 445.69, 470.69
+     - 416.92, 566.97
+   * - shift
+     - SS
+     - 2,940
+     - -5.14, ``scan_out[7]``
+     - 964.43, 845.94
+     - 897.72, 1,008.46
+   * - shift
+     - TT
+     - 2,940
+     - -3.20, ``scan_out[7]``
+     - 612.64, 601.86
+     - 597.33, 727.36
+   * - shift
+     - FF
+     - 2,940
+     - -2.16, ``scan_out[7]``
+     - 445.69, 470.69
+     - 428.58, 566.97
+
+In shift mode the worst paths of the derivative end on SE pins, from
+``scan_en``, except to ``core_clk`` at FF, where a path between registers
+needs more.
+
 Hand-off
 --------
 
@@ -865,6 +1053,9 @@ Hand-off
      - abstract
    * - ``build/views/rsu_SS.lib``, ``rsu_TT.lib``, ``rsu_FF.lib``
      - timing models, func mode
+   * - ``build/views/rsu_shift_SS.lib``, ``rsu_shift_TT.lib``,
+       ``rsu_shift_FF.lib``
+     - timing models, shift mode
    * - ``build/views/rsu_func.sdc``, ``rsu_shift.sdc``
      - standalone constraints of each mode
    * - ``build/views/rsu_clock_latency.csv``
@@ -900,7 +1091,7 @@ Open points
   been checked against them.
 - Only R0 has been checked, and the top-level route was tried only with
   straight nets to each pin, without a top supply mesh.
-- The models are func mode only, and the three SPEF files are one extraction.
+- The three SPEF files are one extraction.
 - The SRAM has a typical view only, so its timing, power and drop are
   estimates at every corner.
 - The Pad layer over the block is not obstructed, and routing on it has not

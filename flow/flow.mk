@@ -319,32 +319,36 @@ macro-clock-cases:
 	@echo "macro-clock-cases: every bad netlist was refused"
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, from a copy
-# of the constraints without set_driving_cell. With several corners loaded the
-# fast model takes the slow clock-to-output, and the model would count the
-# input driver into every arc. Sign-off's parasitics are taken when its copy of
-# the layout is the current one, and the layout's own extraction otherwise.
-VIEWS_DIR        ?= build/views
-VIEWS_CORNERS    ?= SS TT FF
-VIEWS_MODES      ?= func shift
-VIEWS_MODEL_MODE ?= func
-VIEWS_SIGNOFF    ?= build/signoff/$(LAYOUT_GRADE)
-VIEWS_LOGS       := $(VIEWS_DIR)/logs
+# Each mode's timing model at each corner is written in a session of its own,
+# from a copy of the constraints without set_driving_cell. With several corners
+# loaded the fast model takes the slow clock-to-output, and the model would
+# count the input driver into every arc. Sign-off's parasitics are taken when
+# its copy of the layout is the current one, and the layout's own extraction
+# otherwise.
+VIEWS_DIR         ?= build/views
+VIEWS_CORNERS     ?= SS TT FF
+VIEWS_MODES       ?= func shift
+VIEWS_MODEL_MODES ?= func shift
+VIEWS_SIGNOFF     ?= build/signoff/$(LAYOUT_GRADE)
+VIEWS_LOGS        := $(VIEWS_DIR)/logs
 # Each grade has its own standalone constraints, GRADE_MODE.sdc; the timing
 # models and the port checks take the layout grade's.
-views_sdc_file    = $(VIEWS_DIR)/$(2)_$(1).sdc
-VIEWS_OUT        := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.gds \
+views_sdc_file     = $(VIEWS_DIR)/$(2)_$(1).sdc
+# The func models keep the plain name rsu_CORNER, the others carry their mode
+# (rsu_shift_SS.lib), and each library is named as its file.
+views_model        = $(VIEWS_DIR)/rsu_$(if $(filter-out func,$(1)),$(1)_)$(2).lib
+VIEWS_OUT         := $(VIEWS_DIR)/rsu.lef $(VIEWS_DIR)/rsu.v $(VIEWS_DIR)/rsu.gds \
   $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_sdc_file,$(mode),$(grade)))) \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rsu_$(corner).lib $(VIEWS_DIR)/rsu_$(corner).spef)
+  $(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_model,$(mode),$(corner)))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rsu_$(corner).spef)
 
 define views_run
-	@echo "$(PNR_RUN) $(FLOW_DIR)/views.tcl ($(1))"
-	@PNR_DIR=$(PNR_DIR) CORNER=$(1) VIEW_LIBS="$(LIBS_$(1))" MACRO_LIB=$(MACRO_LIB) RSU_MODE=$(VIEWS_MODEL_MODE) \
-	  RSU_DESIGN=$(LAYOUT_DESIGN) \
-	  VIEW_SDC=$(VIEWS_LOGS)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/rsu_$(1).spef VIEW_LIB=$(VIEWS_DIR)/rsu_$(1).lib \
-	  $(if $(filter $(1),$(firstword $(VIEWS_CORNERS))),VIEW_LEF=$(VIEWS_LOGS)/abstract.lef) \
-	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views_$(1).log 2>&1 \
-	  || { tail -25 $(VIEWS_LOGS)/views_$(1).log; exit 1; }
+	@echo "$(PNR_RUN) $(FLOW_DIR)/views.tcl ($(1) $(2))"
+	@PNR_DIR=$(PNR_DIR) VIEW_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) RSU_MODE=$(1) RSU_DESIGN=$(LAYOUT_DESIGN) \
+	  VIEW_SDC=$(VIEWS_LOGS)/model.sdc VIEW_SPEF=$(VIEWS_DIR)/rsu_$(2).spef VIEW_LIB=$(call views_model,$(1),$(2)) \
+	  $(if $(and $(filter $(1),$(firstword $(VIEWS_MODEL_MODES))),$(filter $(2),$(firstword $(VIEWS_CORNERS)))),VIEW_LEF=$(VIEWS_LOGS)/abstract.lef) \
+	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_LOGS)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -25 $(VIEWS_LOGS)/views_$(1)_$(2).log; exit 1; }
 
 endef
 
@@ -375,7 +379,7 @@ $(VIEWS_OUT) &: $(FLOW_DIR)/views.tcl scripts/open_pin_access.py scripts/write_h
 	  if [ ! -f $$spef ] || ! cmp -s $(VIEWS_SIGNOFF)/layout/final.def $(PNR_DIR)/final.def; then \
 	    spef=$(PNR_DIR)/final.spef; fi; \
 	  echo "cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef"; cp $$spef $(VIEWS_DIR)/rsu_$$corner.spef; done
-	$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(corner)))
+	$(foreach mode,$(VIEWS_MODEL_MODES),$(foreach corner,$(VIEWS_CORNERS),$(call views_run,$(mode),$(corner))))
 	python3 scripts/open_pin_access.py $(VIEWS_LOGS)/abstract.lef --tech-lef $(TECH_LEF) --out $(VIEWS_DIR)/rsu.lef
 	$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(mode),$(grade))))
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/rsu.v
@@ -397,8 +401,8 @@ define views_timing
 	@echo "$(PNR_RUN) scripts/port_timing.tcl ($(1) $(2))"
 	@TIMING_LIBS="$(LIBS_$(2))" MACRO_LIB=$(MACRO_LIB) TIMING_DB=$(PNR_DIR)/final.odb \
 	  TIMING_SPEF=$(VIEWS_DIR)/rsu_$(2).spef TIMING_SDC=$(call views_sdc_file,$(1),$(LAYOUT_GRADE)) \
-	  TIMING_LATENCY=$(VIEWS_CHECK)/latency_$(1)_$(2).csv TIMING_CLOCKS=$(VIEWS_CHECK)/clocks_$(2).csv \
-	  TIMING_ARCS=$(if $(filter $(1),$(VIEWS_MODEL_MODE)),$(VIEWS_CHECK)/timing_$(2).csv) \
+	  TIMING_LATENCY=$(VIEWS_CHECK)/latency_$(1)_$(2).csv TIMING_CLOCKS=$(VIEWS_CHECK)/clocks_$(1)_$(2).csv \
+	  TIMING_ARCS=$(if $(filter $(1),$(VIEWS_MODEL_MODES)),$(VIEWS_CHECK)/ports_$(1)_$(2).csv) \
 	  $(PNR_RUN) scripts/port_timing.tcl > $(VIEWS_CHECK)/timing_$(1)_$(2).log 2>&1 \
 	  || { tail -25 $(VIEWS_CHECK)/timing_$(1)_$(2).log; exit 1; }
 
@@ -421,9 +425,10 @@ check-views: $(VIEWS_OUT) scripts/check_views.py scripts/port_timing.tcl scripts
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/rsu.lef --def $(PNR_DIR)/final.def --tech-lef $(TECH_LEF) \
 	  --netlist $(VIEWS_DIR)/rsu.v --physical $(FILL_CELLS) $(TAP_CELL) \
 	  --pin-tolerance $(PIN_TOLERANCE) --arc-tolerance $(ARC_TOLERANCE) --arc-share $(ARC_SHARE) \
-	  --model-sdc $(call views_sdc_file,$(VIEWS_MODEL_MODE),$(LAYOUT_GRADE)) --model-mode $(VIEWS_MODEL_MODE) \
-	  $(foreach corner,$(VIEWS_CORNERS),--lib $(corner)=$(VIEWS_DIR)/rsu_$(corner).lib \
-	    --timing $(corner)=$(VIEWS_CHECK)/timing_$(corner).csv --clocks $(corner)=$(VIEWS_CHECK)/clocks_$(corner).csv) \
+	  $(foreach mode,$(VIEWS_MODEL_MODES),--model-sdc $(mode)=$(call views_sdc_file,$(mode),$(LAYOUT_GRADE)) \
+	    $(foreach corner,$(VIEWS_CORNERS),--lib $(mode):$(corner)=$(call views_model,$(mode),$(corner)) \
+	      --timing $(mode):$(corner)=$(VIEWS_CHECK)/ports_$(mode)_$(corner).csv \
+	      --clocks $(mode):$(corner)=$(VIEWS_CHECK)/clocks_$(mode)_$(corner).csv)) \
 	  $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),--sdc $(grade)_$(mode)=$(call views_sdc_file,$(mode),$(grade)) \
 	    --timer-log $(grade)_$(mode)=$(VIEWS_CHECK)/read_back_$(grade)_$(mode).log)) \
 	  $(foreach mode,$(VIEWS_MODES),\
@@ -435,11 +440,16 @@ VIEWS_CASES     := tests/cases/views
 VIEWS_CASES_OUT := build/cases/views
 
 define views_case
-	@if $(1) > $(VIEWS_CASES_OUT)/$(2).log 2>&1; then echo "check_views passed on $(2)"; exit 1; fi
-	@grep -q '$(3)' $(VIEWS_CASES_OUT)/$(2).log || { echo "check_views refused $(2) without '$(3)'"; \
-	  tail -5 $(VIEWS_CASES_OUT)/$(2).log; exit 1; }
+	@if $(1) > $(VIEWS_CASES_OUT)/$(strip $(2)).log 2>&1; then echo "check_views passed on $(strip $(2))"; exit 1; fi
+	@grep -q '$(strip $(3))' $(VIEWS_CASES_OUT)/$(strip $(2)).log || { \
+	  echo "check_views refused $(strip $(2)) without '$(strip $(3))'"; tail -5 $(VIEWS_CASES_OUT)/$(strip $(2)).log; exit 1; }
 
 endef
+
+# The shift cases: a good model, one without scan_en's arcs, and scan_en's
+# setup timed on the other clock's crossing
+views_shift_check = python3 scripts/check_views.py --lib shift:SS=$(VIEWS_CASES)/$(1) \
+  --timing shift:SS=$(VIEWS_CASES)/$(2) --model-sdc shift=$(VIEWS_CASES)/shift_block.sdc
 
 views-cases:
 	@rm -rf $(VIEWS_CASES_OUT)
@@ -452,6 +462,14 @@ views-cases:
 	  --tech-lef $(TECH_LEF),short_supply,MISS pin VDD: M9 shape .* does not reach the outline)
 	$(call views_case,python3 scripts/check_views.py --lib SS=$(VIEWS_CASES)/arc_off.lib \
 	  --timing SS=$(VIEWS_CASES)/timing.csv --model-sdc $(VIEWS_CASES)/block.sdc,arc_off,MISS SS: din/clk/setup/rise)
+	@$(call views_shift_check,shift_model.lib,shift_timing.csv) > $(VIEWS_CASES_OUT)/shift_model.log 2>&1 \
+	  || { echo "check_views refused the good shift model"; cat $(VIEWS_CASES_OUT)/shift_model.log; exit 1; }
+	$(call views_case,$(call views_shift_check,shift_no_scan_en.lib,shift_timing.csv),\
+	  shift_no_scan_en,MISS shift SS: port group scan_en against core_clk has no compared arc)
+	@if grep '^MISS' $(VIEWS_CASES_OUT)/shift_no_scan_en.log | grep -v scan_en; then \
+	  echo "check_views refused shift_no_scan_en for another port"; exit 1; fi
+	$(call views_case,$(call views_shift_check,shift_model.lib,shift_exception.csv),\
+	  shift_exception,MISS shift SS: scan_en/core_clk/setup/rise is timed on a path exception alone)
 	$(call views_read_back,missing_port,$(VIEWS_CASES)/block.v,$(VIEWS_CASES)/missing_port.sdc,\
 	  $(VIEWS_CASES_OUT)/missing_port_timer.log)
 	$(call views_case,python3 scripts/check_views.py --sdc func=$(VIEWS_CASES)/missing_port.sdc \

@@ -19,4 +19,4 @@ if {[info exists ::env(VIEW_LEF)]} {
 }
 
 # TIMING MODEL
-write_timing_model -library_name rsu_$::env(CORNER) -cell_name rsu $::env(VIEW_LIB)
+write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] -cell_name rsu $::env(VIEW_LIB)

@@ -3,6 +3,7 @@ import argparse
 import bisect
 import csv
 import gzip
+import os
 import re
 import sys
 
@@ -29,6 +30,25 @@ def pairs(values, what):
         if not separator or not key or not path:
             raise Miss(f"{what} '{value}' is not NAME=PATH")
         found[key] = path
+    return found
+
+
+# A model's key is MODE:CORNER, or CORNER alone for the default mode
+def mode_pairs(values, what, default_mode):
+    found = {}
+    for key, path in pairs(values, what).items():
+        mode, _, corner = key.rpartition(":")
+        found[mode or default_mode, corner] = path
+    return found
+
+
+def sdc_pairs(values, default_mode):
+    found = {}
+    for value in values or []:
+        mode, separator, path = value.partition("=")
+        if not separator:
+            mode, path = default_mode, value
+        found[mode] = path
     return found
 
 
@@ -491,6 +511,38 @@ def sdc_derates(path):
     return derates
 
 
+PORT_DELAY = re.compile(r"set_(?:input|output)_delay\b.*-clock \[get_clocks \{?([^}\]\s]+)\}?\]"
+                        r".*\[get_ports \{?([^}\]]+?)\}?\]\s*$")
+PORTS = re.compile(r"\[get_ports \{?([^}\]]+?)\}?\]")
+
+
+def sdc_port_clocks(path):
+    timed = set()
+    for line in sdc_lines(path):
+        match = PORT_DELAY.match(line.strip())
+        if match:
+            timed.add((match.group(2).strip(), match.group(1)))
+    return timed
+
+
+# Ports named in the -from of an exception, such as the resets' bound, whose
+# paths are all exceptions
+def sdc_port_exceptions(path):
+    ports = set()
+    for line in sdc_lines(path):
+        words = line.split()
+        if not words or words[0] not in ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path"):
+            continue
+        match = re.search(r"-(?:rise_|fall_)?from\s+(.*?)(?:\s-(?:rise_|fall_)?(?:through|to)\b|$)", line)
+        if match:
+            ports.update(name.strip() for name in PORTS.findall(match.group(1)))
+    return ports
+
+
+def port_group(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
 def check_standalone(path, misses):
     for number, line in enumerate(sdc_lines(path), 1):
         if re.match(r"\s*source\b", line):
@@ -514,16 +566,21 @@ def check_timer_log(mode, path, misses):
 # ARCS AGAINST THE LAYOUT
 # The model's clock-to-output carries no derate, because the top derates the
 # block's arcs as it does its cells. Setup and hold carry the block's own derates.
-def check_arcs(corner, liberty, timing_path, derates, tolerance_ps, tolerance_share, rows_out, misses):
+# Every port group that the constraints time against a clock must have an arc
+# compared there, and only a port exception of the constraints may leave a port
+# timed on an exception path alone.
+def check_arcs(mode, corner, label, liberty, timing_path, constraints, tolerance_ps, tolerance_share, rows_out,
+               misses):
     try:
         with open(timing_path) as handle:
             timing = list(csv.DictReader(handle))
     except OSError as error:
         raise Miss(f"cannot read {timing_path}: {error}")
-    summary = {"compared": 0, "worst": None, "exceptions": set(), "estimates": set()}
+    summary = {"compared": 0, "worst": None, "exceptions": set(), "estimates": set(), "groups": set()}
     if not timing:
-        misses.append(f"{corner}: the timer gave no port timing")
+        misses.append(f"{label}: the timer gave no port timing")
         return summary
+    derates, exempt = constraints["derates"], constraints["exempt"]
     worst = None
     for row in timing:
         key = (row["port"], row["clock"], row["kind"], row["edge"])
@@ -532,11 +589,14 @@ def check_arcs(corner, liberty, timing_path, derates, tolerance_ps, tolerance_sh
             summary["estimates"].add("/".join(key))
         if row["exception"] == "1":
             summary["exceptions"].add(row["port"])
-            rows_out.append([corner, *key, "", f"{measured:.2f}", "", "path exception, not compared",
+            rows_out.append([mode, corner, *key, "", f"{measured:.2f}", "", "path exception, not compared",
                              row["estimate"]])
+            if row["port"] not in exempt:
+                misses.append(f"{label}: {'/'.join(key)} is timed on a path exception alone, and the port has "
+                              "no exception of its own")
             continue
         if key not in liberty:
-            misses.append(f"{corner}: {'/'.join(key)} is timed on the layout and missing in the model")
+            misses.append(f"{label}: {'/'.join(key)} is timed on the layout and missing in the model")
             continue
         model = liberty[key]
         if row["kind"] in ("late", "early"):
@@ -545,21 +605,25 @@ def check_arcs(corner, liberty, timing_path, derates, tolerance_ps, tolerance_sh
         allowed = max(tolerance_ps, tolerance_share * abs(measured))
         verdict = "ok" if abs(difference) <= allowed else "off"
         if verdict == "off":
-            misses.append(f"{corner}: {'/'.join(key)} model {model:.2f} ps, layout {measured:.2f} ps, "
+            misses.append(f"{label}: {'/'.join(key)} model {model:.2f} ps, layout {measured:.2f} ps, "
                           f"off by {difference:+.2f} ps (allowed {allowed:.2f})")
-        rows_out.append([corner, *key, f"{model:.2f}", f"{measured:.2f}", f"{difference:+.2f}", verdict,
+        rows_out.append([mode, corner, *key, f"{model:.2f}", f"{measured:.2f}", f"{difference:+.2f}", verdict,
                          row["estimate"]])
         summary["compared"] += 1
+        summary["groups"].add((port_group(row["port"]), row["clock"]))
         if worst is None or abs(difference) > abs(worst[1]):
             worst = (key, difference, model, measured)
     timed = {(row["port"], row["clock"], row["kind"], row["edge"]) for row in timing}
     for key in sorted(set(liberty) - timed):
         if key[2] in ("setup", "hold", "late"):
-            misses.append(f"{corner}: model arc {'/'.join(key)} has no timed path on the layout")
+            misses.append(f"{label}: model arc {'/'.join(key)} has no timed path on the layout")
+    expected = {(port_group(port), clock) for port, clock in constraints["timed"] if port not in exempt}
+    for group, clock in sorted(expected - summary["groups"]):
+        misses.append(f"{label}: port group {group} against {clock} has no compared arc")
     summary["worst"] = worst
     if worst:
-        print(f"arcs {corner}: {summary['compared']} compared, worst {'/'.join(worst[0])} model {worst[2]:.2f} ps, "
-              f"layout {worst[3]:.2f} ps ({worst[1]:+.2f})")
+        print(f"arcs {label}: {summary['compared']} compared in {len(summary['groups'])} port groups, worst "
+              f"{'/'.join(worst[0])} model {worst[2]:.2f} ps, layout {worst[3]:.2f} ps ({worst[1]:+.2f})")
     return summary
 
 
@@ -624,6 +688,8 @@ def write_notes(path, facts, misses):
                  f"{abstract['size'][1]:.3f} um with {len(abstract['pins']) - len(supply)} signal pins and the "
                  f"supply pins {' and '.join(supply)} on {', '.join(supply_layers)}. Every file here is built by "
                  "`make handoff` from the routed layout and read back by the checks at the end of these notes.", ""]
+    models = facts.get("models", {})
+    corners = list(dict.fromkeys(corner for _, corner in models))
     text += ["## Files", "", table(["File", "Contents"], [
         ["rsu.gds", "routed block, with the register-file macros as empty cells of their own name"],
         ["rsu.v", "final netlist, without fill and tap cells"],
@@ -631,9 +697,9 @@ def write_notes(path, facts, misses):
         *[[f"{key}.sdc", "standalone constraints of the grade {}, {} mode".format(*key.rsplit("_", 1))]
           for key in sorted(facts.get("sdcs", {}))],
         ["rsu_clock_latency.csv", "latency of each reference pin, by mode and corner"],
-        *[[f"rsu_{corner}.lib", f"timing model at {corner}, {facts['model_mode']} mode, clock tree propagated"]
-          for corner in facts.get("corners", [])],
-        *[[f"rsu_{corner}.spef", f"parasitics read for the {corner} model"] for corner in facts.get("corners", [])],
+        *[[os.path.basename(lib), f"timing model at {corner}, {mode} mode, clock tree propagated"]
+          for (mode, corner), lib in models.items()],
+        *[[f"rsu_{corner}.spef", f"parasitics read for the {corner} models"] for corner in corners],
     ]), ""]
 
     latency = facts.get("latency", [])
@@ -654,9 +720,15 @@ def write_notes(path, facts, misses):
     if arcs:
         exceptions = sorted(set().union(*(summary["exceptions"] for summary in arcs.values())))
         text += ["## Timing models", "",
-                 "Setup and hold carry the block's derates, which include the larger margin on the register "
-                 "file. Clock-to-output carries none, because the top derates the block's arcs as it does its "
-                 "own cells, and its early values stand in the timing groups that have an `sdf_cond`.", ""]
+                 "Each mode's models are written from that mode's constraints at the layout's grade. Setup and "
+                 "hold carry the block's derates, which include the larger margin on the register file. "
+                 "Clock-to-output carries none, because the top derates the block's arcs as it does its own "
+                 "cells, and its early values stand in the timing groups that have an `sdf_cond`.", ""]
+        groups = {}
+        for (mode, corner), summary in arcs.items():
+            groups.setdefault(mode, set()).update(f"{group} ({clock})" for group, clock in summary["groups"])
+        text += [table(["Mode", "Port groups compared (clock)"],
+                       [[mode, ", ".join(sorted(names))] for mode, names in groups.items()]), ""]
         if exceptions:
             text += [f"The inputs {', '.join(exceptions)} have a path exception in place of a setup check. Their "
                      "setup arcs in the models count the clock latency as any other input does, so the top must "
@@ -672,20 +744,24 @@ def write_notes(path, facts, misses):
     elif arcs:
         text += ["", "No port arc passes through the register file, so no arc of the models is an estimate."]
     if clocks:
-        text += ["", "The models' minimum period adds the clock's setup uncertainty to the period that the worst "
-                     "path of the layout needs.", "",
-                 table(["Corner", "Clock", "Worst endpoint", "Period needed (ps)", "Model minimum period (ps)",
-                        "Estimate"], clocks)]
+        text += ["", "The period needed is that of the layout's worst path to the clock, from a register or from "
+                     "a port at zero delay. The models' minimum period counts the paths between registers and adds "
+                     "the clock's setup uncertainty.", "",
+                 table(["Mode", "Corner", "Clock", "Worst endpoint", "Period needed (ps)",
+                        "Model minimum period (ps)", "Estimate"], clocks)]
     text += [""]
 
     checks = facts.get("checks", [])
     text += ["## Read-back checks", "", table(["Check", "Rule", "Result"], checks), ""]
     if misses:
         text += ["The checks failed:", ""] + [f"- {miss}" for miss in misses[:40]] + [""]
-    text += ["## Left out", "",
-             f"- Timing models are written for the {facts['model_mode']} mode only. Other modes are given by "
-             "their constraints.",
-             "- Path exceptions inside the block (the clock-crossing bounds) are not in the models.",
+    unmodelled = sorted({key.rsplit("_", 1)[-1] for key in facts.get("sdcs", {})} - {mode for mode, _ in models})
+    text += ["## Left out", ""]
+    if unmodelled:
+        text += [f"- No timing model is written for the {', '.join(unmodelled)} mode. It is given by its "
+                 "constraints alone."]
+    text += ["- Path exceptions are not in the models: the clock-crossing bounds inside the block, and those "
+             "on ports (the resets' bounds, and scan_en's bound between the clocks in shift mode).",
              "- The models' pulse-width, minimum-period and clock-tree arcs are not compared with the layout.",
              "- The abstract carries no antenna values.",
              "- The parasitic files of the corners are one extraction where the kit has one set of RC rules.",
@@ -700,11 +776,12 @@ def main():
     parser.add_argument("--def", dest="layout_def")
     parser.add_argument("--tech-lef")
     parser.add_argument("--pin-tolerance", type=float, default=0.001, help="um")
-    parser.add_argument("--lib", action="append", help="CORNER=PATH")
-    parser.add_argument("--timing", action="append", help="CORNER=PATH of the layout's port timing")
-    parser.add_argument("--clocks", action="append", help="CORNER=PATH of the layout's worst path by clock")
-    parser.add_argument("--model-sdc", help="constraints of the models' mode, for port loads and derates")
-    parser.add_argument("--model-mode", default="func")
+    parser.add_argument("--lib", action="append", help="[MODE:]CORNER=PATH")
+    parser.add_argument("--timing", action="append", help="[MODE:]CORNER=PATH of the layout's port timing")
+    parser.add_argument("--clocks", action="append", help="[MODE:]CORNER=PATH of the layout's worst path by clock")
+    parser.add_argument("--model-sdc", action="append",
+                        help="[MODE=]PATH, constraints of a mode's models, for port loads, derates and exceptions")
+    parser.add_argument("--model-mode", default="func", help="mode of a model or constraint given without one")
     parser.add_argument("--arc-tolerance", type=float, default=3.0, help="ps")
     parser.add_argument("--arc-share", type=float, default=0.02, help="share of the layout's value")
     parser.add_argument("--sdc", action="append", help="MODE=PATH of a standalone SDC")
@@ -718,7 +795,7 @@ def main():
     args = parser.parse_args()
 
     misses = []
-    facts = {"checks": [], "model_mode": args.model_mode}
+    facts = {"checks": []}
 
     if args.lef or args.layout_def:
         before = len(misses)
@@ -749,37 +826,48 @@ def main():
         except Miss as error:
             misses.append(str(error))
 
-    libs, timings = pairs(args.lib, "--lib"), pairs(args.timing, "--timing")
-    clock_paths = pairs(args.clocks, "--clocks")
+    libs = mode_pairs(args.lib, "--lib", args.model_mode)
+    timings = mode_pairs(args.timing, "--timing", args.model_mode)
+    clock_paths = mode_pairs(args.clocks, "--clocks", args.model_mode)
     if libs or timings:
         try:
-            if set(libs) != set(timings) or not args.model_sdc:
-                raise Miss("the arc check needs --lib and --timing for the same corners, and --model-sdc")
-            loads, derates = sdc_loads(args.model_sdc), sdc_derates(args.model_sdc)
+            model_sdcs = sdc_pairs(args.model_sdc, args.model_mode)
+            if set(libs) != set(timings) or not {mode for mode, _ in libs} <= set(model_sdcs):
+                raise Miss("the arc check needs --lib and --timing for the same modes and corners, and --model-sdc "
+                           "for each mode")
             rows = []
-            facts["corners"] = list(libs)
+            facts["models"] = {key: libs[key] for key in sorted(libs, key=lambda key: key[0] != args.model_mode)}
             facts["arcs"] = {}
             facts["clocks"] = []
-            for corner in libs:
+            for mode, corner in facts["models"]:
+                sdc = model_sdcs[mode]
+                constraints = {"derates": sdc_derates(sdc), "exempt": sdc_port_exceptions(sdc),
+                               "timed": sdc_port_clocks(sdc)}
+                if not constraints["timed"]:
+                    raise Miss(f"{sdc}: no port delay against a clock was read")
+                label = corner if mode == args.model_mode else f"{mode} {corner}"
                 before = len(misses)
-                liberty, periods = liberty_arcs(libs[corner], loads)
-                summary = check_arcs(corner, liberty, timings[corner], derates, args.arc_tolerance,
-                                     args.arc_share, rows, misses)
-                facts["arcs"][corner] = summary
+                liberty, periods = liberty_arcs(libs[mode, corner], sdc_loads(sdc))
+                summary = check_arcs(mode, corner, label, liberty, timings[mode, corner], constraints,
+                                     args.arc_tolerance, args.arc_share, rows, misses)
+                facts["arcs"][mode, corner] = summary
                 worst = summary["worst"]
-                facts["checks"].append([f"Arcs at {corner}", f"setup, hold and clock-to-output within "
-                                        f"{args.arc_tolerance:g} ps or {args.arc_share * 100:g}% of the layout's value",
-                                        f"{summary['compared']} arcs, worst {'/'.join(worst[0])} {worst[1]:+.2f} ps, "
-                                        f"{len(misses) - before} off" if worst else "nothing compared"])
-                if corner in clock_paths:
-                    for row in read_rows(clock_paths[corner]):
-                        facts["clocks"].append([corner, row["clock"], f"`{row['endpoint']}`", row["period_ps"],
+                facts["checks"].append([f"Arcs at {corner}, {mode} mode",
+                                        f"setup, hold and clock-to-output within {args.arc_tolerance:g} ps or "
+                                        f"{args.arc_share * 100:g}% of the layout's value, an arc compared in every "
+                                        "port group the constraints time against each clock",
+                                        f"{summary['compared']} arcs in {len(summary['groups'])} groups, worst "
+                                        f"{'/'.join(worst[0])} {worst[1]:+.2f} ps, {len(misses) - before} misses"
+                                        if worst else "nothing compared"])
+                if (mode, corner) in clock_paths:
+                    for row in read_rows(clock_paths[mode, corner]):
+                        facts["clocks"].append([mode, corner, row["clock"], f"`{row['endpoint']}`", row["period_ps"],
                                                 f"{periods[row['clock']]:.2f}" if row["clock"] in periods else "",
                                                 "yes" if row["estimate"] == "1" else "no"])
             if args.arcs_out:
                 with open(args.arcs_out, "w", newline="") as handle:
                     writer = csv.writer(handle)
-                    writer.writerow(["corner", "port", "clock", "kind", "edge", "model_ps", "layout_ps",
+                    writer.writerow(["mode", "corner", "port", "clock", "kind", "edge", "model_ps", "layout_ps",
                                      "difference_ps", "verdict", "estimate"])
                     writer.writerows(rows)
         except Miss as error:

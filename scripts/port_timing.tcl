@@ -92,7 +92,12 @@ dict for {port clocks} $port_clocks {
         if {($direction eq "input") != ($kind in {setup hold})} {
           continue
         }
-        if {$direction eq "input"} {
+        if {$direction eq "input" && [dict size $clocks] > 1} {
+          # A port timed against several clocks is taken by launch clock. Its worst path to one clock can
+          # start on the other, as a crossing bounded by an exception, which would hide its own arc.
+          set path_end [lindex [find_timing_paths -from [get_clocks $clock] -${edge}_through [get_ports $port] \
+                                  -to [get_clocks $clock] -path_delay $delay_type -group_path_count 1] 0]
+        } elseif {$direction eq "input"} {
           set path_end [lindex [find_timing_paths -${edge}_from [get_ports $port] -to [get_clocks $clock] \
                                   -path_delay $delay_type -group_path_count 1] 0]
         } else {

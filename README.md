@@ -498,9 +498,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   `make signoff` does not read. Sign-off refuses --record and --release in
   one run, so the release runs are separate calls, and at 1.4 only the
   derivative's was run; the release grades' passed at 1.3 on the same layout.
-- The Liberty models of the views are written at the 1.2 GHz grade's
-  constraints; the 1.1 GHz grade has its own standalone constraints but no
-  models of its own (the arcs do not depend on the period).
+- The Liberty models of the views, func and shift, are written at the
+  1.2 GHz grade's constraints; the 1.1 GHz grade has its own standalone
+  constraints but no models of its own (the arcs do not depend on the period).
 - The SRAM's timing, power and drop figures rest on its typical-only view.
 - Sign-off's mutant run still lists two control survivors. One is caught by
   the four-state reset check and the other is proved equivalent
@@ -510,7 +510,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   the simulator, which sign-off's mutant runs leave out, and proved to leave
   the wrapper's outputs unchanged (Surviving control mutants, section 14).
 - The three SPEF files of the views are one extraction, since ASAP7 has one
-  set of RC rules, and the Liberty models are of the functional mode only.
+  set of RC rules.
   A trial top reached all 751 signal pins of the abstract with straight nets
   and no router violation (runs/top_route_trial.rst), but no top with a supply
   mesh, timing or other blocks has been tried.
