@@ -50,7 +50,7 @@ early: $(PNR_DIR)/placed.def grade-designs
 ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases place equiv equiv-placed early \
     check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases compact-placed floorplan-cases \
     own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases \
-    power-cases layout eco-equiv-cases
+    power-cases layout eco-base-cases eco-equiv-cases
 
 # COMPACT DERIVATIVE, PLACED
 # Its own synthesis and placement, floorplan check, early sign-off and macro
@@ -97,16 +97,16 @@ signoff: layout grade-designs
 	exit $$status
 
 # Each layout must be the one released, to the byte
-LAYOUT_RECORD = $(if $(filter compact,$(LAYOUT)),$(COMPACT_RECORD),runs/release_13.sha256)
+LAYOUT_RECORD = $(if $(filter compact,$(LAYOUT)),$(COMPACT_RECORD),$(RELEASE_RECORD))
 
 layout-checksums: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	python3 scripts/base_checksum.py check --record $(LAYOUT_RECORD) --def $(PNR_DIR)/final.def --gds $(PNR_DIR)/final.gds
 
 # The release's hand-off builds the derivative's views as well, and shows that
-# the ECO flow refuses the derivative as a base.
+# each layout's ECO base check refuses the other layout.
 handoff: layout views top-trial
 	$(if $(filter release,$(LAYOUT)),$(MAKE) --no-print-directory handoff LAYOUT=compact)
-	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory eco-base-refused)
+	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory eco-base-cases)
 
 # CHECKSUMS OF THE DERIVATIVE
 COMPACT_RECORD ?= runs/compact_14.sha256
@@ -115,22 +115,37 @@ compact-checksum:
 	$(MAKE) --no-print-directory LAYOUT=compact layout
 	python3 scripts/base_checksum.py record --record $(COMPACT_RECORD) --def build/compact/pnr/final.def \
 	  --gds build/compact/pnr/final.gds --commit $$(git rev-parse --short HEAD) --layout "compact derivative's layout" \
-	  --use "make eco refuses it as a base, which must be the release 1.3 layout."
+	  --use "make eco LAYOUT=compact refuses a base whose DEF differs."
 
-# The ECO's base check must refuse this layout's DEF, which is not the release
-eco-base-refused: $(PNR_DIR)/final.def
-	@if python3 scripts/base_checksum.py check --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def \
-	     > $(PNR_DIR)/eco_base_check.log 2>&1; then \
-	  echo "the ECO base check took $(PNR_DIR)/final.def"; exit 1; fi
-	@grep -q '^base_checksum: REFUSED DEF' $(PNR_DIR)/eco_base_check.log \
-	  || { echo "the ECO base check refused $(PNR_DIR)/final.def for another reason"; cat $(PNR_DIR)/eco_base_check.log; exit 1; }
-	@cat $(PNR_DIR)/eco_base_check.log
+# ECO BASES
+# Each layout's ECO base check takes its own layout and refuses the other's.
+# CI routes only the release, so the derivative is given by the DEF digest
+# of its record. The release DEF must be in build/pnr.
+ECO_BASE_CASES_OUT := build/cases/eco_base
+
+define eco_base_refusal
+	@if python3 scripts/base_checksum.py check $(2) > $(ECO_BASE_CASES_OUT)/$(1).log 2>&1; then \
+	  echo "$(1): the base check took it"; exit 1; fi
+	@grep -q '^base_checksum: REFUSED DEF .* is not the released final.def' $(ECO_BASE_CASES_OUT)/$(1).log \
+	  || { echo "$(1): refused for another reason"; cat $(ECO_BASE_CASES_OUT)/$(1).log; exit 1; }
+	@echo "$(1): $$(cat $(ECO_BASE_CASES_OUT)/$(1).log)"
+
+endef
+
+eco-base-cases:
+	@rm -rf $(ECO_BASE_CASES_OUT)
+	@mkdir -p $(ECO_BASE_CASES_OUT)
+	python3 scripts/base_checksum.py check --record $(RELEASE_RECORD) --def build/pnr/final.def
+	python3 scripts/base_checksum.py check --record $(COMPACT_RECORD) --recorded-def $(COMPACT_RECORD)
+	$(call eco_base_refusal,release_as_compact,--record $(COMPACT_RECORD) --def build/pnr/final.def)
+	$(call eco_base_refusal,compact_as_release,--record $(RELEASE_RECORD) --recorded-def $(COMPACT_RECORD))
+	@echo "eco-base-cases: each layout's base check refused the other layout"
 
 # METAL-ONLY ECO
-# The ECO's frozen start is its base layout, the release's unless ECO_BASE
+# The ECO's frozen start is its base layout, the layout's own unless ECO_BASE
 # names another. RECORD=1 renews the ECO's row of runs/signoff.csv.
 eco-signoff: eco
-	$(SIGNOFF) run signoff/rsu_eco.toml -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) $(SIGNOFF_FLAGS) \
+	$(SIGNOFF) run $(ECO_CONFIG) -D eco=$(ECO) -D base=$(ECO_BASE) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/eco_$(ECO)
 
 # POWER PLAN
@@ -200,4 +215,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-refused layout signoff layout-checksums handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-cases layout signoff layout-checksums handoff eco-signoff power-plan power-cases

@@ -34,6 +34,14 @@ SPARE_RING_AREA := macros
 # up by 3 ps to keep room above the goal.
 HOLD_MARGIN := 16
 
+# METAL-ONLY ECO
+# The derivative's ECO is made on its own layout, checked against its own
+# record, with a gate patch written against its own netlist.
+ECO_DIR         ?= $(COMPACT_BUILD)/eco/$(ECO)
+ECO_BASE_RECORD := runs/compact_14.sha256
+ECO_GATES       ?= $(ECO_CHANGE)/patch_compact.txt
+ECO_CONFIG      := signoff/rsu_compact_eco.toml
+
 # SIGN-OFF, OWN CHECKS AND VIEWS
 SIGNOFF_OUT := $(COMPACT_BUILD)/signoff
 GRADE_SPEF   = $(BUILD)/signoff/$(GRADE)/parasitics

@@ -2,7 +2,8 @@
 # eco/NAME holds the RTL change (rtl.patch), the same change on spare cells
 # (patch.txt) and the checks that the bench adds (bench/*.sv). The patch is
 # applied to the released layout ECO_BASE (.odb and .def), and every result
-# goes to build/eco/NAME.
+# goes to build/eco/NAME. LAYOUT=compact takes the derivative's layout, its
+# record and its patch (patch_compact.txt), with results in build/compact/eco.
 ECO         ?= trial
 ECO_CHANGE  ?= eco/$(ECO)
 ECO_DIR     ?= build/eco/$(ECO)
@@ -11,6 +12,7 @@ ECO_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 ECO_RTL     := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(wildcard rtl/*.sv)))
 ECO_BENCH   := $(sort $(wildcard $(ECO_CHANGE)/bench/*.sv))
 ECO_GATES   ?= $(ECO_CHANGE)/patch.txt
+ECO_CONFIG  ?= signoff/rsu_eco.toml
 
 .PHONY: eco eco-synth eco-cases eco-equiv-cases
 
@@ -38,7 +40,8 @@ $(ECO_DIR)/synth/rsu.v: $(ECO_RTL) FORCE
 # that the release recorded in runs/, or a rebuilt base, from a changed tool or
 # kit, would take the patch without a word. `make release-checksum` writes the
 # record from the layout in $(PNR_DIR).
-ECO_BASE_RECORD ?= runs/release_13.sha256
+RELEASE_RECORD  := runs/release_13.sha256
+ECO_BASE_RECORD ?= $(RELEASE_RECORD)
 
 $(ECO_DIR)/base_check.txt: scripts/base_checksum.py $(ECO_BASE_RECORD) $(ECO_BASE).def
 	@mkdir -p $(ECO_DIR)
@@ -47,7 +50,8 @@ $(ECO_DIR)/base_check.txt: scripts/base_checksum.py $(ECO_BASE_RECORD) $(ECO_BAS
 	@cat $@
 
 release-checksum: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	python3 scripts/base_checksum.py record --record $(ECO_BASE_RECORD) --def $(PNR_DIR)/final.def \
+	@test "$(LAYOUT)" = release || { echo "release-checksum: the derivative's record is written by compact-checksum"; exit 1; }
+	python3 scripts/base_checksum.py record --record $(RELEASE_RECORD) --def $(PNR_DIR)/final.def \
 	  --gds $(PNR_DIR)/final.gds --commit $$(git rev-parse --short HEAD)
 
 .PHONY: release-checksum

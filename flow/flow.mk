@@ -256,12 +256,15 @@ endef
 $(PNR_DIR)/final.gds: $(FLOW_DIR)/merge_gds.py $(PNR_DIR)/final.def
 	$(call merge_gds,$(PNR_DIR)/final.def,$@,$(PNR_LOGS)/gds.log)
 
-# Map of the spare clusters, with the cells that an ECO's summary claims
-SPARE_MAP_CLAIMED ?= $(wildcard build/eco/trial/summary.txt)
+# Map of the spare clusters, with the cells that an ECO's summary claims. The
+# PNG's font is named because ImageMagick finds no default one here.
+SPARE_MAP_CLAIMED ?= $(wildcard $(ECO_DIR)/summary.txt)
+SPARE_MAP_FONT    ?= /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf
 
 spare-map: $(PNR_DIR)/final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(PNR_DIR)/final.def $(if $(SPARE_MAP_CLAIMED),--claimed $(SPARE_MAP_CLAIMED)) \
 	  --out $(PNR_DIR)/spares.svg
+	magick -font $(SPARE_MAP_FONT) -density 144 $(PNR_DIR)/spares.svg $(PNR_DIR)/spares.png
 
 .PHONY: spare-map
 
@@ -524,6 +527,23 @@ plan-classes: $(GRADE_DESIGN)
 	  --title "$(PLAN_LAYOUT) at $(GRADE), parasitics $(PLAN_SPEF)" | tee $(PLAN_OUT)/classes.txt
 
 .PHONY: plan-classes
+
+# SLACK THROUGH PINS
+# Setup at SS and hold at FF through each pin of PIN_SLACK_PINS, on a routed
+# database and its parasitics, with the flow's corners and constraints
+PIN_SLACK_DB   ?= $(PNR_DIR)/final.odb
+PIN_SLACK_SPEF ?= $(basename $(PIN_SLACK_DB)).spef
+PIN_SLACK_PINS ?=
+PIN_SLACK_OUT  ?= $(dir $(PIN_SLACK_DB))reports/pin_slack.txt
+
+pin-slack: $(PIN_SLACK_DB) $(LAYOUT_DESIGN)
+	@test -n "$(PIN_SLACK_PINS)" || { echo "pin-slack: no PIN_SLACK_PINS"; exit 1; }
+	@mkdir -p $(dir $(PIN_SLACK_OUT))
+	@$(PNR_ENV) PIN_SLACK_DB=$(PIN_SLACK_DB) PIN_SLACK_SPEF=$(PIN_SLACK_SPEF) PIN_SLACK_PINS="$(PIN_SLACK_PINS)" \
+	  $(PNR_RUN) scripts/pin_slack.tcl > $(PIN_SLACK_OUT).log 2>&1 || { tail -20 $(PIN_SLACK_OUT).log; exit 1; }
+	@grep -E '^(worst slack|pin_slack:)' $(PIN_SLACK_OUT).log | tee $(PIN_SLACK_OUT)
+
+.PHONY: pin-slack
 
 # ONE NET
 # The net on NET_PIN with its pins by slew, wire and load at NET_CORNER, and

@@ -471,3 +471,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,391
+   * - eco_trial_15, eco_trial_15_only
+     - make eco ECO=trial LAYOUT=compact on the derivative (dd46b27), 3.7 min: 5 spares in clusters 17 and 21, 13 nets, +62.9 um, both equivalence jobs proved, no routing violation; signoff run --only slack,frozen,electrical: 3 passed, frozen 11 of 11; --only equiv: 6 of 6 (eco_trial_15)
+     - +63.1
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 

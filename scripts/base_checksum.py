@@ -5,7 +5,10 @@
 file in runs/. 'check' compares a base DEF (and its GDS, where the record has
 one and --gds is given) with that record, and fails on any difference, on a
 missing file and on a record it cannot read. An ECO must be applied to the
-database that was released, never to one rebuilt by a changed tool or kit."""
+database that was released, never to one rebuilt by a changed tool or kit.
+With --recorded-def, 'check' takes the DEF's digest from another record
+instead of a file, so a layout that was not built here can still be shown
+to be refused."""
 import argparse
 import hashlib
 import sys
@@ -40,13 +43,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("action", choices=("record", "check"))
     parser.add_argument("--record", required=True, help="the record file in runs/")
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--recorded-def", help="a record whose DEF digest is checked in place of --def (check)")
     parser.add_argument("--gds")
     parser.add_argument("--commit", default="", help="the commit the release was built from (record)")
     parser.add_argument("--layout", default="released layout", help="what the record holds (record)")
     parser.add_argument("--use", default="make eco refuses a base whose DEF differs.",
                         help="the sentence that says what reads the record (record)")
     arguments = parser.parse_args()
+    if bool(arguments.def_path) == bool(arguments.recorded_def):
+        parser.error("give either --def or --recorded-def")
+    if arguments.recorded_def and (arguments.action == "record" or arguments.gds):
+        parser.error("--recorded-def checks a DEF digest alone")
 
     files = {"def": arguments.def_path, "gds": arguments.gds}
     for kind, path in files.items():
@@ -67,6 +75,17 @@ def main():
     if not Path(arguments.record).is_file():
         sys.exit(f"base_checksum: REFUSED no record {arguments.record}")
     entries = read_record(arguments.record)
+    if arguments.recorded_def:
+        if not Path(arguments.recorded_def).is_file():
+            sys.exit(f"base_checksum: REFUSED no record {arguments.recorded_def}")
+        found, found_size, _ = read_record(arguments.recorded_def)["def"]
+        expected, size, name = entries["def"]
+        if found != expected:
+            sys.exit(f"base_checksum: REFUSED DEF recorded in {arguments.recorded_def} is not the released {name}: "
+                     f"sha256 {found[:16]}... ({found_size} bytes), released {expected[:16]}... ({size} bytes)")
+        print(f"base_checksum: DEF recorded in {arguments.recorded_def} is the released {name} "
+              f"(sha256 {expected[:16]}...)")
+        return
     for kind, path in files.items():
         if not path:
             continue

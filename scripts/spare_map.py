@@ -77,7 +77,8 @@ def main():
                       f'font-family="sans-serif" fill="#333">{cluster}</text>')
     with open(args.out, "w") as svg:
         svg.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">\n')
-        svg.write("<!-- Written by scripts/spare_map.py from the routed DEF -->\n")
+        source = args.def_path + (f", cells claimed in {args.claimed}" if args.claimed else "")
+        svg.write(f"<!-- Written by scripts/spare_map.py from {source} -->\n")
         svg.write("\n".join(shapes) + "\n</svg>\n")
     print(f"spare_map: {len(clusters)} clusters, {sum(len(cells) for cells in clusters.values())} cells, "
           f"{len(claimed)} claimed, {len(macros)} macros")

@@ -43,7 +43,10 @@ Files
 -----
 
 - ``rtl.patch``: the RTL change against ``rtl/``.
-- ``patch.txt``: the gate-level patch onto spare cells and existing nets.
+- ``patch.txt``: the gate-level patch onto spare cells and existing nets of
+  the release layout.
+- ``patch_compact.txt``: the same change on the compact derivative's spares
+  and nets, for ``make eco LAYOUT=compact``.
 - ``bench/``: the trial's bench top ``rsu_trial_tb``, which holds the release
   bench and a checker of the record input after every core reset. The
   checker reads only the release bench's own signals.
@@ -51,3 +54,13 @@ Files
   the input unit, bound into the design. They run only in the simulator
   targets described in ``tools/``, never in a sign-off bench, which must not
   reach inside the design.
+
+Compact derivative
+------------------
+
+The change is also made on the compact derivative's layout, with the same
+RTL patch and bench. The derivative's netlist builds the patched cones
+differently (a NOR4 for rec_ready and an OAI221 for the pointer's D), so its
+patch takes five spares in clusters 17 and 21: a flop, an inverter, an AND2
+and an OR2 beside rec_ready's NOR4, and an AO22 beside the pointer. The run
+record "Trial ECO on the compact derivative" gives the nets and results.

@@ -313,9 +313,10 @@ layout, sign-off configuration and hand-off views. Changed since release 1.3
   (scripts/congestion_map.py); scripts/band_density.py gives the free rows
   and the cell density by band (runs/compact_feasibility_14.rst).
 - `make handoff` builds the derivative's views into build/compact/views and
-  routes the trial top to its abstract, and shows that the ECO base check
-  refuses the derivative. Its DEF and GDS checksums are in
-  runs/compact_14.sha256 (`make compact-checksum`).
+  routes the trial top to its abstract, and shows that each layout's ECO
+  base check refuses the other layout (`make eco-base-cases`, also in CI).
+  Its DEF and GDS checksums are in runs/compact_14.sha256 (`make
+  compact-checksum`), and `make eco LAYOUT=compact` takes it as its base.
 - The grade settings no longer override a layout's own grade list, and the
   tool make include reads the derivative's settings when `LAYOUT=compact`.
 - `make eco` proves the rewired netlist equal to the patched RTL with the
