@@ -479,3 +479,27 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - clock_net_15
+     - make net-report on the derivative (sign-off's extraction) and the release (its own), commits 4b3416c and 8a5ae95: worst clock-path pin clkbuf_leaf_76_core_clk/A on clknet_4_8__f_core_clk, BUFx16f, 13 loads, 135.0 um, 43.23 fF, 60.0 ps at SS; two SRAM clock buffers on that net add about 8 ps (placement estimate) (compact_closure_14, section Clock-path transition)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - views_15_release, views_15_compact
+     - make views on each layout with the shift models, before the record run (release on its own extraction, derivative on sign-off's): 2,932 func and 2,940 shift arcs a corner within 3 ps or 2%, worst scan_out[4] -4.39 ps and scan_out[7] -5.14 ps at SS; make views-cases refuses the shift model without scan_en
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_15_trial
+     - .ci/run in a clean clone of ae49bc2 with an empty HOME, beside the record run: pass in 21.6 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
