@@ -110,12 +110,14 @@ Clock-path transition
 ---------------------
 
 The derivative's worst clock-path transition is 60.0 ps at SS, against
-48.8 ps in the release. We read it on the signed-off layout with ``make
-net-report LAYOUT=compact NET_SPEF=build/compact/signoff/rsu_compact/parasitics/SS.spef
-NET_DETACH="macro_clkbuf_24200 macro_clkbuf_34201" NET_LIST='clknet_4_*'`` and the
-same without ``LAYOUT`` on the release (run clock_net_15 at commit 4b3416c and
-after, on sign-off's extraction for the derivative). The worst pin,
-``clkbuf_leaf_76_core_clk/A``, sits on a level-4 branch net of the register tree.
+48.8 ps in the release. We read it with ``make net-report LAYOUT=compact
+NET_SPEF=build/compact/signoff/rsu_compact/parasitics/SS.spef
+NET_DETACH="macro_clkbuf_24200 macro_clkbuf_34201" NET_LIST='clknet_4_*'``, and
+the release with ``make net-report NET_LIST='clknet_4_*'
+NET_SPEF=build/signoff/rsu_1200/parasitics/SS.spef`` (run clock_net_15, on the
+clone of signoff_15_record at commit 6716c2c, with sign-off's extraction of
+each layout). The worst pin, ``clkbuf_leaf_76_core_clk/A``, sits on a
+level-4 branch net of the register tree.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +143,7 @@ after, on sign-off's extraction for the derivative). The worst pin,
 The cause is in the tree stage, in two parts. First, the derivative's tree
 has heavier level-4 nets. Its five heaviest drive 11 to 14 loads and carry
 38.6 to 45.2 fF at SS, where the release's five heaviest drive 9 to 11 loads
-and carry 26.6 to 33.4 fF (its own extraction, ``build/pnr/final.spef``). Second,
+and carry 26.7 to 33.1 fF. Second,
 after the tree is built, each SRAM's clock
 buffer is hung on the tree net, among the 25 nearest, whose arrival comes
 closest to the aim, with no bound on how many SRAM buffers one net takes or on

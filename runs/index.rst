@@ -480,7 +480,7 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 
    * - clock_net_15
-     - make net-report on the derivative (sign-off's extraction) and the release (its own), commits 4b3416c and 8a5ae95: worst clock-path pin clkbuf_leaf_76_core_clk/A on clknet_4_8__f_core_clk, BUFx16f, 13 loads, 135.0 um, 43.23 fF, 60.0 ps at SS; two SRAM clock buffers on that net add about 8 ps (placement estimate) (compact_closure_14, section Clock-path transition)
+     - make net-report on both layouts with sign-off's extraction, on the signoff_15_record clone at 6716c2c: worst clock-path pin clkbuf_leaf_76_core_clk/A on clknet_4_8__f_core_clk, BUFx16f, 13 loads, 135.0 um, 43.23 fF, 60.0 ps at SS; two SRAM clock buffers on that net add about 8 ps (placement estimate) (compact_closure_14, section Clock-path transition)
      - 
      - 
      - 
