@@ -707,7 +707,8 @@ Models and abstract
 -------------------
 
 Built by ``make handoff`` into ``build/views`` and read back against the
-layout (``signoff_11 (views)``).
+layout (``signoff_11 (views)`` for the abstract and the first models, and
+``handoff_15`` on the release 1.3 layout for the models of both modes).
 
 Included:
 
@@ -720,33 +721,18 @@ Included:
   so that the top derates it like its own cells. There are arcs on every port
   except ``scan_en``, ``test_mode`` and the twelve ignored ``rec_data`` bits
   (122:120 of each lane). Each corner's 2,932 arcs are within 3 ps or 2% of
-  the layout, the worst being ``scan_out[4]`` at -4.22 ps at SS. No port arc
-  passes through the SRAM.
+  the layout, the worst being ``scan_out[4]`` at -4.43 ps at SS
+  (``handoff_15``). No port arc passes through the SRAM.
 - Liberty models at SS, TT and FF in shift mode, described below with the
-  figures of ``views_15_release``.
+  figures of ``handoff_15``.
 - The standalone constraints of both modes, each read by a plain timer on the
   final netlist without a warning or an error.
 - The final netlist (58,099 instances, no fill or tap cells), the GDS and the
   extracted parasitics of each corner.
 
-The models' minimum period is the period that the worst path of the layout
-needs, plus the setup uncertainty:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - core_clk needs, model (ps)
-     - ring_clk needs, model (ps)
-   * - SS
-     - 814.83, 839.83
-     - 1,156.29, 1,306.39
-   * - TT
-     - 570.00, 595.00
-     - 774.56, 924.71
-   * - FF
-     - 441.29, 466.29
-     - 554.72, 704.77
+The models' minimum period is the period that the worst path between
+registers needs, plus the setup uncertainty. Its figures at each corner are
+in the table of the next section.
 
 Shift-mode models
 ~~~~~~~~~~~~~~~~~
@@ -756,8 +742,11 @@ The shift models ``rsu_shift_SS.lib``, ``rsu_shift_TT.lib`` and
 func models, each written in a session of its own from the layout grade's
 shift constraints: both clocks at 10 ns, ``test_mode`` at 1 by case analysis,
 and ``scan_en`` timed as an input against both clocks. The figures below are
-from ``views_15_release``, the view build of the release 1.3 layout with the
-1.2 GHz grade's constraints and the layout's own extraction.
+from ``handoff_15``, ``make handoff`` on the clone of signoff_15_record
+(commit 6716c2c), which built the release 1.3 layout's views with the 1.2 GHz
+grade's constraints and sign-off's extraction. The first build,
+``views_15_release``, read the layout's own extraction and gave the same
+arc counts, with the worst arc 0.04 ps closer (-4.39 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -812,39 +801,39 @@ there.
    * - func
      - SS
      - 2,932
-     - -4.39, ``scan_out[4]``
-     - 762.20, 787.20
-     - 971.29, 1,121.60
+     - -4.43, ``scan_out[4]``
+     - 746.86, 771.88
+     - 945.35, 1,095.65
    * - func
      - TT
      - 2,932
-     - -2.83, ``scan_out[4]``
-     - 532.47, 557.47
-     - 637.63, 787.81
+     - -2.67, ``scan_out[4]``
+     - 524.40, 549.40
+     - 623.09, 773.28
    * - func
      - FF
      - 2,932
-     - -2.01, ``scan_out[4]``
-     - 412.71, 437.71
-     - 455.63, 605.81
+     - -1.91, ``scan_out[4]``
+     - 407.85, 432.85
+     - 445.80, 595.98
    * - shift
      - SS
      - 2,940
-     - -4.39, ``scan_out[4]``
-     - 1,268.68, 787.20
-     - 971.29, 1,121.60
+     - -4.43, ``scan_out[4]``
+     - 1,242.48, 771.88
+     - 945.35, 1,095.65
    * - shift
      - TT
      - 2,940
-     - -2.83, ``scan_out[4]``
-     - 814.81, 557.47
-     - 637.63, 787.82
+     - -2.67, ``scan_out[4]``
+     - 799.02, 549.40
+     - 623.09, 773.28
    * - shift
      - FF
      - 2,940
-     - -2.01, ``scan_out[4]``
-     - 561.04, 437.71
-     - 455.63, 605.81
+     - -1.91, ``scan_out[4]``
+     - 550.84, 432.85
+     - 445.80, 595.98
 
 The period needed is that of the worst path of the layout to the clock, with
 the ports at zero delay. In shift mode the worst path to ``core_clk`` is
@@ -858,9 +847,11 @@ shift period.
 The 1.1 GHz grade shares these models. Its shift constraints differ from the
 1.2 GHz grade's only in the bounds of one core period (909 or 833 ps) on
 ``core_rst_n`` and on the handshakes between the clocks, and neither reaches
-a port arc in shift mode. An SS shift model written by hand from the 1.1 GHz
-constraints, on the layout and parasitics of ``views_15_release``, was
-identical to its ``rsu_shift_SS.lib`` to the byte.
+a port arc in shift mode. An SS shift model written from the 1.1 GHz grade's
+shift constraints in a session of its own, on the layout and parasitics of
+``views_15_release``, was identical to its ``rsu_shift_SS.lib`` to the byte.
+That comparison is not part of ``make handoff`` and was not repeated at TT or
+FF.
 
 The chip's shift timing loads the shift models for every copy of the block,
 with the chip's own shift constraints. Those must keep what the bin's shift
@@ -987,9 +978,11 @@ timing) are estimates, as for the release.
 
 The derivative's shift models are written from its own shift constraints
 (``rsu_compact_shift.sdc``) and have the release's arcs by port group, with
-the same fifteen ports left without an arc. Its view build,
-``views_15_compact``, read sign-off's parasitics of the derivative. As on the
-release, every port arc that the two modes share is the same in both models.
+the same fifteen ports left without an arc. Its first view build,
+``views_15_compact``, and ``handoff_15`` on the clone of signoff_15_record
+both read sign-off's parasitics of the derivative and gave the figures below.
+As on the release, every port arc that the two modes share is the same in
+both models.
 
 .. list-table::
    :header-rows: 1
