@@ -15,7 +15,9 @@ SRAM port is clocked only on the cycles where the bank reads or writes it.
 
 Release 1.4 adds `rsu_compact`, the same RTL, pins and constraints on a die
 10% smaller (161.19 x 107.46 um), for a tighter core tile, signed off at
-1.1 GHz only. The released layout is unchanged.
+1.1 GHz only. The released layout is unchanged. Release 1.5 adds shift-mode
+timing models of both layouts and the metal-only ECO flow on the derivative,
+with neither layout changed.
 
 ![Routed layout](doc/images/rsu_layout.png)
 
@@ -33,13 +35,23 @@ arrangement on 378 rows, with the macro columns moved 1.8% of the width east.
 
 ## Targets and results
 
-Release 1.4 holds two layouts. The release layout of 1.3, unchanged to the
-byte, is signed off at two speed grades: `rsu_1200`, with `core_clk` at 833 ps
+Release 1.5 holds the two layouts of release 1.4. The release layout of 1.3,
+unchanged to the byte, is signed off at two speed grades: `rsu_1200`, with `core_clk` at 833 ps
 (1.2 GHz), at which it is closed, and `rsu`, at 909 ps (1.1 GHz). It keeps the
 outline, pins, pin order, macro places and spare plan of releases 1.1 and 1.2,
 and gates the SRAM port clocks to meet the block power goals. The compact
 derivative `rsu_compact` is a layout of its own, closed and signed off at
 909 ps. Figures that rest on the SRAM's typical-only view are estimates.
+
+For release 1.5, `signoff_15_record` is `make signoff RECORD=1` in a fresh
+clone of commit bdc9dc7 with an empty build folder (141.3 minutes). It
+rebuilt both layouts with the checksums of runs/release_13.sha256 and
+runs/compact_14.sha256, signed off `rsu`, `rsu_1200` and `rsu_compact` with
+every own check and both macro clock checks, and left runs/signoff.csv
+unchanged, since every figure equalled the recorded one (runs/signoff_15.rst).
+`make handoff` on that clone (run handoff_15) built and read back both
+layouts' func and shift models. The figures below therefore keep the names of
+the runs that first recorded them.
 
 For release 1.4, `signoff_14_record` is `make signoff RECORD=1` in a fresh
 clone of commit c284968 with an empty build folder: it rebuilt the release
@@ -156,6 +168,26 @@ faster grade. Hold at FF is +11.3 ps on a scan link in the input stage, and the
 SRAM input pins keep +14.7 ps (bank 3's wdata_in[61], estimate, on the view's
 50 ps hold). Both are above the +9.3 ps of release 1.1, which the 13 ps hold
 margin restored (runs/closure_13.rst).
+
+### Hand-off views
+
+`make handoff` builds each layout's views (build/views and
+build/compact/views) and reads them back against the layout. The figures are
+those of run handoff_15, on the clone of signoff_15_record with sign-off's
+extraction (doc/integration.rst, sections "Models and abstract" and
+"Shift-mode models").
+
+| View | Release layout | Compact derivative | Read-back |
+|---|---|---|---|
+| Abstract (rsu.lef) | 751 signal pins, VDD and VSS on M9 | the same pins on its own outline | every pin to 1 nm, no lane blocked; a trial top reached 751 of 751 pins |
+| Func models, rsu_SS/TT/FF.lib | 2,932 arcs a corner, worst -4.43 ps (scan_out[4], SS) | 2,932 arcs, worst -5.14 ps (scan_out[7], SS) | each arc within 3 ps or 2% of the layout |
+| Shift models, rsu_shift_SS/TT/FF.lib | 2,940 arcs a corner, with scan_en against both clocks, worst -4.43 ps | 2,940 arcs, worst -5.14 ps | the same rule on the layout timed in shift mode, an arc compared in every timed port group |
+| Standalone constraints | rsu_1200_func/shift.sdc, rsu_func/shift.sdc | rsu_compact_func/shift.sdc | read by a plain timer without a warning |
+| Netlist, GDS, SPEF at SS, TT and FF | from the routed layout | from the routed layout | netlist holds approved cells only, no fill or tap |
+
+The models of both modes are written at the layout grade's constraints. The
+1.1 GHz grade shares the release's models, since no port arc depends on the
+core period.
 
 ### Power on the workload, TT
 
@@ -522,8 +554,15 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   SS rather than 5 ps ahead, since the tree nets near them end 4 to 22 ps off
   the aim. Their data pins' hold is +17.3 ps at FF (estimate). Its cells fill
   73.9% of the free rows routed, against 63.4% in the release, which leaves
-  less room for repair in a later change. The trial ECO is not ported to it,
-  by plan.
+  less room for repair in a later change.
+- The derivative's worst clock-path transition, 60.0 ps at SS against 48.8 ps
+  in the release, is on a level-4 tree net with 13 loads and 43 fF, two of
+  them the SRAM clock buffers of banks 2 and 3. The tree stage hangs each
+  SRAM's buffer on the tree net whose arrival fits best, with no bound on the
+  SRAM buffers or the load a net then takes, and the derivative's level-4
+  nets are heavier than the release's (runs/compact_closure_14.rst, section
+  "Clock-path transition"). It is within the 70 ps limit and stays until
+  the next layout change, which should bound that choice.
 - Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz
   (estimates). The clock network is 0.47 mW above release 1.2's: after the
   gate copies the tree builder drives 1,071 gate pins with 161 BUFx16f, where
@@ -534,11 +573,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   13 ps off the aim. Their data pins' hold is repaired with the rest; hold at
   FF is +11.3 ps overall.
 - All three configurations passed `make signoff RECORD=1` from an empty build
-  folder at commit c284968 (signoff_14_record); the landing commit differs
-  from it in documents, records, the ECO flow and the CI list only, which
-  `make signoff` does not read. Sign-off refuses --record and --release in
-  one run, so the release runs are separate calls, and at 1.4 only the
-  derivative's was run; the release grades' passed at 1.3 on the same layout.
+  folder at commit bdc9dc7 (signoff_15_record); the landing commit differs
+  from it in the hand-off views, the ECO flow, report targets, documents,
+  records and the CI list, which `make signoff` does not read. Sign-off
+  refuses --record and --release in one run, so the release runs are
+  separate calls. The derivative's passed at 1.4 and the release grades' at
+  1.3, each on the same layout as now.
 - The Liberty models of the views, func and shift, are written at the
   1.2 GHz grade's constraints; the 1.1 GHz grade has its own standalone
   constraints but no models of its own (the arcs do not depend on the period).
