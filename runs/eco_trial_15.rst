@@ -14,9 +14,11 @@ release patch's names only the flop outputs ``_014014_`` (open_q's QN) and
 logic, and ``net1391`` and ``scan_link_1_52251`` are gone. Each net was found
 by tracing its cone in ``build/compact/pnr/final.v``.
 
-The run is ``make eco ECO=trial LAYOUT=compact`` at commit 0a6a60a with the
-changes of this record, into ``build/compact/eco/trial`` (run eco_trial_15).
-It is never released.
+The run is ``make eco ECO=trial LAYOUT=compact`` into
+``build/compact/eco/trial`` (run eco_trial_15), first on the working tree of
+the flow's changes and then, after ``make layout LAYOUT=compact``, in a fresh
+clone of commit 6716c2c, which gave the same routed DEF (sha256
+e23fac505a7720d0...). It is never released.
 
 Netlist of the derivative
 -------------------------
@@ -176,9 +178,11 @@ Timing
 
 The first rows are the routing stage's own report on its extraction, with
 propagated clocks, for the base (the finish stage) and the ECO. The figures
-at single pins were read through those pins in a timing session of the
-router on each database and its SPEF, with the flow's corners and
-constraints. The last rows are sign-off's: the derivative's run
+at single pins are the worst paths through those pins, from ``make pin-slack
+LAYOUT=compact PIN_SLACK_PINS="..."`` on the base and the same with
+``PIN_SLACK_DB=build/compact/eco/trial/final.odb`` on the ECO, each on its
+own extraction with the flow's corners and constraints (run eco_pins_15, in
+the clone of commit 6716c2c). The last rows are sign-off's: the derivative's run
 signoff_14_record and ``signoff run signoff/rsu_compact_eco.toml -D eco=trial
 -D base=build/compact/pnr/final --only slack,frozen,electrical -j 8`` on the
 ECO (run eco_trial_15_only, folder build/compact/signoff/eco_trial_only_1).
