@@ -66,3 +66,23 @@ layouts' views in 8.2 minutes and read them back with sign-off's extraction:
 The shift models add the eight ``scan_en`` arcs to the func models' port
 groups and lose the resets' setup arcs, which are exceptions in func mode
 (doc/integration.rst, section "Shift-mode models").
+
+eco_trial_15_release: the release's trial ECO signed off again
+--------------------------------------------------------------
+
+In a fresh clone of commit 6716c2c, ``make layout`` and ``make eco
+ECO=trial`` rebuilt the release layout and its trial ECO (7.4 minutes), with
+the routed DEF of release 1.3 (sha256 4822fcce...). Both equivalence jobs
+proved the rewired netlist (16 s and 64 s). ``make eco-signoff ECO=trial
+JOBS=8`` then took 40.3 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 385 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... synth_cells=48220 die_area_um2=19289 power_mw=68.479 period_ns=0.833
+     setup_slack_ns=0.058787 hold_slack_ns=0.011303 block_power_mw=42.079
+   SIGNOFF PASS rsu-eco-trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures equal those of eco_trial_13 (setup +58.8 ps at 1.2 GHz, hold
++11.3 ps at FF).
