@@ -503,3 +503,35 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - signoff_15_record
+     - make signoff RECORD=1 JOBS=8 in a fresh clone of bdc9dc7, empty build folder, 141.3 min: SIGNOFF PASS rsu, rsu_1200 and rsu_compact (28 each), own checks and macro clock checks pass, release DEF and GDS match release_13.sha256 and the derivative's compact_14.sha256, record unchanged (signoff_15)
+     - +61.2 (+137.2, +63.1 compact)
+     - 0
+     - +11.3 (+12.5 compact)
+     - 0
+     - 0
+     - 11,317 (11,391 compact)
+   * - handoff_15
+     - make handoff on that clone at 6716c2c, 8.2 min: both layouts' func and shift models read back on sign-off's extraction, 2,932 and 2,940 arcs a corner, worst -4.43 ps (release) and -5.14 ps (derivative) at SS; top trial 751 of 751 pins on each abstract; eco-base-cases pass (signoff_15)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - eco_trial_15_release
+     - make layout, make eco ECO=trial and make eco-signoff ECO=trial in a fresh clone of 6716c2c: routed DEF 4822fcce... as at 1.3, SIGNOFF PASS rsu-eco-trial with frozen judged, 30 passed, 40.3 min (signoff_15)
+     - +58.8
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 
+   * - eco_pins_15
+     - make pin-slack LAYOUT=compact on the derivative and its trial ECO, same clone: rec_ready +99.2 to +92.0 ps, bank_pointer[2] D +126.3 to +94.9 ps at SS; hold at those pins above +55 ps at FF (eco_trial_15)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
