@@ -258,15 +258,36 @@ unchanged (figures cells_added, cells_removed, cells_resized and cells_moved
 Whole sign-off
 --------------
 
-**To be filled in from the whole run of** ``make eco-signoff ECO=trial
-LAYOUT=compact`` **(output in build/compact/signoff/eco_trial), which was not
-run for this record:**
+In a fresh clone of commit 6716c2c, after ``make layout LAYOUT=compact`` and
+``make eco ECO=trial LAYOUT=compact``, the first whole run, ``make
+eco-signoff ECO=trial LAYOUT=compact JOBS=8`` (run eco_trial_15_signoff1,
+35.5 minutes), passed every check but one:
 
 .. code-block:: text
 
-   [PLACEHOLDER: check lines of the whole sign-off run]
-   [PLACEHOLDER: figures line]
-   [PLACEHOLDER: SIGNOFF verdict line]
+   PASS  frozen       11 of 11 items passed, 266 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rsu-compact-eco-trial: run once with --record, and commit it
+   figures: ... synth_cells=48341 die_area_um2=17321 power_mw=62.924 period_ns=0.909
+     setup_slack_ns=0.063103 hold_slack_ns=0.012499 block_power_mw=38.924
+   SIGNOFF FAIL rsu-compact-eco-trial (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The new configuration had no row in runs/signoff.csv to be compared with.
+The run was repeated with ``RECORD=1`` on the same layout (run
+eco_trial_15_signoff), which writes the row:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 419 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=48341 die_area_um2=17321 wire_length_um=3.4524e+05 power_mw=62.924 period_ns=0.909
+     setup_slack_ns=0.063103 hold_slack_ns=0.012499 block_power_mw=38.924
+   SIGNOFF PASS rsu-compact-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 37.6 minutes and exited 0. Its rows of runs/signoff.csv are
+committed, so a later run without ``RECORD=1`` is compared with them. Hold at
+FF is +12.5 ps, above the +9.3 ps goal, setup at SS +63.1 ps and the die
+17,321 um2, all as on the derivative's own layout.
 
 Checks and what was not run
 ---------------------------

@@ -535,3 +535,27 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - eco_trial_15_signoff1
+     - make eco-signoff ECO=trial LAYOUT=compact JOBS=8 in the clone of 6716c2c, 35.5 min: SIGNOFF FAIL, 29 passed, record failed as runs/signoff.csv had no row for rsu-compact-eco-trial; frozen passed (eco_trial_15)
+     - +63.1
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 
+   * - eco_trial_15_signoff
+     - the same with RECORD=1, 37.6 min: SIGNOFF PASS rsu-compact-eco-trial, 29 passed with frozen judged, 21 figures written to runs/signoff.csv; die 17,321 um2 unchanged (eco_trial_15)
+     - +63.1
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 
+   * - eco_bench_15_compact
+     - make eco-bench LAYOUT=compact in the same clone: the trial's checkers and probes on the patched RTL passed 3 runs (8 s), the same RTL as the release's eco-bench (eco_trial_15)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -20,6 +20,27 @@ rsu,setup_slack_ns,0.137213
 rsu,synth_cells,48327
 rsu,timed_endpoints,79204
 rsu,wire_length_um,363215
+rsu-compact-eco-trial,bench_accept_to_write_cycles,9
+rsu-compact-eco-trial,bench_burst_cycles_per_16,19
+rsu-compact-eco-trial,bench_fill_to_first_beat_cycles,22
+rsu-compact-eco-trial,bench_flush_128_bins_cycles,225
+rsu-compact-eco-trial,bench_records_per_kcycle,3625
+rsu-compact-eco-trial,bench_workload_end_ns,19238
+rsu-compact-eco-trial,bench_workload_start_ns,1058
+rsu-compact-eco-trial,block_power_mw,38.9242
+rsu-compact-eco-trial,cell_area_um2,9143.74
+rsu-compact-eco-trial,core_area_um2,15899.9
+rsu-compact-eco-trial,die_area_um2,17321.5
+rsu-compact-eco-trial,excepted_endpoints,32808
+rsu-compact-eco-trial,exceptions,12
+rsu-compact-eco-trial,hold_slack_ns,0.012499
+rsu-compact-eco-trial,max_delays_ns,5.909
+rsu-compact-eco-trial,period_ns,0.909
+rsu-compact-eco-trial,power_mw,62.9242
+rsu-compact-eco-trial,setup_slack_ns,0.063103
+rsu-compact-eco-trial,synth_cells,48341
+rsu-compact-eco-trial,timed_endpoints,79134
+rsu-compact-eco-trial,wire_length_um,345241
 rsu-eco-trial,bench_accept_to_write_cycles,9
 rsu-eco-trial,bench_burst_cycles_per_16,19
 rsu-eco-trial,bench_fill_to_first_beat_cycles,22

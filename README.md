@@ -96,7 +96,7 @@ report and the ECO's patch and make target only.
 | Throughput, bench | at least 3,500 per 1,000 cycles | 3,593 | signoff_13_record |
 | Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_13_record |
 | Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks open in shift and following their enables after it | signoff_13_record (own checks) |
-| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | SIGNOFF PASS with frozen judged: 4 spares in 3 clusters (one flop), 15 nets on M1 to M7, no cell moved; setup +58.8 ps (the first sign-off of the port failed on a wrong net, runs/eco_trial_13.rst) | eco_trial_13 |
+| Metal-only ECO | trial signs off against the 1.3 release at 1.2 GHz | SIGNOFF PASS with frozen judged: 4 spares in 3 clusters (one flop), 15 nets on M1 to M7, no cell moved; setup +58.8 ps (the first sign-off of the port failed on a wrong net, runs/eco_trial_13.rst); signed off again at 1.5 with the same figures | eco_trial_13, eco_trial_15_release |
 
 ### 1.1 GHz grade (`rsu`, 909 ps), same layout
 
@@ -141,6 +141,7 @@ signoff_14_compact (runs/compact_closure_14.rst), on the same layout.
 | Acceptance to bin write | at most 11 cycles | 9 cycles | signoff_14_record |
 | Reset from all-X, scan shift | pass | pass, eight chains, the 16 SRAM port clocks checked | signoff_14_record (own checks) |
 | Routing | no violation | 0 router violations, drc 0 | signoff_14_record |
+| Metal-only ECO | the trial change signs off against the derivative at 1.1 GHz with frozen judged, hold at FF at least +9.3 ps, die unchanged | SIGNOFF PASS with frozen judged: 5 spares in clusters 17 and 21 (one flop), 13 nets on M1 to M7, +62.9 um of wire, no cell moved; setup +63.1 ps, hold +12.5 ps at FF, die 17,321 um2 (the first run failed only on its missing record row, runs/eco_trial_15.rst) | eco_trial_15_signoff |
 
 ### Worst paths of the compact derivative
 
@@ -601,8 +602,11 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   specification leaves free. Sign-off's bench, which must read ports only,
   does not check it; the probes of eco/trial/probe check it in the simulator,
   and equivalence proves the register against the changed RTL.
-- A gate-level patch names the nets of one database, so it must be written
-  against the released layout it is applied to; `make eco` now refuses any
-  other base by its DEF's checksum. The ECO flow was proved on one
-  trial of four spares; a patch with a new register on ring_clk can use only
-  the four ring_clk spare flops, all in the ring unit's corner.
+- A gate-level patch names the nets of one database, so each layout has its
+  own (patch.txt and patch_compact.txt), and `make eco` refuses a base whose
+  DEF differs from that layout's record. The flow was proved on one trial a
+  layout, of four spares on the release and five on the derivative; a patch
+  with a new register on ring_clk can use only the four ring_clk spare flops
+  of each layout, all in the ring unit's corner. The derivative's figures at
+  the changed pins come from the router's extraction, not sign-off's
+  (runs/eco_trial_15.rst).
