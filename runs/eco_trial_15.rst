@@ -304,12 +304,13 @@ Checks and what was not run
   change, so the settings were compared with their files and the dry run
   repeated with the settings files taken as old: only the ECO's own steps
   remained. The base DEF and GDS of both layouts still match their records.
-- Not run: the whole sign-off (rtl, gatesim, routing, drc, lvs, power, ir
-  and goals among its checks), a netlist simulation of the ECO's final.v
-  under the trial's bench, and ``make eco-bench eco-bench-cases``, which run
-  the same patched RTL as for the release. The function rests on the two
-  equivalence jobs before routing, the byte-equal routed netlist and
-  sign-off's equiv check.
+- The whole sign-off ran afterwards (section Whole sign-off), with its
+  gate-level simulation of the ECO's routed netlist under the trial's bench.
+  ``make eco-bench LAYOUT=compact`` ran the trial's checkers and probes on
+  the patched RTL, which is the release's, and passed its 3 runs (run
+  eco_bench_15_compact). ``make eco-bench-cases`` was not run for the
+  derivative, since its inputs are the same RTL and cases as the release's,
+  which CI runs.
 
 On the way
 ----------

@@ -357,6 +357,19 @@ pin order and limits are those of 1.4. Changed since release 1.4 (commit
   SRAM clock buffers (runs/compact_closure_14.rst, section "Clock-path
   transition").
 
+Runs of release 1.5 (runs/signoff_15.rst): signoff_15_record, `make signoff
+RECORD=1` from an empty build folder at commit bdc9dc7, passed all three
+configurations with both checksum files; handoff_15 built and read back both
+layouts' views on that clone; eco_trial_15_release signed off the release's
+trial ECO again (SIGNOFF PASS, routed DEF unchanged) and eco_trial_15_signoff
+the derivative's (SIGNOFF PASS with frozen judged, runs/eco_trial_15.rst), each
+in a fresh clone of commit 6716c2c. Later commits change documents, records
+and runs/signoff.csv's new rows for the derivative's ECO only.
+
+To rebuild release 1.5, run `make signoff RECORD=1 handoff` from an empty
+build folder, then `make eco-signoff ECO=trial` and `make eco-signoff
+ECO=trial LAYOUT=compact`. Both layouts must match their checksum files.
+
 ## Release 1.4
 
 Release 1.4 holds the release 1.3 layout, rebuilt unchanged from the same
