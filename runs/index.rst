@@ -559,3 +559,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - ci_15
+     - .ci/run in a clean clone of 0217036 with an empty HOME on an otherwise idle machine: pass in 24.0 min; a second trial at c892ea9 beside a sign-off passed in 27.1 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

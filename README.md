@@ -274,9 +274,12 @@ The test command is `make ci`, which CI runs through `.ci/run`:
   and the ECO's bad patch (`make eco-equiv-cases`), which the equivalence
   stage must refuse at rec_ready.
 
-In a clean clone with an empty HOME, `.ci/run` passed in 22.0 minutes at
-commit ad04463, beside a sign-off run on the same machine (19.2 minutes at
-commit c284968, before the release layout and the ECO case came in).
+In a clean clone with an empty HOME, `.ci/run` passed in 24.0 minutes at
+commit 0217036 with nothing else running on the machine (run ci_15), and in
+21.6 and 27.1 minutes at commits ae49bc2 and c892ea9 beside sign-off runs.
+That is above the 20-minute aim. The cases added in release 1.5 take seconds
+(the ECO base cases under 5 s, the shift models' views cases under 1 s), and
+the time of each CI step was not measured.
 
 `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from an empty build folder),
 and `make layout LAYOUT=compact` the compact derivative at 909 ps into
