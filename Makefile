@@ -46,11 +46,63 @@ coverage:
 early: $(PNR_DIR)/placed.def grade-designs
 	$(SIGNOFF) run signoff/$(LAYOUT_GRADE).toml --early $(PNR_DIR)/placed.def --out $(SIGNOFF_OUT)/early -j $(JOBS)
 
-# Every check of a landing, in the order of their cost
-ci: model-test grade-cases bench mutants coverage gating-cases synth check-cases place equiv equiv-placed early \
-    check-floorplan test-check-floorplan macro-clock-check-placed macro-clock-cases compact-placed floorplan-cases \
-    own-cases views-cases eco-cases eco-bench eco-bench-cases reset-x-mutant mutant-proof bench-seeds bench-seeds-cases \
-    power-cases layout eco-base-cases eco-equiv-cases
+# CI
+# The checks of a landing run as steps in three lanes side by side. The
+# simulation lane runs sign-off's bench, mutants and coverage at 7 jobs; the
+# release lane synthesizes, places and routes the release; the compact lane places
+# the derivative and then checks both placements, with sign-off at 4 jobs.
+# Every tool keeps its pinned thread count (4 a layout or simulator run, one a
+# seed run), so the lanes take 15 cores at most and the results repeat. Each
+# step's output goes to build/ci/STEP.log, and `make ci` ends with the table
+# of steps and their times.
+CI_DIR         := build/ci
+CI_SIM_JOBS    := 7
+CI_LAYOUT_JOBS := 4
+
+CI_FIRST   := model-test grade-cases ci-inputs
+CI_SIM     := bench mutants coverage gating-cases eco-bench eco-bench-cases bench-seeds bench-seeds-cases
+CI_PLACED  := synth check-cases place check-floorplan own-cases
+CI_ROUTED  := layout eco-base-cases eco-equiv-cases equiv equiv-placed mutant-proof views-cases
+CI_COMPACT := compact-placed
+CI_CHECKS  := early test-check-floorplan macro-clock-check-placed macro-clock-cases floorplan-cases reset-x-mutant \
+              eco-cases power-cases
+CI_STEPS   := $(CI_FIRST) $(CI_SIM) $(CI_PLACED) $(CI_ROUTED) $(CI_COMPACT) $(CI_CHECKS)
+
+# Arguments: lane, sign-off jobs, steps. A step's make gets no job server, so
+# it builds its prerequisites one at a time as it would alone.
+define ci_lane
+	@for step in $(3); do \
+	  MAKEFLAGS= MFLAGS= scripts/ci_steps.sh run $(CI_DIR) $(1) $$step "jobs $(2)" \
+	    $(MAKE) --no-print-directory $$step JOBS=$(2) || exit 1; done
+endef
+
+ci:
+	@rm -rf $(CI_DIR)
+	@status=0; $(MAKE) --no-print-directory -k -j3 ci-simulation ci-routed ci-checks || status=1; \
+	  scripts/ci_steps.sh table $(CI_DIR) $(CI_STEPS) || status=1; exit $$status
+
+# Files that more than one lane reads, made before the lanes start
+ci-inputs:
+	$(MAKE) --no-print-directory grade-designs cell-list $(SIM_MODELS)/cells.f
+	$(MAKE) --no-print-directory LAYOUT=compact grade-designs cell-list
+
+ci-first:
+	$(call ci_lane,first,$(CI_LAYOUT_JOBS),$(CI_FIRST))
+
+ci-simulation: ci-first
+	$(call ci_lane,sim,$(CI_SIM_JOBS),$(CI_SIM))
+
+ci-placed: ci-first
+	$(call ci_lane,release,$(CI_LAYOUT_JOBS),$(CI_PLACED))
+
+ci-routed: ci-placed
+	$(call ci_lane,release,$(CI_LAYOUT_JOBS),$(CI_ROUTED))
+
+ci-compact: ci-first
+	$(call ci_lane,compact,$(CI_LAYOUT_JOBS),$(CI_COMPACT))
+
+ci-checks: ci-compact ci-placed
+	$(call ci_lane,compact,$(CI_LAYOUT_JOBS),$(CI_CHECKS))
 
 # COMPACT DERIVATIVE, PLACED
 # Its own synthesis and placement, floorplan check, early sign-off and macro
@@ -215,4 +267,4 @@ power-cases:
 	$(call power_case,$(call power_case_activity,missing_bank),missing_bank,activity of banks)
 	@echo "power-cases: every bad input was refused"
 
-.PHONY: model-test bench mutants coverage early ci compact-placed floorplan-cases compact-checksum eco-base-cases layout signoff layout-checksums handoff eco-signoff power-plan power-cases
+.PHONY: model-test bench mutants coverage early ci ci-inputs ci-first ci-simulation ci-placed ci-routed ci-compact ci-checks compact-placed floorplan-cases compact-checksum eco-base-cases layout signoff layout-checksums handoff eco-signoff power-plan power-cases
