@@ -220,7 +220,8 @@ both grades, was read against its budgets before the closing runs.
      - The limits stay as locked; the drop must close under them, and the
        power is reported in three parts: logic, the view's own SRAM power,
        the adder, which is not the block's power.
-     - sign-off's ir check at both grades; README power table
+     - sign-off's ir check at both grades; power table in doc/plan.rst,
+       section Power on the workload
 
 Findings for the power recovery
 -------------------------------

@@ -1070,6 +1070,45 @@ rebuilds the views alone whenever the finished layout changes. ``make
 handoff`` then builds the derivative's into ``build/compact/views/``, which
 ``make handoff LAYOUT=compact`` builds alone.
 
+Each layout's views are read back against the layout. The figures below are
+those of run handoff_15, on the clone of signoff_15_record with sign-off's
+extraction (sections Models and abstract, and Shift-mode models).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release layout
+     - Compact derivative
+     - Read-back
+   * - Abstract (``rsu.lef``)
+     - 751 signal pins, VDD and VSS on M9
+     - the same pins on its own outline
+     - every pin to 1 nm, no lane blocked, and a trial top reached 751 of
+       751 pins
+   * - Func models, ``rsu_SS/TT/FF.lib``
+     - 2,932 arcs a corner, worst -4.43 ps (``scan_out[4]``, SS)
+     - 2,932 arcs, worst -5.14 ps (``scan_out[7]``, SS)
+     - each arc within 3 ps or 2% of the layout
+   * - Shift models, ``rsu_shift_SS/TT/FF.lib``
+     - 2,940 arcs a corner, with ``scan_en`` against both clocks, worst
+       -4.43 ps
+     - 2,940 arcs, worst -5.14 ps
+     - the same rule on the layout timed in shift mode, with an arc compared
+       in every timed port group
+   * - Standalone constraints
+     - ``rsu_1200_func/shift.sdc``, ``rsu_func/shift.sdc``
+     - ``rsu_compact_func/shift.sdc``
+     - read by a plain timer without a warning
+   * - Netlist, GDS, SPEF at SS, TT and FF
+     - from the routed layout
+     - from the routed layout
+     - the netlist holds approved cells only, no fill or tap
+
+The models of both modes are written at the layout grade's constraints. The
+1.1 GHz grade shares the release's models, since no port arc depends on the
+core period.
+
 Open points
 -----------
 

@@ -104,10 +104,12 @@ of runs/signoff.csv:
    SIGNOFF PASS rsu-eco-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The bank pointer's reset value cannot be seen at the ports alone, since which
-banks offered at the first claim is internal. It is checked by the probes of
-``eco/trial/probe`` in the simulator (``make eco-bench``: 43 resets and 33
-first claims with a choice in the reset_both run), not by the sign-off
-bench. The equivalence and RTL checks prove the netlist's register against
+banks offered at the first claim is internal. At the ports it shows only in
+the order of packets from different bins, which the specification leaves
+free, and sign-off's bench, which must read ports only, does not check it.
+It is checked by the probes of ``eco/trial/probe`` in the simulator (``make
+eco-bench``: 43 resets and 33 first claims with a choice in the reset_both
+run). The equivalence and RTL checks prove the netlist's register against
 the changed RTL. The port-level checker fails every run on the release RTL,
 and the probes fail on a patched RTL with the old reset value
 (``make eco-bench-cases``).
