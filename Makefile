@@ -48,24 +48,24 @@ early: $(PNR_DIR)/placed.def grade-designs
 
 # CI
 # The checks of a landing run as steps in three lanes side by side. The
-# simulation lane runs sign-off's bench, mutants and coverage at 7 jobs; the
-# release lane synthesizes, places and routes the release; the compact lane places
-# the derivative and then checks both placements, with sign-off at 4 jobs.
-# Every tool keeps its pinned thread count (4 a layout or simulator run, one a
-# seed run), so the lanes take 15 cores at most and the results repeat. Each
-# step's output goes to build/ci/STEP.log, and `make ci` ends with the table
-# of steps and their times.
+# simulation lane runs sign-off's bench, mutants and coverage at 7 jobs. The
+# release lane synthesizes, places and routes the release, and the compact
+# lane places the derivative and then checks both placements, each with
+# sign-off at 4 jobs. Every tool keeps its pinned thread count (4 for a layout
+# or simulator run, one for a seed run), so the lanes take 15 cores at most
+# and the results repeat. Each step's output goes to build/ci/STEP.log, and
+# make ci ends with the table of steps and their times.
 CI_DIR         := build/ci
 CI_SIM_JOBS    := 7
 CI_LAYOUT_JOBS := 4
 
 CI_FIRST   := model-test grade-cases ci-inputs
-CI_SIM     := bench mutants coverage gating-cases eco-bench eco-bench-cases bench-seeds bench-seeds-cases
+CI_SIM     := bench mutants coverage gating-cases
 CI_PLACED  := synth check-cases place check-floorplan own-cases
 CI_ROUTED  := layout eco-base-cases eco-equiv-cases equiv equiv-placed mutant-proof views-cases
 CI_COMPACT := compact-placed
 CI_CHECKS  := early test-check-floorplan macro-clock-check-placed macro-clock-cases floorplan-cases reset-x-mutant \
-              eco-cases power-cases
+              eco-cases power-cases eco-bench eco-bench-cases bench-seeds bench-seeds-cases
 CI_STEPS   := $(CI_FIRST) $(CI_SIM) $(CI_PLACED) $(CI_ROUTED) $(CI_COMPACT) $(CI_CHECKS)
 
 # Arguments: lane, sign-off jobs, steps. A step's make gets no job server, so
@@ -81,10 +81,12 @@ ci:
 	@status=0; $(MAKE) --no-print-directory -k -j3 ci-simulation ci-routed ci-checks || status=1; \
 	  scripts/ci_steps.sh table $(CI_DIR) $(CI_STEPS) || status=1; exit $$status
 
-# Files that more than one lane reads, made before the lanes start
+# The grades' design files, which every lane reads, are made before the lanes
+# start. Other shared inputs are made in one lane before the others need them
+# (the cell list and cell models in the release lane's placed steps).
 ci-inputs:
-	$(MAKE) --no-print-directory grade-designs cell-list $(SIM_MODELS)/cells.f
-	$(MAKE) --no-print-directory LAYOUT=compact grade-designs cell-list
+	$(MAKE) --no-print-directory grade-designs
+	$(MAKE) --no-print-directory LAYOUT=compact grade-designs
 
 ci-first:
 	$(call ci_lane,first,$(CI_LAYOUT_JOBS),$(CI_FIRST))
