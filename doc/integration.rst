@@ -1072,7 +1072,7 @@ handoff`` then builds the derivative's into ``build/compact/views/``, which
 
 Each layout's views are read back against the layout. The figures below are
 those of run handoff_15, on the clone of signoff_15_record with sign-off's
-extraction (sections Models and abstract, and Shift-mode models).
+extraction, and handoff_16 gave the same on the clone of signoff_16_record (sections Models and abstract, and Shift-mode models).
 
 .. list-table::
    :header-rows: 1

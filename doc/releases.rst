@@ -9,6 +9,58 @@ later run that rebuilds the same layout to the byte and equals every recorded
 figure is listed with the release that made it. Figures that rest on the
 SRAM's typical-only view are estimates.
 
+Release 1.6
+-----------
+
+Release 1.6 changes neither layout, nor the RTL, testbench, constraints,
+limits, pin order, spare plan, gate patches or the layout's scripts and
+settings. It changes how CI runs and how the documents are laid out.
+Changed since release 1.5 (commit 8e61de7):
+
+- ``make ci`` runs its steps in three lanes side by side (simulation,
+  release layout, and the derivative followed by the checks on both
+  placements), with sign-off at 7 jobs in the first lane and 4 in the
+  others, so the lanes take 15 cores at most. Each step writes
+  ``build/ci/STEP.log``, a failed step is named with the end of its log, and
+  ``make ci`` ends with a table of every step's lane, start and time, in
+  which a step that did not run fails as well. Every check of 1.5 is still
+  in CI, none moved to ``make signoff``. On an idle machine CI took 10.8
+  minutes, against 20.1 minutes for the same steps in series (runs/ci_16.rst).
+- The README is cut to the design, the release layout, one table of targets
+  against the three configurations, how to build, and one line for each
+  closed and open item. The release history moves here, and the worst paths,
+  power tables, per-configuration figures and the derivative's picture to
+  doc/plan.rst, section "Results". The hand-off views table moves to
+  doc/integration.rst, section "Hand-off".
+
+Runs
+~~~~
+
+``signoff_16_record`` is ``make signoff RECORD=1`` in a fresh clone of commit
+e25b4a2 with an empty build folder (127 minutes). It rebuilt both layouts
+with the checksums of runs/release_13.sha256 and runs/compact_14.sha256,
+signed off ``rsu``, ``rsu_1200`` and ``rsu_compact`` (28 checks each) with
+every own check and both macro clock checks, and left runs/signoff.csv
+unchanged. ``make handoff`` on that clone (run ``handoff_16``) built and read
+back both layouts' func and shift models, with the figures of release 1.5
+(runs/signoff_16.rst). Commits after e25b4a2 change documents and records
+only.
+
+``ci_16_base`` timed each step of ``make ci`` at 8e61de7 in series, 20.1
+minutes on an idle machine. The new CI passed in clean clones with an empty
+HOME in 10.8 minutes at e25b4a2 on an idle machine (``ci_16_b``), in 11.0
+minutes at the same commit beside the record run (``ci_16_c``).
+The placed DEFs of both layouts equal those of 8e61de7 to the byte.
+``ci_16_fail``, a scratch clone with a constraint that names no port, exited 2
+and named both synthesis steps (runs/ci_16.rst).
+
+Rebuilding
+~~~~~~~~~~
+
+Run ``make signoff RECORD=1 handoff`` from an empty build folder, then ``make
+eco-signoff ECO=trial`` and ``make eco-signoff ECO=trial LAYOUT=compact``.
+Both layouts must match their checksum files.
+
 Release 1.5
 -----------
 

@@ -567,3 +567,59 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - ci_16_base
+     - each target of make ci timed in series in a clean clone of 8e61de7, empty HOME and build folder, idle machine: 20.1 min of wall time, 51.3 min of CPU; bench, mutants and coverage 6.1 min, the two early runs 4.4, the release layout with equivalence 4.6 (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_16_a
+     - .ci/run in a clean clone of 1dfd798 (first lane order), idle machine: pass in 10.2 min; placed DEFs of both layouts and the routed release DEF equal ci_16_base's (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_16_b
+     - .ci/run in a clean clone of e25b4a2, empty HOME and build folder, idle machine: pass in 10.8 min, lanes ending at 10.6 (simulation), 9.1 (release) and 10.7 min (compact) (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_16_c
+     - the same at e25b4a2 beside signoff_16_record: pass in 11.0 min (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_16_fail
+     - .ci/run in a scratch clone of e25b4a2 with a constraint naming no port: exit 2 after 8.7 min, synth and compact-placed failed with their logs named, 25 steps listed as not run (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff_16_record
+     - make signoff RECORD=1 JOBS=8 in a fresh clone of e25b4a2, empty build folder, 127 min: SIGNOFF PASS rsu, rsu_1200 and rsu_compact (28 each), own checks and macro clock checks pass, release DEF and GDS match release_13.sha256 and the derivative's compact_14.sha256, record unchanged (signoff_16)
+     - +61.2 (+137.2, +63.1 compact)
+     - 0
+     - +11.3 (+12.5 compact)
+     - 0
+     - 0
+     - 11,317 (11,391 compact)
+   * - handoff_16
+     - make views top-trial (246 s) and make handoff (279 s) on that clone: both layouts' func and shift models read back, 2,932 and 2,940 arcs a corner, worst -4.43 ps (release) and -5.14 ps (derivative) at SS; top trial 751 of 751 pins on each abstract; eco-base-cases pass (signoff_16)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -55,28 +55,24 @@ estimates. The figures behind each row are in doc/plan.rst, section
 
 ## Sign-off status
 
-All three configurations are signed off. The figures are those of the record
-run signoff_15_record, `make signoff RECORD=1` from an empty build folder at
-commit bdc9dc7, which rebuilt both layouts to their checksums
-(runs/release_13.sha256, runs/compact_14.sha256) and equalled every recorded
-figure (runs/signoff_15.rst). The release figures were first recorded in
-release 1.3's runs and the derivative's in release 1.4's, and the table keeps
-those run names. The release history, with the runs of each release and how
-to rebuild it, is in doc/releases.rst.
+All three configurations are signed off. The figures come from commit
+e25b4a2: the record run signoff_16_record, `make signoff RECORD=1` from an
+empty build folder in a fresh clone of that commit, rebuilt both layouts to
+their checksums (runs/release_13.sha256, runs/compact_14.sha256), gave
+SIGNOFF PASS for `rsu`, `rsu_1200` and `rsu_compact` with every own check,
+and equalled every recorded figure (runs/signoff_16.rst). Later commits
+change documents and records only. The release figures were first recorded
+in release 1.3's runs and the derivative's in release 1.4's, and the table
+keeps those run names. The release history, with the runs of each release
+and how to rebuild it, is in doc/releases.rst.
 
 ## Building and testing
 
 The main targets are these:
 
-- `make ci` (the default) runs every check of a landing in order of cost. It
-  covers the model's tests, the grade check, the bench at each grade, mutants
-  and coverage, the SRAM port gate cases, synthesis (failing on a constraint
-  that cannot run or matches nothing, an unclocked register or a port without
-  a delay), placement (failing on an illegal placement or an unconnected
-  supply), equivalence of both netlists with the RTL, `signoff run --early`
-  on both layouts' placed DEFs, the bad inputs of every own check, the
-  workload over eight seeds at both periods, and the release layout to GDS
-  with the ECO base and equivalence cases.
+- `make ci` (the default, and the test command that .ci/run calls) runs
+  every check of a landing in three lanes side by side, in about 11 minutes
+  on 15 cores. The section below lists where each check runs.
 - `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from
   an empty build folder), and `make layout LAYOUT=compact` the derivative at
   909 ps into `build/compact` (3.5 minutes with its synthesis).
@@ -119,8 +115,21 @@ pin-slack`.
 
 ### Where each check runs
 
-CI runs the targets of `make ci` through .ci/run, and the full sign-off runs
-in `make signoff`.
+Each CI step writes build/ci/STEP.log, and `make ci` ends with a table of
+every step's lane, start and time. A failed step is named with the end of
+its log, and a step that did not run fails CI as well.
+
+| Where | Checks |
+|---|---|
+| CI, first | model tests, the grade check, the grades' design files |
+| CI, simulation lane (sign-off at 7 jobs) | `signoff run --only lock,design,bench` at both grades, mutants, coverage, SRAM port gate cases |
+| CI, release lane (4 threads) | synthesis with its constraint checks, the cell-list cases, placement, the floorplan and scan check, the own checks' bad inputs, the layout to GDS, the ECO base and equivalence cases, equivalence of the synthesized and placed netlists, the mutant proofs, the views cases |
+| CI, compact lane (4 threads, sign-off at 4 jobs) | the derivative's synthesis, placement, floorplan check, `signoff run --early` and macro clock gates, then `--early` on the release, the floorplan, macro clock, reset, ECO patch and power cases, the ECO bench and its cases, and the workload over eight seeds at both periods with its cases |
+| `make signoff` | the full sign-off of each configuration, the own checks at each period, the macro clock check of the routed netlists, both layouts' checksums |
+| `make handoff` | the views of both layouts read back against them, the top trial, each layout's ECO base check refusing the other |
+
+CI holds every check it held before release 1.6. The step times before and
+after the lanes are in runs/ci_16.rst.
 
 ## Tools
 
@@ -136,10 +145,11 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 Closed:
 
-- Sign-off of `rsu_1200`, `rsu` and `rsu_compact` from an empty build folder, both layouts to their checksums (runs/signoff_15.rst).
+- Sign-off of `rsu_1200`, `rsu` and `rsu_compact` from an empty build folder, both layouts to their checksums (runs/signoff_16.rst).
 - Hand-off views of both layouts, func and shift models, read back against the layouts (doc/integration.rst, section "Hand-off").
 - Block power goals at both grades, by 1.9 and 1.6 mW (estimates, doc/plan.rst, section "Power on the workload").
 - Trial metal-only ECO signed off on both layouts (runs/eco_trial_13.rst, runs/eco_trial_15.rst).
+- CI within its 20-minute aim: 10.8 minutes on an idle machine in three lanes, against 20.1 minutes for the same steps in series (runs/ci_16.rst).
 
 Open:
 
@@ -154,7 +164,7 @@ Open:
 - The SRAM's timing, power and drop rest on its typical-only view, the three SPEF files are one extraction, and no top with a supply mesh has been tried (doc/integration.rst, section "Open points").
 - Sign-off's mutant run lists two control survivors and a third since the port gates (runs/mutant_survivors.rst, section "14: read gate held open").
 - The drc deck runs on 44 of the die's 216 windows (runs/signoff_closing.rst, section "Not checked").
-- CI takes 21.6 to 27.1 minutes against a 20-minute aim (doc/releases.rst, section "Release 1.5").
+- The release bars (`--release`) were last run on the release grades at 1.3 and on the derivative at 1.4, each on the same layout as now (doc/releases.rst, sections "Release 1.3" and "Release 1.4").
 
 ## Repository
 
