@@ -49,7 +49,8 @@ only.
 ``ci_16_base`` timed each step of ``make ci`` at 8e61de7 in series, 20.1
 minutes on an idle machine. The new CI passed in clean clones with an empty
 HOME in 10.8 minutes at e25b4a2 on an idle machine (``ci_16_b``), in 11.0
-minutes at the same commit beside the record run (``ci_16_c``).
+minutes at the same commit beside the record run (``ci_16_c``), and in 10.4
+minutes at 2f9b006 beside a sign-off run (``ci_16_d``).
 The placed DEFs of both layouts equal those of 8e61de7 to the byte.
 ``ci_16_fail``, a scratch clone with a constraint that names no port, exited 2
 and named both synthesis steps (runs/ci_16.rst).

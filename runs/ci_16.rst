@@ -230,8 +230,8 @@ end within 100 s of each other, so a fourth lane would gain little without
 more cores. Step times on this machine also vary from run to run: ci_16_a
 took 201 s for compact-placed where ci_16_b took 304 s.
 
-The placed DEFs are those of 8e61de7. In ci_16_base, ci_16_a, ci_16_b and
-ci_16_c the release's ``build/pnr/placed.def`` has md5
+The placed DEFs are those of 8e61de7. In ci_16_base, ci_16_a, ci_16_b,
+ci_16_c and ci_16_d the release's ``build/pnr/placed.def`` has md5
 58c021e3d14bf49ae585781545dafe8d and the derivative's
 9a9a5e34c6305a925926b1ac4a5641e6, and the routed release ``final.def``
 50bee352c9b7d03b526fbf96dd33e63f.
@@ -257,8 +257,13 @@ build folder, timed from its start to its exit.
      - e25b4a2
      - beside the record run signoff_16_record
      - 11.0
+   * - ci_16_d
+     - 2f9b006 (records only since e25b4a2)
+     - beside sign-off's release run of ``rsu_1200``
+     - 10.4
 
-Both are within the 20-minute aim, by about 9 minutes.
+All three are within the 20-minute aim, by 9 to 10 minutes. Each gave the
+placed DEFs above.
 
 ci_16_fail: a step made to fail
 -------------------------------

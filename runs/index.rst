@@ -623,3 +623,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 0
      - 
+   * - ci_16_d
+     - .ci/run in a clean clone of 2f9b006 (records only since e25b4a2), empty HOME and build folder, beside sign-off's release run of rsu_1200: pass in 10.4 min; placed DEFs of both layouts as in ci_16_base (ci_16)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
