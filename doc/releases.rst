@@ -46,6 +46,11 @@ back both layouts' func and shift models, with the figures of release 1.5
 (runs/signoff_16.rst). Commits after e25b4a2 change documents and records
 only.
 
+On that clone ``signoff run signoff/rsu_1200.toml --release`` and the same
+for ``signoff/rsu.toml`` (run ``signoff_16_release``) gave SIGNOFF PASS with
+29 checks passed and the record 23 of 23. The derivative's release run was
+not repeated, and passed at 1.4.
+
 ``ci_16_base`` timed each step of ``make ci`` at 8e61de7 in series, 20.1
 minutes on an idle machine. The new CI passed in clean clones with an empty
 HOME in 10.8 minutes at e25b4a2 on an idle machine (``ci_16_b``), in 11.0

@@ -631,3 +631,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - signoff_16_release
+     - signoff run --release on the signoff_16_record clone: rsu_1200 (36 min) and rsu (41 min) SIGNOFF PASS, 29 passed each, record 23 of 23 (signoff_16)
+     - +61.2 (+137.2)
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,317

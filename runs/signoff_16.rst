@@ -89,3 +89,22 @@ the figures of handoff_15:
                arcs shift SS: 2940 compared in 20 port groups, worst scan_out[7]/ring_clk/late/rise model 394.94 ps, layout 400.08 ps (-5.14)
                block pins reached 751 of 751, router violations 0
    eco-base-cases: each layout's base check refused the other layout
+
+signoff_16_release: the release bars on both grades
+---------------------------------------------------
+
+On the same clone, after the record run, ``signoff run signoff/GRADE.toml
+--release`` was run for ``rsu_1200`` (36 minutes) and then ``rsu`` (41
+minutes), each with its own ``--out``. Sign-off refuses ``--record`` and
+``--release`` in one run, so these are separate calls. The release grades
+had last met the release bars at 1.3 on the same layout.
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The derivative's release run was not repeated. It passed at 1.4
+(signoff_14_release) on the same layout.

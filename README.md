@@ -146,6 +146,7 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 Closed:
 
 - Sign-off of `rsu_1200`, `rsu` and `rsu_compact` from an empty build folder, both layouts to their checksums (runs/signoff_16.rst).
+- The release bars on `rsu_1200` and `rsu`, met again at 1.6 with the record 23 of 23 (runs/signoff_16.rst).
 - Hand-off views of both layouts, func and shift models, read back against the layouts (doc/integration.rst, section "Hand-off").
 - Block power goals at both grades, by 1.9 and 1.6 mW (estimates, doc/plan.rst, section "Power on the workload").
 - Trial metal-only ECO signed off on both layouts (runs/eco_trial_13.rst, runs/eco_trial_15.rst).
@@ -164,7 +165,7 @@ Open:
 - The SRAM's timing, power and drop rest on its typical-only view, the three SPEF files are one extraction, and no top with a supply mesh has been tried (doc/integration.rst, section "Open points").
 - Sign-off's mutant run lists two control survivors and a third since the port gates (runs/mutant_survivors.rst, section "14: read gate held open").
 - The drc deck runs on 44 of the die's 216 windows (runs/signoff_closing.rst, section "Not checked").
-- The release bars (`--release`) were last run on the release grades at 1.3 and on the derivative at 1.4, each on the same layout as now (doc/releases.rst, sections "Release 1.3" and "Release 1.4").
+- The derivative last met the release bars (`--release`) at 1.4, on the same layout as now (doc/releases.rst, section "Release 1.4").
 
 ## Repository
 
