@@ -549,12 +549,18 @@ A core reset alone:
   high when the core leaves reset is acknowledged, so the ring never waits for
   ever, but it is not carried out: an apply or flush cut by a core reset is
   lost, and the core keeps its reset configuration until the next apply. Only
-  a request that rises after the release is carried out. The core holds its
-  acknowledge high during reset and for 12 ``core_clk`` cycles after the
+  a request that rises after the release is carried out. The core holds both
+  acknowledges high during reset and for 12 ``core_clk`` cycles after the
   release, which covers a ring reset that acts up to 15 ns after the pins
   fall. This keeps the core from taking a transfer from a ring that has not
-  yet been reset at power up. A snapshot cut this way completes with the counters as they are after
-  the reset.
+  yet been reset at power up.
+- completes a snapshot that it cuts with the counts from before the reset:
+  those of the edge at which the core took the snapshot or, if it had not yet
+  taken it, those the counters held when they were cleared, at the fourth
+  ``core_clk`` edge after ``core_rst_n`` falls. A snapshot written up to three
+  ``ring_clk`` cycles after that edge can also complete with these counts. One
+  written later waits for the acknowledge to fall after the release (STATUS bits
+  2 and 3) and gives counts from after the reset.
 
 A ring reset alone:
 

@@ -124,10 +124,13 @@ head whose bin is full or closed or is being claimed in that cycle. In the same
 cycle the bin's count is selected, incremented, compared with 16 and written
 back. A head of the other type (split_types clear) closes the bin instead.
 
-Per-bin state in flops: 5-bit count, type, 8-bit age stamp, aged flag, closed
-flag. The age check visits one bin a cycle (the low four bits of the drain's
-cycle counter) and sets aged when the bin is not empty and the epoch less the
-stamp, modulo 256, is at least the limit (limit not 0).
+Per-bin state in flops: 5-bit count, type, 8-bit age stamp, aged flag, old
+flag, closed flag. The age check visits one bin a cycle (the low four bits of
+the drain's cycle counter) and sets aged when the bin is not empty, the limit
+is not 0 and either the epoch less the stamp, modulo 256, is at least the limit
+or the bin is old. The check sets old when that difference is 128 or more. It
+reaches 128 before it can wrap, and every limit is below 128, so a bin that has
+waited 256 epochs or more is still aged at once.
 
 Offer and claim
 ~~~~~~~~~~~~~~~
@@ -200,9 +203,14 @@ Both handshakes are four-phase with two-flop synchronisers on the request and
 acknowledge. The transfer register (ring domain, not reset) changes only while
 the transfer handshake is idle, and the core copies it on the synchronised
 request's rising edge. The snapshot register (core domain, not reset) changes
-only on the synchronised snapshot request's rising edge, and the ring copies it
-on the synchronised acknowledge's rising edge. In both cases the data is stable
-for at least two cycles of the receiving clock before it is sampled.
+only on an edge at which the core's acknowledge rises. That is the take, on the
+synchronised snapshot request's rising edge, or the first edge of a core reset
+that finds the acknowledge low. The acknowledge stays high through a core reset
+and for 12 cycles after it, and falls only once the request is low. The ring
+copies the register on the synchronised acknowledge's rising edge, after a
+request that it raised only with the acknowledge seen low. In both handshakes
+the data is therefore stable for at least two cycles of the receiving clock
+before it is sampled.
 
 Floorplan
 ---------

@@ -84,6 +84,7 @@ class Bank:
         self.claim = None  # (bin, packet) registered by the drain, acts at the next edge
         self.reads_end = -1  # edge of the last read of the packet in progress
         self.age_pending = -1  # bin that passed the first age stage last cycle
+        self.old = 0  # bit per bin: waited 128 epochs or more
 
     def candidate(self, mask):
         if not mask:
@@ -178,7 +179,10 @@ def simulate(cycles, options, workload, trace=False):
                 if count[pending] and pending != claimed_bin:
                     bank.eligible |= 1 << pending
                 bank.age_pending = -1
-            if age_limit and count[scan] and ((epoch - bank.stamp[scan]) & 0xFF) >= age_limit:
+            waited = (epoch - bank.stamp[scan]) & 0xFF
+            if count[scan] and waited >= 128:
+                bank.old |= 1 << scan
+            if age_limit and count[scan] and (waited >= age_limit or (bank.old >> scan) & 1):
                 bank.age_pending = scan
 
             # arbiter
@@ -211,6 +215,7 @@ def simulate(cycles, options, workload, trace=False):
                 packet.entries = bank.contents[bin_number]
                 bank.contents[bin_number] = []
                 bank.eligible &= ~(1 << bin_number)
+                bank.old &= ~(1 << bin_number)
                 words = (n + 1) // 2
                 packet.claim_edge = edge
                 packet.count = n

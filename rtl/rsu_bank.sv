@@ -75,6 +75,7 @@ module rsu_bank #(
   logic [4:0]      count [BINS];
   logic [BINS-1:0] bin_type;
   logic [BINS-1:0] aged;
+  logic [BINS-1:0] old;            // bin has waited 128 epochs or more
   logic [BINS-1:0] closed;
   logic [7:0]      stamp [BINS];
   logic [BINS-1:0] full;
@@ -179,7 +180,9 @@ module rsu_bank #(
   // AGE CHECK
   // The stamp is moved on to the next epoch when the bin's check slot has
   // already passed in the current epoch, so every bin waits at least the full
-  // limit before its check can fire.
+  // limit before its check can fire. The epoch less the stamp is taken modulo
+  // 256, so a bin's check marks it old once that difference reaches 128, which
+  // it does before it can wrap, and an old bin has reached every limit.
   logic [7:0]      epoch;
   logic [3:0]      check_bin;
   logic [7:0]      epoch_next;
@@ -188,6 +191,7 @@ module rsu_bank #(
   logic            age_nonempty;
   logic            age_reached;
   logic [BINS-1:0] age_set;
+  logic [BINS-1:0] old_set;
   logic [BINS-1:0] mark_set;
 
   // The counter is registered here because it comes from the far side of the
@@ -219,8 +223,9 @@ module rsu_bank #(
     end
   end
 
-  assign age_reached = (|cfg_age_limit) & (age_difference >= {1'b0, cfg_age_limit});
+  assign age_reached = (|cfg_age_limit) & ((age_difference >= {1'b0, cfg_age_limit}) | (|(old & age_onehot)));
   assign age_set     = {BINS{age_nonempty & age_reached}} & age_onehot & nonempty & ~claim_hit;
+  assign old_set     = {BINS{age_nonempty & age_difference[7]}} & age_onehot & nonempty & ~claim_hit;
   assign mark_set    = {BINS{flush_mark}} & nonempty & ~claim_hit;
 
   // BIN STATE UPDATE
@@ -236,16 +241,19 @@ module rsu_bank #(
       if (!rst_n) begin
         count[j]  <= '0;
         aged[j]   <= 1'b0;
+        old[j]    <= 1'b0;
         closed[j] <= 1'b0;
       end else if (claim_hit[j]) begin
         count[j]  <= '0;
         aged[j]   <= 1'b0;
+        old[j]    <= 1'b0;
         closed[j] <= 1'b0;
       end else begin
         if (allocate_hit[j]) begin
           count[j] <= select_count_next;
         end
         aged[j]   <= aged[j] | age_set[j] | mark_set[j];
+        old[j]    <= old[j] | old_set[j];
         closed[j] <= closed[j] | close_hit[j];
       end
     end

@@ -287,5 +287,8 @@ module rsu_ring (
 
   // ASSERTIONS
   transfer_data_held : assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) transfer_req |=> $stable(transfer_data));
+  // The copy samples a snapshot register that has not changed over the two edges before it
+  snapshot_data_held : assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
+    snapshot_copy |-> $stable(snapshot_data) && $past(snapshot_data, 1) == $past(snapshot_data, 2));
 
 endmodule

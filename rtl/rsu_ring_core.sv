@@ -119,6 +119,14 @@ module rsu_ring_core (
   end
 
   // SNAPSHOT HANDSHAKE
+  // The register changes only at an edge at which the acknowledge rises: the
+  // take, on the synchronised request's rising edge, or the first edge of a
+  // core reset that finds the acknowledge low, which takes the counters as
+  // they are before the reset. Like the transfer's, the acknowledge is then
+  // high through the reset and for 12 edges after it, and falls only when the
+  // request is low, so a request still high at release is never taken again
+  // and the ring copies one snapshot, at least two of its edges after the
+  // register last changed.
   logic snapshot_req_sync;
   logic snapshot_take;
   logic snapshot_clk;
@@ -134,14 +142,14 @@ module rsu_ring_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      snapshot_ack <= 1'b0;
+      snapshot_ack <= 1'b1;
     else
-      snapshot_ack <= snapshot_req_sync;
+      snapshot_ack <= snapshot_req_sync || !settled;
   end
 
   rsu_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot_take),
+    .enable      (snapshot_take || (!rst_n && !snapshot_ack)),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );

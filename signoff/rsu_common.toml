@@ -73,4 +73,4 @@ reason = "transfer register, written only while the handshake is idle and copied
 scheme = "qualified"
 from = ["u_ring.u_core.snapshot_data"]
 to = ["u_ring.counter_copy"]
-reason = "snapshot register, written only on the synchronised snapshot request's rising edge and copied by the ring on the synchronised acknowledge's rising edge"
+reason = "snapshot register, written only on an edge at which the core's acknowledge rises (the take on the synchronised request's rising edge, or a core reset with the acknowledge low) and copied by the ring on the synchronised acknowledge's rising edge"
