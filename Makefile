@@ -163,7 +163,7 @@ handoff: layout views top-trial
 	$(if $(filter compact,$(LAYOUT)),$(MAKE) --no-print-directory eco-base-cases)
 
 # CHECKSUMS OF THE DERIVATIVE
-COMPACT_RECORD ?= runs/compact_14.sha256
+COMPACT_RECORD ?= runs/compact_17.sha256
 
 compact-checksum:
 	$(MAKE) --no-print-directory LAYOUT=compact layout

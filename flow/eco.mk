@@ -40,7 +40,7 @@ $(ECO_DIR)/synth/rsu.v: $(ECO_RTL) FORCE
 # that the release recorded in runs/, or a rebuilt base, from a changed tool or
 # kit, would take the patch without a word. `make release-checksum` writes the
 # record from the layout in $(PNR_DIR).
-RELEASE_RECORD  := runs/release_13.sha256
+RELEASE_RECORD  := runs/release_17.sha256
 ECO_BASE_RECORD ?= $(RELEASE_RECORD)
 
 $(ECO_DIR)/base_check.txt: scripts/base_checksum.py $(ECO_BASE_RECORD) $(ECO_BASE).def
