@@ -555,7 +555,9 @@ Resets
 Each reset has a two-flop synchroniser on its own clock, synchronous on
 assertion and on release, so the clock must run while the pin is low.
 ``test_mode`` high holds both synchronisers released. Both pins may fall at
-any time, alone or together.
+any time, alone or together, except at power-up, where both pins must fall
+together, since a core released while the ring is not yet reset can take a
+transfer from it.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +569,8 @@ any time, alone or together.
    * - core_rst_n
      - 6 core_clk cycles
      - rec_ready and pkt_valid low
-     - rec_ready high within 6 core_clk edges
+     - ``rec_ready`` is high at the 6th ``core_clk`` rising edge after
+       ``core_rst_n`` rises, at the latest
    * - ring_rst_n
      - 4 ring_clk cycles
      - ring_out_valid low, ring input ignored
@@ -586,8 +589,8 @@ A core reset alone:
 - It returns the core configuration to its reset values and clears the
   counters, whatever the ring's shadows hold, so an apply is needed to restore
   the configuration.
-- It returns the core half of both handshakes to idle. The core holds its
-  acknowledge high during reset and for 12 ``core_clk`` cycles after release,
+- It returns the core half of both handshakes to idle. The core holds both
+  acknowledges high during reset and for 12 ``core_clk`` cycles after release,
   which covers a ring reset that acts up to 15 ns after the pins fall at
   power-up.
 

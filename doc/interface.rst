@@ -257,8 +257,9 @@ Each of the eight banks holds 16 bins of up to 16 entries. A bin fills in
 allocation order, and its packet lists the entries in that order. The first
 entry of a fill sets the bin's type. Every later record is compared with it.
 
-- With ``split_types`` set, the compare never fails, because the type is part
-  of the bin number.
+- With ``split_types`` set, the type is part of the bin number, so the compare
+  fails only for a fill left from before the apply that set ``split_types``.
+  That fill is closed as with ``split_types`` clear.
 - With ``split_types`` clear, a record of the other type closes the bin. The
   record waits at the head of its FIFO until the closed bin has been claimed,
   then opens the next fill as its first entry.
@@ -319,7 +320,8 @@ Configuration ring
 The ring is a chain of 32-bit registers clocked by ``ring_clk``. A frame is two
 beats on consecutive cycles: a header beat (``ring_in_valid`` and
 ``ring_in_sof`` high) and a data beat (``ring_in_valid`` high, ``ring_in_sof``
-low). The ring has no back-pressure.
+low). ``ring_in_sof`` and ``ring_in_data`` are ignored while ``ring_in_valid``
+is low. The ring has no back-pressure.
 
 Header beat:
 
@@ -345,14 +347,14 @@ Header beat:
      - address
      - register address
 
-Every beat reaches ``ring_out_*`` exactly two ``ring_clk`` edges after it was
-sampled on ``ring_in_*``. The node decrements the hop count (modulo 256) of
+A beat sampled on ``ring_in_*`` at edge k is on ``ring_out_*`` from edge k+1,
+so the next node samples it at edge k+2. The node decrements the hop count (modulo 256) of
 every header beat it passes. A header that arrives with hop 0 and a write or
 read op addresses this node. For a write, the data beat is written to the
 register. For a read, the node replaces the data beat with the register's
 value. A header with hop 0 that is not followed by a data beat in the next
-cycle (``ring_in_valid`` low, or ``ring_in_sof`` high) is dropped with no
-effect. A data beat that does not follow a header passes unchanged.
+cycle (``ring_in_valid`` low, or ``ring_in_sof`` high) has its operation
+dropped, and the header beat passes on with its hop count decremented. A data beat that does not follow a header passes unchanged.
 
 Registers
 ~~~~~~~~~
@@ -446,8 +448,10 @@ configuration.
 
 The counters are 32 bits wide and wrap. They count in the core domain and are
 read through a snapshot: the counter registers at 0x10 to 0x17 hold the values
-of the last completed snapshot, all taken on one ``core_clk`` edge. A packet
-is counted on its last beat, and entries on each beat.
+of the last completed snapshot, all taken on one ``core_clk`` edge. The
+increments reach the counters through different pipelines, so in one snapshot
+HOLD_CYCLES includes one ``core_clk`` cycle more recent than the other
+counters. A packet is counted on its last beat, and entries on each beat.
 
 Commands
 ~~~~~~~~
@@ -463,12 +467,15 @@ A write to COMMAND starts the operations whose bits are set.
 Apply and flush share one transfer to the core. A transfer carries the shadow
 values as they were when it started, with an apply flag and a flush flag.
 STATUS bit 0 is high from the COMMAND write until the transfer handshake is
-idle again, about 30 ns. An apply or flush written while a transfer is busy
-is remembered (STATUS bit 1) and sent, with the shadow values at that time,
-as soon as the handshake is idle. Several such commands merge into one
-transfer. A snapshot written while a snapshot is busy is remembered in the
-same way (STATUS bits 2 and 3). STATUS bit 4 is set when a snapshot completes
-and cleared by the next snapshot command. Apply, flush and snapshot never
+idle again, six ``ring_clk`` cycles (30 ns) for one transfer while the core is
+out of reset. An apply or flush written while a transfer is busy is remembered
+(STATUS bit 1) and sent, with the shadow values at that time, as soon as the
+handshake is idle. Several such commands merge into one transfer. Bit 1 is
+also set while a command waits for the acknowledge that the core holds in and
+after its reset. A snapshot written while a snapshot is busy is remembered in
+the same way (STATUS bits 2 and 3). STATUS bit 4 is set on the edge at which
+the counter registers take the snapshot, and cleared by the next snapshot
+command. Bit 2 stays high until the handshake is idle. Apply, flush and snapshot never
 cancel each other.
 
 Configuration in the core changes on one ``core_clk`` edge. Each record uses
@@ -513,9 +520,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted at any
-time, alone or together. Each is synchronised to its own clock, on assertion
-and on release, so every output changes only after an edge of its own clock.
-While ``test_mode`` is high both resets are ignored.
+time, alone or together. At power-up both pins fall together, since a core
+released while the ring is not yet reset can take a transfer from it. Each is
+synchronised to its own clock, on assertion and on release, so every output
+changes only after an edge of its own clock. While ``test_mode`` is high both
+resets are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +536,8 @@ While ``test_mode`` is high both resets are ignored.
    * - core_rst_n
      - 6 core_clk cycles
      - rec_ready and pkt_valid low
-     - rec_ready high within 6 core_clk edges
+     - ``rec_ready`` is high at the 6th ``core_clk`` rising edge after
+       ``core_rst_n`` rises, at the latest
    * - ring_rst_n
      - 4 ring_clk cycles
      - ring_out_valid low, ring input ignored
@@ -549,7 +559,10 @@ A core reset alone:
   high when the core leaves reset is acknowledged, so the ring never waits for
   ever, but it is not carried out: an apply or flush cut by a core reset is
   lost, and the core keeps its reset configuration until the next apply. Only
-  a request that rises after the release is carried out. The core holds both
+  a request that rises after the release is carried out. An apply or flush
+  written less than four ``ring_clk`` cycles after ``core_rst_n`` falls is
+  either lost or carried out after the release, and one written later is
+  carried out after the release. The core holds both
   acknowledges high during reset and for 12 ``core_clk`` cycles after the
   release, which covers a ring reset that acts up to 15 ns after the pins
   fall. This keeps the core from taking a transfer from a ring that has not
@@ -581,7 +594,7 @@ Ordering where requests meet
      - Outcome
    * - Several records for one bin in one cycle
      - allocated one a cycle, lanes in round-robin order; the order between
-       lanes is free, the order within one lane is kept
+       lanes is free, also across beats; the order within one lane is kept
    * - A claim and an allocation to the same bin in one cycle
      - the claim wins; the record is allocated to slot 0 of the next fill in a
        later cycle
