@@ -548,6 +548,45 @@ module rsu_tb;
     end
   endfunction
 
+  // COUNT HISTORY
+  // The bench counts after each core edge, kept while a snapshot may take them
+  typedef struct packed {
+    longint records;
+    longint rays;
+    longint hits;
+    longint full;
+    longint partial;
+    longint entries;
+    longint stall;
+    longint ready_low;
+    bit     flush;
+  } counts_t;
+
+  counts_t count_history [longint];
+  bit      keep_history = 0;
+  longint  clear_cycle = -1;
+  longint  release_cycle = -1;
+
+  function automatic void keep_counts();
+    counts_t k;
+    if (core_fall_count == 4)
+      clear_cycle = core_cycle;
+    if (core_release_count == 1)
+      release_cycle = core_cycle;
+    if (!keep_history)
+      return;
+    k.records = count_records;
+    k.rays = count_rays;
+    k.hits = count_hits;
+    k.full = count_full;
+    k.partial = count_partial;
+    k.entries = count_entries;
+    k.stall = count_stall;
+    k.ready_low = count_ready_low;
+    k.flush = flush_since_reset;
+    count_history[core_cycle] = k;
+  endfunction
+
   // RECORD DRIVER SETTINGS
   logic [511:0] beat_queue [$];
   logic [511:0] current_beat = '0;
@@ -798,6 +837,7 @@ module rsu_tb;
     // packet ready
     pkt_ready <= chance(ready_percent);
 
+    keep_counts();
     -> core_tick;
   end
 
@@ -1792,6 +1832,7 @@ module rsu_tb;
     apply_config(c);
     wait_cycles(500);
     drain_all(4000);
+    long_wait_age_case();
   endtask
 
   // EVERY BIN AGES
@@ -1840,6 +1881,78 @@ module rsu_tb;
     wait_empty(200, "one record per bin at age limit 1");
     drain_all(2000);
     apply_config(c);
+  endtask
+
+  // AGE PAST THE EPOCH COUNTER
+  // Bins of three banks fill with ageing off and have waited 330, 266 and 40 epochs when
+  // an age limit of 100 is applied. The first two have waited longer than the epoch
+  // counter spans, and each must leave within two epochs and the drain latency of the
+  // apply. The bench cannot see the apply's edge, so the limit counts from the STATUS read
+  // that shows the transfer done. The third bin leaves at its limit, like a lone record.
+  task automatic long_wait_age_case();
+    int           wait_epochs [3] = '{330, 266, 40};
+    core_config_t c;
+    int           banks [3];
+    int           ids [3];
+    longint       accepted [3];
+    longint       start;
+    longint       command_at;
+    longint       applied;
+    longint       elapsed;
+    int           limit;
+    c = traffic_config;
+    c.age_limit = 0;
+    apply_config(c);
+    ready_percent = 100;
+    log_leaves = 1;
+    banks[0] = random_below(8);
+    banks[1] = (banks[0] + 1 + random_below(7)) % 8;
+    do
+      banks[2] = random_below(8);
+    while (banks[2] == banks[0] || banks[2] == banks[1]);
+
+    // one ray to each bin
+    start = core_cycle;
+    for (int i = 0; i < 3; i++) begin
+      while (core_cycle < start + longint'(wait_epochs[0] - wait_epochs[i]) * 16)
+        @(core_tick);
+      send_beat(one_lane_beat(i == 0 ? 0 : random_below(4), find_lane(0, slot_in_bank(banks[i], 0, c), c)));
+      ids[i] = last_id();
+      accepted[i] = last_accept_cycle;
+    end
+    while (core_cycle < accepted[0] + longint'(wait_epochs[0]) * 16)
+      @(core_tick);
+    for (int i = 0; i < 3; i++)
+      if (left_at(ids[i]) >= 0)
+        fail($sformatf("ray id %0d of bank %0d left %0d cycles after acceptance with ageing off", ids[i], banks[i],
+                       left_at(ids[i]) - accepted[i]));
+
+    // age limit 100
+    c.age_limit = 100;
+    reg_write(ADDR_AGE_LIMIT, {25'd0, c.age_limit});
+    command_at = core_cycle;
+    reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    wait_transfer_idle();
+    applied = core_cycle;
+    traffic_config = c;
+    for (int i = 0; i < 3; i++)
+      wait_left(ids[i], 2500);
+
+    // Two bins past the limit may be offered on one check, so one queues behind the other.
+    limit = 2 * 16 + 40 + 2;
+    for (int i = 0; i < 2; i++) begin
+      elapsed = left_at(ids[i]) < 0 ? -1 : left_at(ids[i]) - command_at;
+      $display("age limit 100 applied after %0d epochs with ageing off: bank %0d bin left %0d cycles after the command",
+               wait_epochs[i], banks[i], elapsed);
+      if (elapsed < 0 || left_at(ids[i]) > applied + limit)
+        fail($sformatf("age limit 100 applied after %0d epochs with ageing off: ray id %0d of bank %0d left %0d cycles after the command, limit %0d after the apply was seen done at %0d",
+                       wait_epochs[i], ids[i], banks[i], elapsed, limit, applied - command_at));
+    end
+    elapsed = left_at(ids[2]) < 0 ? -1 : left_at(ids[2]) - accepted[2];
+    if (elapsed < 0 || elapsed < 99 * 16 || elapsed > 101 * 16 + 40)
+      fail($sformatf("age limit 100 applied after %0d epochs: ray id %0d left %0d cycles after acceptance, expected %0d to %0d",
+                     wait_epochs[2], ids[2], elapsed, 99 * 16, 101 * 16 + 40));
+    wait_empty(200, "bins past the epoch counter's span");
   endtask
 
   // CLAIM RACES
@@ -2367,6 +2480,197 @@ module rsu_tb;
     end
   endtask
 
+  // SNAPSHOT ACROSS A CORE RESET
+  task automatic wait_snapshot_done(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while ((status[4] !== 1'b1 || status[3:2] !== 2'b00) && polls < 40);
+    if (status[4] !== 1'b1 || status[3:2] !== 2'b00)
+      fail($sformatf("%s: snapshot not done and idle after 40 STATUS reads, STATUS 0x%08h", what, status));
+  endtask
+
+  // A snapshot taken at edge t holds the bench counts of edge t - 3, because the port
+  // events are registered twice on their way into the counters. HOLD_CYCLES comes from
+  // the hold state, one register nearer, so it holds the count of edge t - 2. The bench
+  // stops counting rec_ready low at the reset's first edge, and up to two more hold
+  // cycles can be counted in the core before its counters clear.
+  function automatic bit snapshot_from(input logic [31:0] value [8], input longint edge_number);
+    counts_t k;
+    longint hold_edge;
+    longint reset_first;
+    longint hold_low;
+    longint hold_high;
+    if (!count_history.exists(edge_number) || !count_history.exists(edge_number + 1))
+      return 0;
+    k = count_history[edge_number];
+    if (value[0] != 32'(k.records) || value[1] != 32'(k.rays) || value[2] != 32'(k.hits) ||
+        value[3] != 32'(k.full) || value[4] != 32'(k.partial) || value[5] != 32'(k.entries) ||
+        value[7] != 32'(k.stall))
+      return 0;
+    hold_edge = edge_number + 1;
+    reset_first = clear_cycle - 3;
+    if (hold_edge >= reset_first && hold_edge < clear_cycle && count_history.exists(reset_first - 1)) begin
+      hold_low = count_history[reset_first - 1].ready_low;
+      hold_high = hold_low + (hold_edge - reset_first + 1 < 2 ? hold_edge - reset_first + 1 : 2);
+    end else begin
+      hold_low = count_history[hold_edge].ready_low;
+      hold_high = hold_low;
+    end
+    if (count_history[hold_edge].flush)
+      hold_low = 0;
+    return longint'(value[6]) >= hold_low && longint'(value[6]) <= hold_high;
+  endfunction
+
+  // Counts from before the reset are those of the take or of the clear, for a snapshot
+  // written up to three ring cycles after the clear. Counts from after the reset come
+  // from a take at least 12 cycles after the release, for a snapshot written after the clear.
+  task automatic check_cut_snapshot(input longint write_cycle, input string what, output longint found);
+    logic [31:0] value [8];
+    longint late_write;
+    string  when;
+    late_write = clear_cycle + longint'($ceil(3.0 * ring_period_ns / core_period_ns));
+    for (int a = 0; a < 8; a++)
+      reg_read(ADDR_RECORDS + 8'(a), value[a]);
+    found = -1;
+    if (write_cycle <= late_write)
+      for (longint e = write_cycle - 3; e <= clear_cycle - 3 && found < 0; e++)
+        if (snapshot_from(value, e))
+          found = e;
+    if (write_cycle > clear_cycle)
+      for (longint e = release_cycle + 9; count_history.exists(e + 1) && found < 0; e++)
+        if (snapshot_from(value, e))
+          found = e;
+    if (write_cycle <= late_write && write_cycle > clear_cycle)
+      when = "before the reset or after the release";
+    else if (write_cycle <= late_write)
+      when = "before the reset";
+    else
+      when = "after the release";
+    if (found < 0)
+      fail($sformatf("%s: counters read records %0d rays %0d hits %0d full %0d partial %0d entries %0d hold %0d stall %0d, which the bench never counted on one edge %s",
+                     what, value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], when));
+  endtask
+
+  task automatic snapshot_cut_trial(input int offset, input int cycles, output bit from_clear);
+    longint write_cycle;
+    longint found;
+    string  what;
+    what = $sformatf("snapshot with a core reset of %0d cycles %0d cycles after it", cycles, offset);
+    wait_cycles(80);
+    count_history.delete();
+    keep_history = 1;
+    command_write_sampled(COMMAND_SNAPSHOT);
+    write_cycle = core_cycle;
+    wait_cycles(offset);
+    core_reset(cycles);
+    traffic_config = reset_config();
+    wait_snapshot_done(what);
+    keep_history = 0;
+    check_cut_snapshot(write_cycle, what, found);
+    from_clear = found == clear_cycle - 3;
+  endtask
+
+  // The core holds its acknowledge through the reset, so the ring keeps the snapshot
+  // pending until after the release.
+  task automatic snapshot_in_reset_trial(input int delay);
+    logic [31:0] status;
+    longint      write_cycle;
+    longint      late_write;
+    longint      found;
+    string       what;
+    what = $sformatf("snapshot written %0d cycles into a core reset", delay);
+    wait_cycles(80);
+    count_history.delete();
+    keep_history = 1;
+    @(core_tick);
+    core_rst_n <= 1'b0;
+    wait_cycles(delay);
+    command_write_sampled(COMMAND_SNAPSHOT);
+    write_cycle = core_cycle;
+    late_write = clear_cycle + longint'($ceil(3.0 * ring_period_ns / core_period_ns));
+    reg_read(ADDR_STATUS, status);
+    if (write_cycle > late_write && status[4:2] !== 3'b011)
+      fail($sformatf("%s: STATUS reads 0x%08h in the reset, expected the snapshot pending", what, status));
+    wait_cycles(8);
+    core_rst_n <= 1'b1;
+    traffic_config = reset_config();
+    wait_snapshot_done(what);
+    keep_history = 0;
+    check_cut_snapshot(write_cycle, what, found);
+    if (found >= 0 && found < clear_cycle)
+      $display("%s, %0d after the clear: counts from before the reset", what, write_cycle - clear_cycle);
+    else if (found >= 0)
+      $display("%s, %0d after the clear: counts of %0d edges after the release", what, write_cycle - clear_cycle,
+               found + 3 - release_cycle);
+  endtask
+
+  // Snapshot span, from the write to the first of back-to-back STATUS reads that shows it idle
+  task automatic measure_snapshot_span(output int span);
+    logic [31:0] status;
+    longint write_cycle;
+    int seen;
+    int guard;
+    ring_results.delete();
+    command_write_sampled(COMMAND_SNAPSHOT);
+    write_cycle = core_cycle;
+    for (int k = 0; k < 16; k++) begin
+      ring_push(1'b1, 1'b1, ring_header(OP_READ, 8'd0, ADDR_STATUS));
+      ring_push(1'b1, 1'b0, 32'h0);
+    end
+    span = -1;
+    seen = 0;
+    guard = 0;
+    while (span < 0 && guard < 40) begin
+      @(ring_tick);
+      guard++;
+      if (ring_results.size() > seen) begin
+        status = ring_results[seen];
+        seen++;
+        if (status[4] === 1'b1 && status[3:2] === 2'b00)
+          span = int'(core_cycle - write_cycle);
+      end
+    end
+    ring_wait_sent();
+    if (span < 0)
+      fail("snapshot not idle within 16 back-to-back STATUS reads");
+  endtask
+
+  task automatic snapshot_reset_sweep();
+    int    span;
+    bit    from_clear;
+    int    clear_count;
+    string lengths;
+    valid_percent = 90;
+    lane_percent = 90;
+    hit_percent = 30;
+    ready_percent = 70;
+    auto_traffic = 1;
+    wait_cycles(100);
+    measure_snapshot_span(span);
+
+    // reset start in every core cycle of the handshake
+    for (int pass = 0; pass < 2; pass++) begin
+      clear_count = 0;
+      lengths = pass == 0 ? "6" : "7 to 20";
+      for (int offset = 0; offset <= span; offset++) begin
+        snapshot_cut_trial(offset, pass == 0 ? 6 : 7 + offset % 14, from_clear);
+        clear_count += from_clear;
+      end
+      $display("snapshot cut by a core reset of %s cycles at offsets 0 to %0d: %0d held the counts of the clear",
+               lengths, span, clear_count);
+    end
+
+    // snapshot written while the core is in reset
+    for (int delay = 0; delay <= 30; delay += 6)
+      snapshot_in_reset_trial(delay);
+    drain_all(3000);
+    snapshot_check();
+  endtask
+
   task automatic test_reset_core();
     int lengths [12] = '{6, 6, 7, 6, 9, 6, 20, 6, 6, 12, 6, 8};
     core_config_t c;
@@ -2391,6 +2695,7 @@ module rsu_tb;
     wait_transfer_idle();
     age_bound_case();
     snapshot_check();
+    snapshot_reset_sweep();
   endtask
 
   task automatic command_write_sampled(input logic [31:0] command);
