@@ -38,7 +38,7 @@ HOLD_MARGIN := 16
 # The derivative's ECO is made on its own layout, checked against its own
 # record, with a gate patch written against its own netlist.
 ECO_DIR         ?= $(COMPACT_BUILD)/eco/$(ECO)
-ECO_BASE_RECORD := runs/compact_14.sha256
+ECO_BASE_RECORD := runs/compact_17.sha256
 ECO_GATES       ?= $(ECO_CHANGE)/patch_compact.txt
 ECO_CONFIG      := signoff/rsu_compact_eco.toml
 

@@ -12,6 +12,9 @@ SDC      ?= constraints/rsu.sdc
 DONT_USE_FILE ?= build/lib/dont_use.txt
 
 # FLOORPLAN
+# The release keeps the outline that chip integration reserves, 400 rows in a
+# 170.1 x 113.4 um die, and the utilisation target checks what fills it.
+CORE_ROWS      ?= 400
 CORE_UTIL      ?= 52
 UTIL_TOLERANCE ?= 1.0
 CORE_ASPECT    ?= 1.5
@@ -61,7 +64,10 @@ MACRO_BUFFER_DELAY  ?= 25
 MACRO_GATE_DELAY    ?= 40
 MACRO_CLOCK_ADVANCE ?= 5
 SETUP_MARGIN        ?= 40
-HOLD_MARGIN         ?= 13
+# Scan links between registers of neighbouring drain words end 2 to 4 ps
+# nearer the +9.3 ps hold goal in sign-off than in the flow, so the repair
+# keeps 16 ps.
+HOLD_MARGIN         ?= 16
 
 # ROUTING
 GRT_ADJUSTMENT   ?= 0.3
