@@ -62,10 +62,10 @@ CI_LAYOUT_JOBS := 4
 CI_FIRST   := model-test grade-cases ci-inputs
 CI_SIM     := bench mutants coverage gating-cases
 CI_PLACED  := synth check-cases place check-floorplan own-cases
-CI_ROUTED  := layout eco-base-cases eco-equiv-cases equiv equiv-placed mutant-proof views-cases
+CI_ROUTED  := layout eco-base-cases equiv equiv-placed mutant-proof views-cases
 CI_COMPACT := compact-placed
 CI_CHECKS  := early test-check-floorplan macro-clock-check-placed macro-clock-cases floorplan-cases reset-x-mutant \
-              eco-cases power-cases eco-bench eco-bench-cases bench-seeds bench-seeds-cases
+              eco-cases power-cases bench-seeds bench-seeds-cases
 CI_STEPS   := $(CI_FIRST) $(CI_SIM) $(CI_PLACED) $(CI_ROUTED) $(CI_COMPACT) $(CI_CHECKS)
 
 # Arguments: lane, sign-off jobs, steps. A step's make gets no job server, so

@@ -5,6 +5,13 @@ This change exists to prove the metal-only ECO flow on the release 1.1
 database. It is never released: the release RTL, bench and layout do not
 contain it.
 
+The gate-level patches fit the layouts of release 1.6, and the trial runs at
+commit b1b98e2 (``make eco ECO=trial``, with ``LAYOUT=compact`` for the
+derivative, and ``make eco-equiv-cases``, ``eco-bench`` and
+``eco-bench-cases``). Release 1.7 laid both layouts out again with other cell
+and net names, so these targets are no longer part of CI or of any other
+build.
+
 Change
 ------
 
