@@ -922,7 +922,7 @@ format are described in the notes Ray sorting unit: metal-only ECO. A trial
 change, never released, proved the flow on the 1.1 layout (run ``eco_trial``)
 and again on the 1.2 layout, with spares chosen there (run ``eco_trial_12``).
 An ECO is signed off at the 1.2 GHz grade. ``make eco`` refuses a base whose
-DEF differs from the released one (runs/release_13.sha256), so a patch never
+DEF differs from the released one (runs/release_17.sha256), so a patch never
 lands on a database rebuilt by another tool or kit version.
 
 For the top, an ECO of the block changes the netlist, the SPEF and the GDS,

@@ -461,8 +461,8 @@ The chip carries 128 instances, so every square micron of the block counts
 128 times. ``rsu_compact`` is the release's RTL, pins, pin order, clocks,
 modes, constraints and cell list on a smaller outline. It is synthesized,
 placed, closed and signed off at the 1.1 GHz grade (909 ps) alone. The
-release layout (``rsu``, ``rsu_1200``) is not touched, and its DEF and GDS
-still match ``runs/release_13.sha256``.
+release layout (``rsu``, ``rsu_1200``) is a layout of its own, whose DEF and
+GDS match ``runs/release_17.sha256``.
 
 The derivative builds under ``build/compact`` with ``LAYOUT=compact``. Its
 settings are in ``flow/compact.mk``, by stage, beside the release's values in
