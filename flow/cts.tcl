@@ -73,80 +73,99 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
-    lappend gates $inst
-  }
-}
-set moved 0
-set copies 0
-foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set leaves [leaf_nets $gated_net]
-  if {[lindex $leaves 0] eq $gated_net} {
-    continue
-  }
-  set name [$gate getName]
-  set clock_net [[$gate findITerm CLK] getNet]
-  set index 0
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    set feed [odb::dbNet_create $block ${name}_leaf_clk$index]
-    $driver disconnect
-    $driver connect $feed
-    set master [expr {[llength [input_loads $leaf]] <= 12 ? $small_gate : $large_gate}]
-    set copy [odb::dbInst_create $block $master ${name}_leaf$index]
-    [$copy findITerm CLK] connect $feed
-    [$copy findITerm GCLK] connect $leaf
-    foreach pin {ENA SE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+proc copy_gates_to_leaves {} {
+  global block small_gate large_gate macro_gate_names
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
+      lappend gates $inst
     }
-    lassign [[$driver getInst] getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    incr index
   }
-  foreach load [input_loads $gated_net] {
-    $load disconnect
-    $load connect $clock_net
+  set moved 0
+  set copies 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set leaves [leaf_nets $gated_net]
+    if {[lindex $leaves 0] eq $gated_net} {
+      continue
+    }
+    set name [$gate getName]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set index 0
+    foreach leaf $leaves {
+      set driver [$leaf getFirstOutput]
+      set feed [odb::dbNet_create $block ${name}_leaf_clk$index]
+      $driver disconnect
+      $driver connect $feed
+      set master [expr {[llength [input_loads $leaf]] <= 12 ? $small_gate : $large_gate}]
+      set copy [odb::dbInst_create $block $master ${name}_leaf$index]
+      [$copy findITerm CLK] connect $feed
+      [$copy findITerm GCLK] connect $leaf
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      lassign [[$driver getInst] getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    foreach load [input_loads $gated_net] {
+      $load disconnect
+      $load connect $clock_net
+    }
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+    incr moved
+    incr copies $index
   }
-  odb::dbInst_destroy $gate
-  odb::dbNet_destroy $gated_net
-  incr moved
-  incr copies $index
+  puts "clock gates: $moved moved to the leaves as $copies copies"
+  return $moved
 }
-puts "clock gates: $moved moved to the leaves as $copies copies"
 
 # The first tree's leaf buffer under each gate now feeds only its copy. Left in,
 # the second tree drives it as a sink, and 900 such buffers drew about 2 mW at
 # 1.2 GHz, so the copy takes the buffer's input net and the buffer goes.
-set removed 0
-foreach copy [$block getInsts] {
-  if {![regexp {_leaf[0-9]+$} [$copy getName]] || ![string match ICG* [[$copy getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$copy findITerm CLK]
-  while {1} {
-    set feed [$clock_pin getNet]
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || [llength [input_loads $feed]] != 1} {
-      break
+proc remove_copy_buffers {} {
+  global block
+  set removed 0
+  foreach copy [$block getInsts] {
+    if {![regexp {_leaf[0-9]+$} [$copy getName]] || ![string match ICG* [[$copy getMaster] getName]]} {
+      continue
     }
-    set buffer [$driver getInst]
-    if {![regexp {^BUF|^HB} [[$buffer getMaster] getName]]} {
-      break
+    set clock_pin [$copy findITerm CLK]
+    while {1} {
+      set feed [$clock_pin getNet]
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || [llength [input_loads $feed]] != 1} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![regexp {^BUF|^HB} [[$buffer getMaster] getName]]} {
+        break
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $feed
+      $clock_pin connect $upstream
+      incr removed
     }
-    set upstream [[$buffer findITerm A] getNet]
-    $clock_pin disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $feed
-    $clock_pin connect $upstream
-    incr removed
   }
+  puts "clock gates: $removed single-load buffers taken out in front of the copies"
 }
-puts "clock gates: $removed single-load buffers taken out in front of the copies"
+
+copy_gates_to_leaves
+remove_copy_buffers
 build_trees
+
+# The second tree can give a gate that drove its flops directly a subtree of
+# its own: in the derivative of 1.7, 13 gates so placed were clocked 25 ps
+# ahead of the rest and took the skew to 106 ps. Such gates are copied in the
+# same way and the tree built again, at most twice.
+for {set pass 0} {$pass < 2 && [copy_gates_to_leaves] > 0} {incr pass} {
+  remove_copy_buffers
+  build_trees
+}
 
 # MACRO GATES ON THE REGISTER TREE
 # The two gates of a macro stand beside its clock pins and hang on a buffer of
@@ -282,15 +301,22 @@ foreach pass {1 2 3 4} {
   set macro_buffers $moved
 }
 
+# A macro's gates are the earliest sinks of its branch, about 37 ps ahead of
+# the macro, so a macro clocked early puts its gates ahead of every other gate
+# pin. In the derivative of 1.7 one macro kept at -19.5 ps took the skew over
+# every pin to 83 ps. A net that clocks the macro early by more than
+# MACRO_EARLY_LIMIT is kept only when no other was measured.
 estimate_parasitics -placement
 foreach entry $macro_buffers {
   lassign $entry buffer name
   dict set measured $name [[[$buffer findITerm A] getNet] getName] [macro_error $name $macro_aim]
   set best_net ""
   dict for {net error} [dict get $measured $name] {
-    if {$best_net eq "" || abs($error) < abs($best_error)} {
+    set early [expr {$error < -$::env(MACRO_EARLY_LIMIT)}]
+    if {$best_net eq "" || $early < $best_early || ($early == $best_early && abs($error) < abs($best_error))} {
       set best_net $net
       set best_error $error
+      set best_early $early
     }
   }
   hang_buffer $buffer [$block findNet $best_net]
