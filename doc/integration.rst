@@ -23,17 +23,17 @@ and keeps the RTL, outline, pins and port delays of release 1.0.
 Speed grades
 ------------
 
-Releases 1.2 and 1.3 are each one layout for two speed bins. The layout is
-closed at the 1.2 GHz grade and signed off at both; every copy on the die is
-the same layout, binned by speed. The figures in the sections after this one
-are those of the release 1.1 layout (``signoff_11``) unless they name another
-run; this section gives the release 1.3 layout's, from ``signoff_13_record``
-(``make signoff RECORD=1`` from an empty build folder, the layout of commit
-9426563) and the port and clock reports on its parasitics. Release 1.3 keeps
-the pins, pin order, outline and supply of 1.2, and its SRAM ports are
-clocked only when the bank reads or writes them, so the block's power on the
-workload is 42.1 mW at 1.2 GHz and 38.9 mW at 1.1 GHz (estimates, without the
-SRAMs' drop adder).
+From release 1.2 each release is one layout for two speed bins. The layout
+is closed at the 1.2 GHz grade and signed off at both; every copy on the die
+is the same layout, binned by speed. The figures in the sections after this
+one are those of the release 1.1 layout (``signoff_11``) unless they name
+another run; this section gives the release 1.7 layout's, from
+``signoff_17_record`` (``make signoff RECORD=1`` from an empty build folder,
+commit 30b5c2d) and the port and clock reports on its parasitics
+(``port_slack_17``). Release 1.7 keeps the pins, pin order, outline and supply
+of 1.2, and its SRAM ports are clocked only when the bank reads or writes
+them, so the block's power on the workload is 43.0 mW at 1.2 GHz and 39.7 mW
+at 1.1 GHz (estimates, without the SRAMs' drop adder).
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,8 @@ arcs do not depend on the period. The 1.1 GHz grade shares the shift models
 too, because no shift arc depends on the core period (see Models and
 abstract).
 
-Port slack in func mode on the 1.3 layout, in ps (``make port-slack`` on the
-parasitics of ``signoff_13_record``). Hold does not depend on the grade.
+Port slack in func mode on the 1.7 layout, in ps (``make port-slack`` on the
+parasitics of ``signoff_17_record``). Hold does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -75,42 +75,42 @@ parasitics of ``signoff_13_record``). Hold does not depend on the grade.
      - Setup at SS, 1.1 GHz
      - Hold at FF
    * - rec_data, rec_valid
-     - 82.0
-     - 158.0
-     - 16.8
+     - 78.9
+     - 154.9
+     - 20.3
    * - rec_ready
-     - 86.6
-     - 162.6
-     - 56.3
+     - 109.3
+     - 185.3
+     - 54.1
    * - pkt_ready
-     - 91.6
-     - 167.6
-     - 19.9
+     - 75.5
+     - 151.5
+     - 29.9
    * - pkt_data, pkt_header, pkt_last, pkt_valid
-     - 72.4
-     - 148.4
-     - 46.3
+     - 81.0
+     - 157.0
+     - 40.4
    * - ring_in_*
-     - 2,419.1
-     - 2,419.1
-     - 12.5
+     - 2,424.9
+     - 2,424.9
+     - 14.9
    * - ring_out_*
-     - 2,269.4
-     - 2,269.4
-     - 76.1
+     - 2,318.1
+     - 2,318.1
+     - 74.9
    * - core_rst_n, ring_rst_n (bound)
-     - 473.8, 4,767.2
-     - 549.8, 4,767.2
+     - 507.3, 4,772.4
+     - 583.3, 4,772.4
      -
 
-``core_clk`` on the 1.3 layout (``signoff_13_record``, own clock report, late
-rising arrival): insertion 207.9 to 256.8 ps at SS, 156.7 to 196.5 ps at TT
-and 127.6 to 163.2 ps at FF; skew 49.0, 39.8 and 35.6 ps over flops, clock
-gates (the SRAM port gates included) and SRAM pins, 15.5, 15.4 and 16.0 ps
-without the gates' own pins. The worst clock-path transition is 48.8 ps at
-SS, 43.0 ps at TT and 41.1 ps at FF, under the 70 ps limit. Block slack at
-SS: setup +61.2 ps at 1.2 GHz; hold +33.3 ps at SS, +19.3 ps at TT and
-+11.3 ps at FF.
+``core_clk`` on the 1.7 layout (``signoff_17_record``, own clock report, late
+rising arrival): insertion 206.8 to 265.6 ps at SS, 155.3 to 195.3 ps at TT
+and 125.9 to 156.8 ps at FF; skew 58.8, 40.1 and 30.9 ps over flops, clock
+gates (the SRAM port gates included) and SRAM pins, 32.7, 21.0 and 15.3 ps
+without the gates' own pins. The SRAM pins are clocked 13.5 ps after the
+flops' mean at SS. The worst clock-path transition is 53.7 ps at SS, 44.3 ps
+at TT and 42.2 ps at FF, under the 70 ps limit. Block slack: setup +63.4 ps
+at SS at 1.2 GHz; hold +38.8 ps at SS, +23.7 ps at TT and +13.1 ps at FF.
 
 Outline and orientation
 -----------------------
@@ -711,7 +711,7 @@ Models and abstract
 
 Built by ``make handoff`` into ``build/views`` and read back against the
 layout (``signoff_11 (views)`` for the abstract and the first models, and
-``handoff_15`` on the release 1.3 layout for the models of both modes).
+``handoff_17`` on the release 1.7 layout for the models of both modes).
 
 Included:
 
@@ -724,13 +724,13 @@ Included:
   so that the top derates it like its own cells. There are arcs on every port
   except ``scan_en``, ``test_mode`` and the twelve ignored ``rec_data`` bits
   (122:120 of each lane). Each corner's 2,932 arcs are within 3 ps or 2% of
-  the layout, the worst being ``scan_out[4]`` at -4.43 ps at SS
-  (``handoff_15``). No port arc passes through the SRAM.
+  the layout, the worst being ``scan_out[4]`` at -3.66 ps at SS
+  (``handoff_17``). No port arc passes through the SRAM.
 - Liberty models at SS, TT and FF in shift mode, described below with the
-  figures of ``handoff_15``.
+  figures of ``handoff_17``.
 - The standalone constraints of both modes, each read by a plain timer on the
   final netlist without a warning or an error.
-- The final netlist (58,099 instances, no fill or tap cells), the GDS and the
+- The final netlist (60,495 instances, no fill or tap cells), the GDS and the
   extracted parasitics of each corner.
 
 The models' minimum period is the period that the worst path between
@@ -745,11 +745,10 @@ The shift models ``rsu_shift_SS.lib``, ``rsu_shift_TT.lib`` and
 func models, each written in a session of its own from the layout grade's
 shift constraints: both clocks at 10 ns, ``test_mode`` at 1 by case analysis,
 and ``scan_en`` timed as an input against both clocks. The figures below are
-from ``handoff_15``, ``make handoff`` on the clone of signoff_15_record
-(commit 6716c2c), which built the release 1.3 layout's views with the 1.2 GHz
-grade's constraints and sign-off's extraction. The first build,
-``views_15_release``, read the layout's own extraction and gave the same
-arc counts, with the worst arc 0.04 ps closer (-4.39 ps at SS).
+from ``handoff_17``, ``make views top-trial`` and ``make handoff`` on the
+clone of signoff_17_record (commit 30b5c2d), which built the release 1.7
+layout's views with the 1.2 GHz grade's constraints and sign-off's
+extraction.
 
 .. list-table::
    :header-rows: 1
@@ -804,39 +803,39 @@ there.
    * - func
      - SS
      - 2,932
-     - -4.43, ``scan_out[4]``
-     - 746.86, 771.88
-     - 945.35, 1,095.65
+     - -3.66, ``scan_out[4]``
+     - 744.59, 769.59
+     - 836.53, 986.64
    * - func
      - TT
      - 2,932
-     - -2.67, ``scan_out[4]``
-     - 524.40, 549.40
-     - 623.09, 773.28
+     - -2.34, ``scan_out[4]``
+     - 518.53, 543.53
+     - 555.91, 705.93
    * - func
      - FF
      - 2,932
-     - -1.91, ``scan_out[4]``
-     - 407.85, 432.85
-     - 445.80, 595.98
+     - -1.71, ``scan_out[4]``
+     - 401.65, 426.65
+     - 395.43, 545.51
    * - shift
      - SS
      - 2,940
-     - -4.43, ``scan_out[4]``
-     - 1,242.48, 771.88
-     - 945.35, 1,095.65
+     - -3.66, ``scan_out[4]``
+     - 1,605.41, 769.59
+     - 901.24, 986.64
    * - shift
      - TT
      - 2,940
-     - -2.67, ``scan_out[4]``
-     - 799.02, 549.40
-     - 623.09, 773.28
+     - -2.34, ``scan_out[4]``
+     - 1,015.83, 543.53
+     - 600.26, 705.93
    * - shift
      - FF
      - 2,940
-     - -1.91, ``scan_out[4]``
-     - 550.84, 432.85
-     - 445.80, 595.98
+     - -1.71, ``scan_out[4]``
+     - 699.90, 426.65
+     - 432.29, 545.51
 
 The period needed is that of the worst path of the layout to the clock, with
 the ports at zero delay. In shift mode the worst path to ``core_clk`` is
@@ -851,10 +850,10 @@ The 1.1 GHz grade shares these models. Its shift constraints differ from the
 1.2 GHz grade's only in the bounds of one core period (909 or 833 ps) on
 ``core_rst_n`` and on the handshakes between the clocks, and neither reaches
 a port arc in shift mode. An SS shift model written from the 1.1 GHz grade's
-shift constraints in a session of its own, on the layout and parasitics of
-``views_15_release``, was identical to its ``rsu_shift_SS.lib`` to the byte.
-That comparison is not part of ``make handoff`` and was not repeated at TT or
-FF.
+shift constraints in a session of its own, on the release 1.3 layout and
+its parasitics (run ``views_15_release``), was identical to its
+``rsu_shift_SS.lib`` to the byte. That comparison is not part of ``make
+handoff`` and was not repeated at TT or FF, nor on the 1.7 layout.
 
 The chip's shift timing loads the shift models for every copy of the block,
 with the chip's own shift constraints. Those must keep what the bin's shift
@@ -936,11 +935,11 @@ Compact derivative
 tighter core tile, signed off at the 1.1 GHz grade (909 ps) only. It has the
 release's RTL, ports, pin order, pin layers, clocks, modes and port budgets,
 so every section above holds for it except the geometry below and the
-figures, which come from its own runs (run record "Closing the compact
-derivative at 909 ps"). ``make handoff`` writes its views into
+figures, which come from its own runs (release 1.7 layout, runs
+signoff_17_record and handoff_17). ``make handoff`` writes its views into
 ``build/compact/views/`` with the same file names, ``rsu_compact_func.sdc``
 and ``rsu_compact_shift.sdc`` as its standalone constraints, and routes the
-trial top to its abstract (751 of 751 pins, no violation, run handoff_14).
+trial top to its abstract (751 of 751 pins, no violation, run handoff_17).
 
 .. list-table::
    :header-rows: 1
@@ -972,7 +971,7 @@ trial top to its abstract (751 of 751 pins, no violation, run handoff_14).
      - the same, y = 0 to 107.46 um
    * - Clock latency, core_clk, SS late
      - see ``rsu_clock_latency.csv``
-     - 218.5 ps at the reference pin (183.9 ps early)
+     - 227.9 ps at the reference pin (195.3 ps early)
 
 The die's width is not a multiple of the 10.8 um strap pitch either, so only
 R0 keeps the straps on a top grid at the block's phase. The derivative's
@@ -981,9 +980,9 @@ timing) are estimates, as for the release.
 
 The derivative's shift models are written from its own shift constraints
 (``rsu_compact_shift.sdc``) and have the release's arcs by port group, with
-the same fifteen ports left without an arc. Its first view build,
-``views_15_compact``, and ``handoff_15`` on the clone of signoff_15_record
-both read sign-off's parasitics of the derivative and gave the figures below.
+the same fifteen ports left without an arc. ``handoff_17``, on the clone of
+signoff_17_record, read sign-off's parasitics of the derivative and gave the
+figures below.
 As on the release, every port arc that the two modes share is the same in
 both models.
 
@@ -999,42 +998,42 @@ both models.
    * - func
      - SS
      - 2,932
-     - -5.14, ``scan_out[7]``
-     - 820.94, 845.94
-     - 858.33, 1,008.46
+     - -5.46, ``scan_out[7]``
+     - 808.04, 833.05
+     - 864.37, 1,014.37
    * - func
      - TT
      - 2,932
-     - -3.20, ``scan_out[7]``
-     - 576.86, 601.86
-     - 577.25, 727.36
+     - -3.39, ``scan_out[7]``
+     - 566.68, 591.70
+     - 568.24, 718.24
    * - func
      - FF
      - 2,932
-     - -2.16, ``scan_out[7]``
-     - 445.69, 470.69
-     - 416.92, 566.97
+     - -2.25, ``scan_out[7]``
+     - 438.19, 463.19
+     - 408.41, 558.41
    * - shift
      - SS
      - 2,940
-     - -5.14, ``scan_out[7]``
-     - 964.43, 845.94
-     - 897.72, 1,008.46
+     - -5.46, ``scan_out[7]``
+     - 1,386.07, 833.05
+     - 882.89, 1,014.37
    * - shift
      - TT
      - 2,940
-     - -3.20, ``scan_out[7]``
-     - 612.64, 601.86
-     - 597.33, 727.36
+     - -3.39, ``scan_out[7]``
+     - 905.12, 591.70
+     - 578.24, 718.24
    * - shift
      - FF
      - 2,940
-     - -2.16, ``scan_out[7]``
-     - 445.69, 470.69
-     - 428.58, 566.97
+     - -2.25, ``scan_out[7]``
+     - 645.56, 462.44
+     - 408.41, 558.41
 
 In shift mode the worst paths of the derivative end on SE pins, from
-``scan_en``, except to ``core_clk`` at FF, where a path between registers
+``scan_en``, except to ``ring_clk`` at FF, where a path between registers
 needs more.
 
 Hand-off
@@ -1074,8 +1073,8 @@ handoff`` then builds the derivative's into ``build/compact/views/``, which
 ``make handoff LAYOUT=compact`` builds alone.
 
 Each layout's views are read back against the layout. The figures below are
-those of run handoff_15, on the clone of signoff_15_record with sign-off's
-extraction, and handoff_16 gave the same on the clone of signoff_16_record (sections Models and abstract, and Shift-mode models).
+those of run handoff_17, on the clone of signoff_17_record with sign-off's
+extraction (sections Models and abstract, and Shift-mode models).
 
 .. list-table::
    :header-rows: 1
@@ -1090,13 +1089,13 @@ extraction, and handoff_16 gave the same on the clone of signoff_16_record (sect
      - every pin to 1 nm, no lane blocked, and a trial top reached 751 of
        751 pins
    * - Func models, ``rsu_SS/TT/FF.lib``
-     - 2,932 arcs a corner, worst -4.43 ps (``scan_out[4]``, SS)
-     - 2,932 arcs, worst -5.14 ps (``scan_out[7]``, SS)
+     - 2,932 arcs a corner, worst -3.66 ps (``scan_out[4]``, SS)
+     - 2,932 arcs, worst -5.46 ps (``scan_out[7]``, SS)
      - each arc within 3 ps or 2% of the layout
    * - Shift models, ``rsu_shift_SS/TT/FF.lib``
      - 2,940 arcs a corner, with ``scan_en`` against both clocks, worst
-       -4.43 ps
-     - 2,940 arcs, worst -5.14 ps
+       -3.66 ps
+     - 2,940 arcs, worst -5.46 ps
      - the same rule on the layout timed in shift mode, with an arc compared
        in every timed port group
    * - Standalone constraints
@@ -1115,12 +1114,15 @@ core period.
 Open points
 -----------
 
-- Hold margins at FF are small: 9.3 ps between the block's own registers,
-  10.1 ps at ``ring_in_data``, 12.1 ps into the SRAM pins (estimate) and
-  12.9 ps at ``scan_in``. No margin for the top's own variation was checked.
-- The block leaves the top 2.60 mV (0.37%) of the 2% IR limit on VDD at its
-  worst point, and 4.09 mV (0.58%) on VSS (estimate). The top's drop up to the
-  block's supply pins has to fit in that share.
+- Hold margins at FF are small. On the release they are +13.1 ps between
+  the block's own registers, +14.9 ps at ``ring_in_data`` and +19.3 ps into
+  the SRAM pins (estimate), and on the derivative +13.2, +16.9 and +16.6 ps
+  (runs signoff_17_record, port_slack_17 and worst_paths_17). No margin for
+  the top's own variation was checked.
+- The block's own static drop at 1.2 GHz is 1.02% (7.1 mV) on VDD and 0.88%
+  (6.2 mV) on VSS at its worst point (estimate, signoff_17_record), so the
+  top's drop up to the block's supply pins has to fit in the remaining 0.98%
+  and 1.12% of the 2% limit.
 - The budgets assume that the neighbours' port registers are clocked at the
   block's register arrival. The top's spine and neighbour insertion have not
   been checked against them.

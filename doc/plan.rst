@@ -674,9 +674,11 @@ Results
 The release layout is signed off at 833 ps (``rsu_1200``) and 909 ps
 (``rsu``), and the derivative at 909 ps (``rsu_compact``). The targets table
 in README.md gives each target against the three configurations, and this
-section holds the figures behind it. The release's figures come from release
-1.3's runs and the derivative's from release 1.4's, and every figure names
-its run. Figures that rest on the SRAM's typical-only view are estimates.
+section holds the figures behind it. Both layouts are those of release 1.7,
+and every figure comes from its run of commit 30b5c2d (signoff_17_record,
+and the reports run on its clone: worst_paths_17, port_slack_17,
+power_plan_17). Figures that rest on the SRAM's typical-only view are
+estimates.
 
 Figures by configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,166 +691,138 @@ Figures by configuration
      - ``rsu_1200``, 833 ps
      - ``rsu``, 909 ps
      - ``rsu_compact``, 909 ps
-     - Run
    * - Die area, 1.5:1
-     - derivative at most 17,360 um2
-     - 19,289 um2
-     - 19,289 um2
+     - release at most 19,290 um2, derivative at most 17,360 um2
+     - 19,289 um2 (170.1 x 113.4 um, 400 rows)
+     - as at 1.2 GHz
      - 17,321 um2 (161.190 x 107.460 um, 378 rows), 10.2% below the
        release
-     - signoff_14_record
    * - Utilisation at the floorplan
-     - the outline's own start within 1 point (derivative 58.2%)
-     -
-     -
-     - 58.22% (7,010 um2 of cells and 2,247 um2 of macros on a 15,900 um2
-       core)
-     - compact_feasibility (floorplan check)
-   * - Utilisation, routed
+     - the outline's own start within 1 point (release 52%, derivative
+       58.2%)
+     - 52.45%
+     - as at 1.2 GHz
+     - 58.74%
+   * - Utilisation, routed (sign-off's placement check)
      - none
-     -
-     -
-     - 72.3% of the core by sign-off, the cells fill 73.9% of the free rows
-       (release 63.4%)
-     - signoff_14_record, band density
+     - 65.3% of the core, 60,487 cells, 9,268 um2
+     - as at 1.2 GHz
+     - 72.0% of the core, 59,829 cells, 9,110 um2
    * - Port slack at SS by group
      - budgets of 365 ps in, 455 ps out
-     - packet outputs +72.4 ps, rec_data +82.0 ps, rec_ready +86.6 ps,
-       pkt_ready +91.6 ps
-     - packet outputs +148.4 ps, rec_data +158.0 ps, rec_ready +162.6 ps
-     - rec_data +75.5 ps, rec_ready +78.3 ps, pkt_ready +79.1 ps, pkt_*
-       +81.0 ps
-     - port_slack_13, port_slack_14
-   * - core_clk skew at SS over flops and SRAM pins, without the gate pins
-     - at most 80 ps with every pin
-     - 15.5 ps
-     - 15.5 ps
-     - 24.5 ps
-     - signoff_13_record, signoff_14_record (own clock report)
-   * - Clock-path transition at TT and FF
+     - pkt_ready +75.5 ps, rec_data +78.9 ps, packet outputs +81.0 ps,
+       rec_ready +109.3 ps
+     - pkt_ready +151.5 ps, rec_data +154.9 ps, packet outputs +157.0 ps
+     - pkt_ready +85.6 ps, rec_data +88.5 ps, rec_ready +91.0 ps, packet
+       outputs +106.2 ps
+   * - Port hold at FF by group
+     - met
+     - rec_data +20.3 ps, pkt_ready +29.9 ps, ring_in +14.9 ps
+     - as at 1.2 GHz
+     - rec_data +21.4 ps, pkt_ready +27.3 ps, ring_in +16.9 ps
+   * - core_clk insertion and skew at SS, own clock report
+     - insertion at most 350 ps, skew at most 80 ps over every pin
+     - 206.8 to 265.6 ps, skew 58.8 ps, 32.7 ps without the gate pins
+     - as at 1.2 GHz
+     - 204.9 to 262.0 ps, skew 57.1 ps, 28.7 ps without the gate pins
+   * - SRAM clock pins against the flops' mean at SS
+     - the tree aims at 5 ps ahead
+     - 13.5 ps after
+     - as at 1.2 GHz
+     - 9.5 ps after
+   * - Clock-path transition at SS, TT
      - at most 70 ps (constraints)
-     - 43.0 ps, 41.1 ps
-     - 43.0 ps, 41.1 ps
-     - 51.6 ps, 49.0 ps
-     - signoff_13_record, signoff_14_record (own clock report)
+     - 53.7 ps at ``clkbuf_4_12__f_core_clk``
+     - as at 1.2 GHz
+     - 58.3 ps, 47.9 ps at ``clkbuf_2_0_0_core_clk``
    * - SLVT instances
      - at most 32%
-     - 3,462 of 58,498
-     - 3,462 of 58,498
-     - 2,546 of 59,824
-     - signoff_13_record, signoff_14_record (own cell audit)
+     - 4.38% of 60,487
+     - as at 1.2 GHz
+     - 3.93% of 59,829
    * - Spare cells
      - at least 1%, 8 x 5 grid
      - 680 in 40 clusters
-     - 680 in 40 clusters
+     - as at 1.2 GHz
      - 680 in 40 clusters, four flops on ring_clk in the ring corner
-     - signoff_13_record, signoff_14_record (own cell audit), spare stage
-       log
    * - Scan enable in shift mode
      - met at SS and FF
-     - 15,832 pins, depth 16, 1,035 buffers
-     - 15,832 pins, depth 16, 1,035 buffers
-     - 15,808 pins, depth 14, 1,023 buffers
-     - signoff_13_record, signoff_14_record (own scan-enable report)
+     - 15,959 pins, depth 17, 1,020 buffers
+     - as at 1.2 GHz
+     - 15,662 pins, depth 16, 1,014 buffers
    * - Static IR drop, adder on each SRAM
      - at most 2%
-     - 3.3 mW added
-     - 3 mW added
-     - 3 mW added
-     - signoff_13_record, signoff_14_record
+     - 1.02% and 0.88%, 3.3 mW added
+     - 0.93% and 0.81%, 3 mW added
+     - 0.90% and 0.81%, 3 mW added
    * - Reset from all-X, scan shift
      - pass
      - eight chains, the 16 SRAM port clocks open in shift and following
        their enables after it
      - as at 1.2 GHz
-     - eight chains, the 16 SRAM port clocks checked
-     - signoff_13_record, signoff_14_record (own checks)
-   * - Routing
-     - no violation
-     -
-     -
-     - 0 router violations, drc 0
-     - signoff_14_record
-   * - Metal-only ECO, trial change
-     - signs off against the layout with frozen judged (the derivative at
-       1.1 GHz, hold at FF at least +9.3 ps, die unchanged)
-     - SIGNOFF PASS with frozen judged, 4 spares in 3 clusters (one flop),
-       15 nets on M1 to M7, no cell moved, setup +58.8 ps, signed off again
-       at release 1.5 with the same figures
-     - ECOs are signed off at 1.2 GHz only
-     - SIGNOFF PASS with frozen judged, 5 spares in clusters 17 and 21 (one
-       flop), 13 nets on M1 to M7, +62.9 um of wire, no cell moved, setup
-       +63.1 ps, hold +12.5 ps at FF, die 17,321 um2
-     - eco_trial_13, eco_trial_15_release, eco_trial_15_signoff
-
-The release's trial ECO first failed sign-off on a wrong net when it was
-ported to 1.3 (runs/eco_trial_13.rst), and the derivative's first run failed
-only on its missing record row (runs/eco_trial_15.rst).
+     - as the release
+   * - Mutants, coverage
+     - 85% and 70% caught, 90% of lines and branches
+     - 29 of 30 and 18 of 20 caught, 663 of 663 lines and 235 of 235
+       branches
+     - as at 1.2 GHz
+     - as the release
 
 Worst paths at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Setup at SS is +61.2 ps (run signoff_13_record), at the offer search of bank
-0, where the bin counts feed search_pointer and candidate_onehot. The same
-class led in release 1.2 (+61.6 ps there). On the same parasitics (``make
-worst-paths``, run worst_paths_13) the next endpoints are the same search in
-bank 0 (+62.0 to +63.4 ps) and the scan outputs (+60.1 ps by the project's
-timer, +90.0 ps at sign-off). They are logic depth in the banks at the 40 ps
-repair margin, with SLVT at 5.92% of the 32% allowance left for a faster
-grade.
+Setup at SS is +63.4 ps, at the offer search of bank 3, where
+search_pointer feeds candidate_onehot. The next endpoints are the same
+search in banks 3 and 7 (+63.6 and +64.6 ps, ``make worst-paths``, run
+worst_paths_17, on sign-off's parasitics). This class has led since release
+1.2. It is logic depth in the banks at the 40 ps repair margin, with SLVT at
+4.38% of the 32% allowance left for a faster grade.
 
-Hold at FF is +11.3 ps on a scan link in the input stage, and the SRAM input
-pins keep +14.7 ps (bank 3's wdata_in[61], estimate, on the view's 50 ps
-hold). Both are above the +9.3 ps of release 1.1, which the 13 ps hold margin
-restored (runs/closure_13.rst). The SRAMs are clocked 4 ps after the flops'
-mean at SS instead of the 5 ps ahead that the tree stage aims at, since the
-tree nets near them end 9 to 13 ps off the aim (own clock report of
-signoff_15_record, and runs/closure_13.rst, section "Trial 4: single-load
-buffers in front of the copies taken out"). Their data pins' hold is
-repaired with the rest.
+Hold at FF is +13.1 ps on a scan link into bank 4's bin counts, above the
++9.3 ps goal with the 16 ps repair margin, and the SRAM input pins keep
++19.3 ps (bank 5's raddr_in[6], estimate, on the view's 50 ps hold). The
+SRAMs are clocked 13.5 ps after the flops' mean at SS instead of the 5 ps
+ahead that the tree stage aims at. Each macro buffer hangs on a tree net
+whose arrival, with the buffer, gate and wire, comes 18 to 24 ps late by the
+stage's own estimate, since the nets nearest the aim are that far off
+(flow/closure.rst, section Clock tree). Setup and hold pass with it, and the
+skew over every pin stays at 58.8 ps.
 
 Worst paths of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setup at SS is +63.1 ps at the ring unit's counter[6][30], which counts on
-core_clk, then the offer search of bank 0 (candidate_onehot, +65.8 ps) and
-bank 4 (search_pointer, +65.9 ps) (``make worst-paths LAYOUT=compact``, run
-worst_paths_14, on sign-off's parasitics). They are the classes that lead at
-833 ps in the release, here with 909 ps and the 40 ps repair margin. Hold at
-FF is +12.5 ps on a scan link inside bank 7's FIFOs, above the +9.3 ps goal
-since the hold margin went to 16 ps (runs/compact_closure_14.rst). The SRAM
-input pins keep +17.3 ps (bank 1's waddr_in[2], estimate). The ports' worst
-is rec_data into the input stage's ray count (+75.5 ps), and at FF the record
-inputs hold by +17.2 ps.
+Setup at SS is +76.2 ps at the offer search of bank 7 (a bin count into
+candidate_onehot). Hold at FF is +13.2 ps on a scan link inside bank 0's
+FIFOs, and the SRAM input pins keep +16.6 ps (bank 6's wdata_in[37],
+estimate). The ports' worst is pkt_ready into the drain's queue size
+(+85.6 ps), and at FF the record inputs hold by +21.4 ps (``make worst-paths
+port-slack LAYOUT=compact``, runs worst_paths_17 and port_slack_17).
 
-The derivative's SRAMs are clocked 6.5 ps after the flops' mean at SS rather
-than 5 ps ahead, since the tree nets near them end 4 to 22 ps off the aim
-(runs/compact_closure_14.rst, section "Run 2: hold margin 16 ps"). Its cells
-fill 73.9% of the free rows routed, against 63.4% in the release, which
-leaves less room for repair in a later change. Its worst clock-path
-transition, 60.0 ps at SS against 48.8 ps in the release, is on a level-4
-tree net that took the SRAM clock buffers of banks 2 and 3
-(runs/compact_closure_14.rst, section "Clock-path transition"). It is within
-the 70 ps limit and stays until the next layout change, which should bound
-how many SRAM buffers a tree net takes.
+The derivative's first 1.7 tree failed the skew limit (106.3 ps over every
+pin), because the second tree build had given 13 clock gates a subtree of
+their own and one macro was kept on a net that clocked it 20 ps early. The
+tree stage now copies such gates to the leaves after the second build too,
+and keeps a macro on an early net only when no other was measured, which
+gave 57.1 ps (runs/signoff_17.rst, section "Derivative's clock tree"). Its
+SRAMs are clocked 9.5 ps after the flops' mean at SS. Its cells fill 72.0%
+of the core, against 65.3% in the release, which leaves less room for repair
+in a later change.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check on the bench's workload window (975 to 17,635 ns at
 833 ps, 1,058 to 19,238 ns at 909 ps, 20,000 core cycles) at TT, split by
-``make power-plan``. Release 1.2 is its layout of commit d531055 (runs
-base12_rsu_1200 and base12_rsu), and release 1.3 the layout of commit 9426563
-(signoff_13_record). The block's power is sign-off's figure less the drop
-adder, which sign-off puts on each SRAM for the IR drop and which is not the
-block's. Every figure is an estimate, as it rests on the SRAM's typical-only
-view.
+``make power-plan`` (run power_plan_17). The block's power is sign-off's
+figure less the drop adder, which sign-off puts on each SRAM for the IR drop
+and which is not the block's. Every figure is an estimate, as it rests on the
+SRAM's typical-only view.
 
 .. list-table:: Power on the workload window, TT
    :header-rows: 1
 
-   * - Period, release
-     - Clock network
+   * - Configuration
+     - Clock
      - Registers
      - Combinational
      - Logic
@@ -856,74 +830,47 @@ view.
      - Block
      - Drop adder
      - Sign-off's figure
-   * - 833 ps, 1.2
-     - 7.45 mW
-     - 10.95 mW
-     - 4.69 mW
-     - 23.09 mW
-     - 52.81 mW
-     - 75.90 mW
+   * - ``rsu_1200``, 833 ps
+     - 8.69 mW
+     - 11.12 mW
+     - 4.62 mW
+     - 24.43 mW
+     - 18.54 mW
+     - **42.97 mW** (goal 44.0)
      - 26.4 mW
-     - 102.30 mW
-   * - 833 ps, 1.3
-     - 7.92 mW
-     - 10.90 mW
-     - 4.71 mW
-     - 23.52 mW
-     - 18.56 mW
-     - **42.08 mW** (goal 44.0)
-     - 26.4 mW
-     - 68.48 mW
-   * - 909 ps, 1.2
-     - 6.84 mW
-     - 10.09 mW
-     - 4.34 mW
-     - 21.27 mW
-     - 48.49 mW
-     - 69.76 mW
+     - 69.37 mW
+   * - ``rsu``, 909 ps
+     - 7.98 mW
+     - 10.25 mW
+     - 4.27 mW
+     - 22.50 mW
+     - 17.23 mW
+     - **39.73 mW** (goal 40.5)
      - 24.0 mW
-     - 93.76 mW
-   * - 909 ps, 1.3
-     - 7.27 mW
-     - 10.05 mW
-     - 4.35 mW
-     - 21.67 mW
+     - 63.73 mW
+   * - ``rsu_compact``, 909 ps
+     - 6.35 mW
+     - 10.18 mW
+     - 4.25 mW
+     - 20.78 mW
      - 17.24 mW
-     - **38.91 mW** (goal 40.5)
+     - **38.02 mW** (goal 40.5)
      - 24.0 mW
-     - 62.91 mW
+     - 62.02 mW
 
-SRAM clock edges per port per 1,000 core cycles, in the same window (run
-power_plan_13). The RTL's enables are the same in both releases.
+The clock column holds the clock network (347 cells in the release, 271 in
+the derivative) and each unit's clock gates and register clock pins. 78.0%
+of the 14,881 registers sit behind a clock gate, and all 16 SRAM clock pins
+are gated by their own bank's enable. The SRAM port gating of release 1.3
+took the SRAM views from 52.81 to 18.56 mW at 833 ps (runs/power_plan_13.rst).
+The RTL's enables and the workload run are unchanged since, so its port edge
+counts still hold: 444.7 to 456.1 write and 222.2 to 228.8 read edges per
+1,000 core cycles at 833 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Period
-     - Write port, 1.2
-     - Read port, 1.2
-     - Write port, 1.3
-     - Read port, 1.3
-   * - 833 ps
-     - 1,000
-     - 1,000
-     - 444.7 to 456.1
-     - 222.2 to 228.8
-   * - 909 ps
-     - 1,000
-     - 1,000
-     - 448.2 to 459.0
-     - 225.2 to 229.6
-
-The SRAM views fall by 34.3 and 31.2 mW, as the plan estimated (18.4 and
-17.1 mW, runs/power_plan_13.rst). The logic grows by 0.4 mW at 833 ps. The 16
-port gates and the 8 buffers that feed them take 0.24 mW, where 1.2's 8 SRAM
-clock buffers took 0.29 mW. The clock network is 0.47 mW above 1.2's, because
-the tree lost 958 single-load buffers in closing but drives the 1,071 gate
-copies with 161 BUFx16f where 1.2 had 35 (runs/closure_13.rst). Leakage is
-1.11 mW, 1.03 mW of it in the SRAMs.
-
-Block power passes its goals by 1.9 mW at 1.2 GHz and 1.6 mW at 1.1 GHz. The
-clock network's extra 0.47 mW was not pursued further, since both goals pass.
-The derivative draws 38.92 mW at 909 ps (signoff_14_record), against the
-release's 38.91 mW.
+Block power passes its goals by 1.03 mW at 1.2 GHz and 0.77 mW at 1.1 GHz.
+Against release 1.6 (42.08 and 38.91 mW on the layout of 1.3), the release
+draws 0.89 and 0.82 mW more: 0.77 and 0.71 mW in the clock column and 0.22
+and 0.20 mW in the registers, which hold 128 more flops, the ungated old
+flags. The
+clock's rise comes with the new tree and was not pursued, since both goals
+pass.
