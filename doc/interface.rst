@@ -348,13 +348,14 @@ Header beat:
      - register address
 
 A beat sampled on ``ring_in_*`` at edge k is on ``ring_out_*`` from edge k+1,
-so the next node samples it at edge k+2. The node decrements the hop count (modulo 256) of
-every header beat it passes. A header that arrives with hop 0 and a write or
-read op addresses this node. For a write, the data beat is written to the
-register. For a read, the node replaces the data beat with the register's
-value. A header with hop 0 that is not followed by a data beat in the next
-cycle (``ring_in_valid`` low, or ``ring_in_sof`` high) has its operation
-dropped, and the header beat passes on with its hop count decremented. A data beat that does not follow a header passes unchanged.
+so the next node samples it at edge k+2. The node decrements the hop count
+(modulo 256) of every header beat it passes. A header that arrives with hop 0
+and a write or read op addresses this node. For a write, the data beat is
+written to the register. For a read, the node replaces the data beat with the
+register's value. A header with hop 0 that is not followed by a data beat in
+the next cycle (``ring_in_valid`` low, or ``ring_in_sof`` high) has its
+operation dropped, and the header beat passes on with its hop count
+decremented. A data beat that does not follow a header passes unchanged.
 
 Registers
 ~~~~~~~~~
@@ -470,12 +471,12 @@ STATUS bit 0 is high from the COMMAND write until the transfer handshake is
 idle again, six ``ring_clk`` cycles (30 ns) for one transfer while the core is
 out of reset. An apply or flush written while a transfer is busy is remembered
 (STATUS bit 1) and sent, with the shadow values at that time, as soon as the
-handshake is idle. Several such commands merge into one transfer. Bit 1 is
-also set while a command waits for the acknowledge that the core holds in and
-after its reset. A snapshot written while a snapshot is busy is remembered in
-the same way (STATUS bits 2 and 3). STATUS bit 4 is set on the edge at which
-the counter registers take the snapshot, and cleared by the next snapshot
-command. Bit 2 stays high until the handshake is idle. Apply, flush and snapshot never
+handshake is idle. Several such commands merge into one transfer. Bit 1 is also
+set while a command waits for the acknowledge that the core holds in and after
+its reset. A snapshot written while a snapshot is busy is remembered in the
+same way (STATUS bits 2 and 3). STATUS bit 4 is set on the edge at which the
+counter registers take the snapshot, and cleared by the next snapshot command.
+Bit 2 stays high until the handshake is idle. Apply, flush and snapshot never
 cancel each other.
 
 Configuration in the core changes on one ``core_clk`` edge. Each record uses
