@@ -559,15 +559,14 @@ A core reset alone:
 - returns the core half of both handshakes to idle. A request that is already
   high when the core leaves reset is acknowledged, so the ring never waits for
   ever, but it is not carried out: an apply or flush cut by a core reset is
-  lost, and the core keeps its reset configuration until the next apply. Only
-  a request that rises after the release is carried out. An apply or flush
+  lost, and the core keeps its reset configuration until the next apply. Only a
+  request that rises after the release is carried out. An apply or flush
   written less than four ``ring_clk`` cycles after ``core_rst_n`` falls is
   either lost or carried out after the release, and one written later is
-  carried out after the release. The core holds both
-  acknowledges high during reset and for 12 ``core_clk`` cycles after the
-  release, which covers a ring reset that acts up to 15 ns after the pins
-  fall. This keeps the core from taking a transfer from a ring that has not
-  yet been reset at power up.
+  carried out after the release. The core holds both acknowledges high during
+  reset and for 12 ``core_clk`` cycles after the release, which covers a ring
+  reset that acts up to 15 ns after the pins fall. This keeps the core from
+  taking a transfer from a ring that has not yet been reset at power up.
 - completes a snapshot that it cuts with the counts from before the reset:
   those of the edge at which the core took the snapshot or, if it had not yet
   taken it, those the counters held when they were cleared, at the fourth

@@ -9,6 +9,60 @@ later run that rebuilds the same layout to the byte and equals every recorded
 figure is listed with the release that made it. Figures that rest on the
 SRAM's typical-only view are estimates.
 
+Release 1.7
+-----------
+
+Release 1.7 repairs two faults of the RTL of release 1.6 (commit b1b98e2),
+each of which broke a rule of the interface specification without losing a
+record, and lays both layouts out again. Changed since release 1.6:
+
+- A bin that has waited 256 epochs or more is aged once a limit is applied.
+  Each bin has an old flag, set by its age check when the epoch less the
+  stamp reaches 128 and cleared by the claim, and an old bin has reached
+  every limit (doc/plan.rst, section "Bank"). Before, such a bin was taken
+  as its age modulo 256 and could leave up to 127 epochs late.
+- A core reset no longer lets the core rewrite the snapshot register while
+  the ring copies it. The core holds the snapshot acknowledge high through a
+  core reset and for 12 cycles after it, as the transfer's, and a reset that
+  finds it low takes the counters on its first edge. A snapshot cut by a
+  core reset gives the counts from before the reset (interface
+  specification, section "Resets"), and an assertion in the ring unit holds
+  the register stable over the two ring edges before each copy.
+- The testbench has a case for each, at the end of existing runs, that fails
+  on the RTL of 1.6 (runs/repairs_17.rst).
+- Both layouts were run again from synthesis. The release sets its 400 rows
+  so that it keeps its outline, and its hold repair keeps 16 ps. The tree
+  stage copies to the leaves the gates that the second tree gives a subtree,
+  and keeps no SRAM on a net that clocks it more than 10 ps early when a
+  later one was measured (flow/closure.rst, section "Clock tree"). The new
+  layout records are runs/release_17.sha256 and runs/compact_17.sha256.
+- The interface specification is exact in twelve more places, among them
+  the ring's latency by edge, the STATUS bits' timing, and the order of the
+  reset pins at power-up.
+- The trial ECO's gate patches fit the 1.6 layouts only. The trial and its
+  cases run at b1b98e2 and left CI (eco/trial/README.rst).
+
+Runs
+~~~~
+
+``signoff_17_record`` is ``make signoff RECORD=1`` in a fresh clone of commit
+30b5c2d with an empty build folder (53.8 minutes). It built both layouts to
+the checksums of runs/release_17.sha256 and runs/compact_17.sha256, signed
+off ``rsu``, ``rsu_1200`` and ``rsu_compact`` (28 checks each) with every own
+check and both macro clock checks, and renewed runs/signoff.csv. On that
+clone ``signoff run --release`` for each of the three configurations (run
+``signoff_17_release``) gave SIGNOFF PASS, and ``make views top-trial`` and
+``make handoff`` (run ``handoff_17``) built and read back both layouts'
+views. The first layouts and the faults that the first sign-offs found are
+in runs/signoff_17.rst. Commits after 30b5c2d change documents and records
+only.
+
+Rebuilding
+~~~~~~~~~~
+
+Run ``make signoff RECORD=1 handoff`` from an empty build folder. Both
+layouts must match their checksum files. The trial ECO runs at b1b98e2.
+
 Release 1.6
 -----------
 

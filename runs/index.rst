@@ -639,3 +639,99 @@ noted. Area is standard cells plus the eight SRAMs.
      - 0
      - 0
      - 11,317
+   * - bench_17_before
+     - sign-off's bench (--only lock,design,bench) at 1.1 GHz with the testbench of 72978a0 on the RTL of b1b98e2: split_types 4 and 12 BENCH FAIL (bins left 412 and 1,442 cycles after the apply, 74 allowed), reset_core BENCH FAIL with 27 errors (repairs_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench_17_assert
+     - the same with only the ring's snapshot_data_held assertion added: reset_core stopped by the assertion at offset 7 (repairs_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - bench_17_after
+     - the same on the repaired RTL: every run BENCH PASS at both grades, 2.95 s and 2.86 s simulated; mutants 29 of 30 and 18 of 20, coverage 663 of 663 lines and 235 of 235 branches (repairs_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - layout_17_first
+     - make layout and make layout LAYOUT=compact at 875c1df: 14,881 flops, release on 402 rows (signoff_17)
+     - +59.7 (+50.4 compact, flow)
+     - 0
+     - +10.1 (+13.5 compact, flow)
+     - 0
+     - 0
+     - 
+   * - signoff_17_trial
+     - full sign-off of rsu_1200 on that release layout: FAIL on goals (die 19,473 um2 over 19,290) and record; hold at FF +9.4 ps (signoff_17)
+     - +69.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 
+   * - signoff_17_first
+     - make signoff RECORD=1 JOBS=8 in a fresh clone of 07c6e17 (400 rows, hold margin 16 ps), 49 min: SIGNOFF PASS for all three, the derivative's own clock report FAIL at 106.3 ps of skew (signoff_17)
+     - +63.4 (+139.4, +62.3 compact)
+     - 0
+     - +13.1 (+12.9 compact)
+     - 0
+     - 0
+     - 11,515 (11,332 compact)
+   * - signoff_17_record
+     - make signoff RECORD=1 JOBS=8 in a fresh clone of 30b5c2d, empty build folder, 53.8 min: SIGNOFF PASS rsu, rsu_1200 and rsu_compact (28 each), own checks and macro clock checks pass, both layouts match release_17.sha256 and compact_17.sha256, runs/signoff.csv renewed (signoff_17)
+     - +63.4 (+139.4, +76.2 compact)
+     - 0
+     - +13.1 (+13.2 compact)
+     - 0
+     - 0
+     - 11,515 (11,358 compact)
+   * - worst_paths_17, port_slack_17, power_plan_17
+     - make worst-paths, port-slack and power-plan for both layouts on that clone: ports at SS +75.5 ps (rsu_1200), +151.5 ps (rsu), +85.6 ps (compact); SRAM pin hold +19.3 and +16.6 ps (estimate); block power 42.97, 39.73 and 38.02 mW (estimate) (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff_17_release
+     - signoff run --release on the signoff_17_record clone, one configuration at a time: rsu_1200, rsu and rsu_compact SIGNOFF PASS, 29 passed each, record 23 of 23, 14 to 15 min each (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - handoff_17
+     - make views top-trial and make handoff on that clone: both layouts' func and shift models read back, 2,932 and 2,940 arcs a corner, worst -3.66 ps (release) and -5.46 ps (derivative) at SS; top trial 751 of 751 pins on each abstract; eco-base-cases pass (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_17_a
+     - .ci/run in a clean clone of 07c6e17, empty HOME and build folder, beside signoff_17_first: pass in 6.1 min, the trial ECO's three steps no longer in CI (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci_17_b
+     - .ci/run in a clean clone of 0bbd33b, empty HOME and build folder, beside signoff_17_release: pass in 5.5 min (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -161,6 +161,22 @@ under build/compact, since the default names the release's folder) read
 sign-off's parasitics and power tables. Their figures are in doc/plan.rst,
 section "Results", and doc/integration.rst, section "Speed grades".
 
+signoff_17_release: the release bars
+------------------------------------
+
+On the same clone, with the renewed runs/signoff.csv, ``signoff run
+signoff/NAME.toml --release`` for each configuration, one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS rsu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rsu_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each run took 14 to 15 minutes, and its record check passed 23 of 23 items.
+The three configurations had last met the release bars at 1.6 (the release
+grades) and 1.4 (the derivative), on the old layouts.
+
 handoff_17: views of both layouts
 ---------------------------------
 
@@ -182,3 +198,15 @@ ECO base cases. Both passed, with sign-off's extraction:
 
 The TT and FF models and the period tables are in doc/integration.rst,
 sections "Shift-mode models" and "Compact derivative".
+
+CI
+--
+
+``.ci/run`` passed in clean clones with an empty HOME and an empty build
+folder: at 07c6e17 (run ci_17_a, beside signoff_17_first) in 6.1 minutes from
+the first step, and at 0bbd33b (run ci_17_b, beside signoff_17_release) in
+5.5 minutes. The trial ECO's three steps (``eco-equiv-cases``,
+``eco-bench``, ``eco-bench-cases``) are no longer in CI, since their patches
+name cells and nets of the 1.6 layouts. In ci_17_b the longest steps were
+the derivative's placement with its early sign-off (152 s), mutants (190 s)
+and the release layout (91 s).
