@@ -20,8 +20,8 @@ layout of its own with a die 10% smaller, signed off at 909 ps.
 The routed release layout (`make final-image`) is a 170.1 x 113.4 um die at
 1.5:1, with eight SRAMs in two rows facing west, record pins on the west edge
 and packet pins on the east edge. The 40 spare clusters are drawn in
-doc/images/rsu_spares.svg (`make spare-map`). The derivative's layout is shown in doc/plan.rst, section
-"Compact derivative (release 1.4)".
+doc/images/rsu_spares.svg (`make spare-map`). The derivative's layout is
+shown in doc/plan.rst, section "Compact derivative (release 1.4)".
 
 ## Targets and results
 
@@ -73,7 +73,8 @@ The main targets are these:
 
 - `make ci` (the default, and the test command that .ci/run calls) runs
   every check of a landing in three lanes side by side, in 6 to 11 minutes
-  on 15 cores (runs/ci_16.rst, runs/signoff_17.rst). The section below lists where each check runs.
+  on 15 cores (runs/ci_16.rst, runs/signoff_17.rst). The section below lists
+  where each check runs.
 - `make layout` takes the RTL to GDS at the 1.2 GHz grade (3.2 minutes from
   an empty build folder), and `make layout LAYOUT=compact` the derivative at
   909 ps into `build/compact` (3.5 minutes with its synthesis).
