@@ -735,3 +735,11 @@ noted. Area is standard cells plus the eight SRAMs.
      - 
      - 
      - 
+   * - ci_17_c
+     - .ci/run in a clean clone of 70ea1d6 (documents only since 30b5c2d), empty HOME and build folder, idle machine: pass in 5.1 min (signoff_17)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

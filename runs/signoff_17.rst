@@ -204,8 +204,8 @@ CI
 
 ``.ci/run`` passed in clean clones with an empty HOME and an empty build
 folder: at 07c6e17 (run ci_17_a, beside signoff_17_first) in 6.1 minutes from
-the first step, and at 0bbd33b (run ci_17_b, beside signoff_17_release) in
-5.5 minutes. The trial ECO's three steps (``eco-equiv-cases``,
+the first step, at 0bbd33b (run ci_17_b, beside signoff_17_release) in 5.5
+minutes, and at 70ea1d6 (run ci_17_c, idle machine) in 5.1 minutes. The trial ECO's three steps (``eco-equiv-cases``,
 ``eco-bench``, ``eco-bench-cases``) are no longer in CI, since their patches
 name cells and nets of the 1.6 layouts. In ci_17_b the longest steps were
 the derivative's placement with its early sign-off (152 s), mutants (190 s)
